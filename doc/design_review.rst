@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. A second reading of the plan
+against the requirements followed, with no runs. Each row below is a failing
+case that held for the plan as it then stood, with the change that was made
+and the bench run or sign-off item that covers it. Runs are named by their
+``+test=`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The root clock gate opened only on a start. A reset while idle never
+       reached the tile's flops, calibration accesses to an idle tile were
+       lost, and a stray valid on an idle tile was never counted.
+     - high
+     - The gate's enable adds wake terms for a lane event, a calibration
+       access and the tile's reset, each a top register at the tile's clock
+       pin.
+     - ``idle_reset`` (reset while idle, calibration read back as zero, write
+       and read-back on every tile, stray valid counted), the four-state
+       reset simulation
+   * - With one frame of forwarding latency the flags left before an access
+       could complete, so every write would have been flagged or acknowledged
+       too early.
+     - high
+     - Forwarding latency of two frames. The access starts after byte 7 and
+       must be answered before byte 1 leaves, 9 ring cycles later.
+     - ``registers`` (back-to-back writes and reads of every register kind,
+       flags checked), ``compute_reset`` (error flag during a reset)
+   * - The banks swapped only at the next start, so a region reached the grid
+       only when the next one began, and the last region before a gap never
+       came out.
+     - medium
+     - The grid takes a bank as soon as its slot 11 is written.
+     - ``gaps`` (gaps of 13 and 20 cycles, an isolated region), the latency
+       goal of every run
+   * - The reset reached the strip before the tiles, so a start just after
+       release was lost in a tile still in reset.
+     - medium
+     - Lane t's strip takes its reset from the same stage as tile t, and the
+       first accepted start is cycle E+4.
+     - ``compute_reset`` (reset in mid-traffic, starts in cycles E+3 and E+4)
+   * - The crossing's toggles did not return to zero together after a reset
+       of one side, so a later access could return the previous one's data or
+       be repeated.
+     - medium
+     - Each half stays in reset until the other's reset has crossed back, and
+       the compute half accepts an answer only while its pending flag is set.
+     - ``ring_reset`` (ring reset during an access), ``compute_reset``
+   * - A reset in mid-forward cut a frame short, and the next node executed a
+       corrupted write.
+     - medium
+     - The strobe is high on all eight bytes, and only a frame of exactly
+       eight is executed.
+     - ``registers`` (truncated frame), ``ring_reset``
+   * - The output budget seemed to leave out the output register's insertion
+       delay.
+     - not a fault
+     - Budgets count from the mean clock arrival. The real constraint is port
+       register skew, at most 45 ps, so port registers are balanced as a
+       group.
+     - sign-off timing (clocks: port skew), the flat timing script
+   * - Choosing C = 4 to come nearer the planned size looked like logic added
+       to reach a size.
+     - low, not adopted
+     - C is an accepted option, and C = 4 is a complete grid. The rule of
+       choosing between 3 and 4 by the first synthesis stands.
+     - the first synthesis record in runs/
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A tile serves two or three regions in every bunch crossing, but held
+       one center eta and one set of slopes, so a region was binned and
+       weighted with the previous region's calibration.
+     - high
+     - Four calibration groups per tile. ``cand_region`` names the group with
+       each start, and the group travels with the region to the weight unit.
+     - ``random`` (back-to-back regions in different groups with different
+       calibrations)
+   * - An access to an address that no tile answers left the pending flag set,
+       so every later access failed until a reset, and an unused register
+       kept its tile clocked for ever.
+     - high
+     - The compute half answers an error at once for tiles 12 to 15, and a
+       tile answers every address of its range, with an error where no
+       register is.
+     - ``registers`` (unmapped tiles and registers, then good accesses)
+   * - The strobe was defined on byte 0 in one place and on all eight bytes in
+       another, and back-to-back frames were never executed.
+     - medium
+     - The strobe is high on all eight bytes, and frames are separated by at
+       least one low cycle.
+     - ``registers`` (frames at the minimum spacing, frames with no gap)
+   * - The output lanes did not show where a region begins, so the finders
+       could place a neutral in the wrong region.
+     - medium
+     - ``out_start`` marks output slot 0 of every accepted region, empty ones
+       included.
+     - every run checks ``out_start`` in every cycle
+   * - A start with twelve empty slots woke the tile, so a regionizer framing
+       empty regions between fills kept every tile clocked.
+     - medium
+     - The strip frames regions and wakes the tile only at a valid slot. Idle
+       power is measured with starts still running.
+     - ``idle`` (empty regions framed on every lane), the idle power script

@@ -1,0 +1,91 @@
+Microarchitecture
+=================
+
+The block is hardened in two levels. ``puw_tile`` is placed twelve times
+(``u_tile[0]`` to ``u_tile[11]`` of a generate loop in ``puw_top``), and
+``puw_top`` holds the input strip, the output collector, the ring node, the
+crossing into the compute clock, the calibration bus and the reset tree.
+Everything in the tile runs on ``clk``. The ring node and the ring half of the
+crossing run on ``ring_clk``.
+
+Tile ports
+----------
+
+Every tile input is registered inside the tile, except the terms of the root
+clock gate's enable. Every tile output comes straight from a register.
+
+=====================  =====  ===  ==================================================
+Port                   Width  Dir  Meaning
+=====================  =====  ===  ==================================================
+``clk``                1      in   tile clock pin, ungated
+``rst_n``              1      in   synchronous reset from the top's tree, active low
+``wake_lane``          1      in   the lane registers hold something for the tile
+``wake_cal``           1      in   a calibration access to this tile is outstanding
+``in_framed``          1      in   the lane registers hold a slot of an accepted region
+``in_slot``            4      in   slot number, 0 to 11, meaningful with ``in_framed``
+``in_region``          2      in   calibration group of the region, with ``in_framed``
+``in_neu_valid``       1      in   neutral of this slot
+``in_neu_data``        48     in   neutral word
+``in_chg_valid``       1      in   charged of this slot
+``in_chg_data``        34     in   charged pT, eta and phi (word bits 33:0)
+``in_error_start``     1      in   an ignored start, to count
+``in_error_stray``     2      in   dropped neutral (bit 0) and charged (bit 1), to count
+``cal_req_valid``      1      in   calibration request for this tile, one cycle
+``cal_req_write``      1      in   write (1) or read (0)
+``cal_req_addr``       12     in   register address within the tile
+``cal_req_wdata``      32     in   write data
+``cal_rsp_valid``      1      out  answer, one cycle
+``cal_rsp_error``      1      out  the access failed
+``cal_rsp_rdata``      32     out  read data, zero for writes and errors
+``out_valid``          1      out  output slot holds a weighted neutral
+``out_data``           48     out  weighted neutral word, zero when not valid
+``scan_en``            1      in   scan shift enable, also the clock gates' test enable
+``scan_in``            4      in   scan chain inputs
+``scan_out``           4      out  scan chain outputs, held low in the RTL
+=====================  =====  ===  ==================================================
+
+Tile timing
+-----------
+
+Slot s of a region is at the tile's inputs one cycle after it is at the
+block's pins, and its output word leaves the tile's ``out_*`` ports exactly 30
+cycles later. The top's output register adds one more, which gives the
+block's 32. A calibration request at the tile's ports in cycle k is answered
+at ``cal_rsp_*`` in cycle k+2.
+
+The root clock gate of the tile is enabled by the OR of the tile's own busy
+state and three wake terms, each a register of the top at the tile's clock
+pin: ``wake_lane``, ``wake_cal`` and the reset (``rst_n`` low). The strip
+raises ``wake_lane`` in the cycle in which its registers hold a valid slot of
+an accepted region, a dropped candidate or an ignored start, so a region with
+no valid candidate never wakes the tile. From the first valid slot the tile
+keeps itself awake until the region's slot 11 has been stored and every
+result has left its output register. Slots before the first valid one are
+empty, and the tile clears its load bank's valid bits when it stores the
+first slot of a region.
+
+Reset tree
+----------
+
+``rst_n`` passes a two-flop synchronizer (``puw_reset_sync``, asserted
+asynchronously, released on ``clk``), then one tree register, then one
+register for each lane, which drives the tile's ``rst_n`` port and the
+lane's strip. The tile registers ``rst_n`` once more, and the strip of lane t
+uses its own register at the same stage. The first accepted start is thus in
+cycle E+4, where E is the first edge at which ``rst_n`` is high.
+
+``ring_rst_n`` passes its own two-flop synchronizer on ``ring_clk``, then one
+register. Each domain's synchronized reset also crosses into the other half
+of the bridge through a synchronizer, and each half stays in reset until the
+other half's reset has crossed back.
+
+Calibration bus
+---------------
+
+The compute half of the bridge sits in the west block. It sends a request east
+along the north strip with a register stage every two tiles, and the answer
+returns the same way. The bridge decodes bits 15:12 of the address. For a
+value of 12 to 15 it answers with an error at once and sends nothing. For a
+tile, it sends the request to that tile alone, raises that tile's
+``wake_cal`` register (at the tile's clock pin) until the answer is back,
+and accepts an answer only while its pending flag is set.

@@ -1,0 +1,17 @@
+// Integrated clock gate of the kit. Every gate's test enable is tied to
+// scan_en, so shift mode clocks every register.
+module puw_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
