@@ -251,11 +251,14 @@ Resets
 Both resets are asserted asynchronously and released synchronously. Each must
 be held low for at least four ring cycles, with both clocks running.
 
-While the compute reset ``rst_n`` is low, and until the release below:
+The compute reset ``rst_n`` acts through a synchronizer and a pipelined
+tree, so its effects follow it by a few cycles. If ``rst_n`` falls in cycle R
+and stays low:
 
 - every compute register, the calibration and the counters included, is
   cleared;
-- ``out_start``, ``out_valid`` and ``out_data`` are low;
+- ``out_start`` is low from cycle R+4, and ``out_valid`` and ``out_data``
+  from cycle R+5, until regions accepted after the release come out;
 - candidates and starts are ignored and not counted;
 - the ring node refuses every access that reaches it, so each executed frame
   leaves with its error flag.
@@ -265,11 +268,13 @@ start in cycle E+4 or later is accepted, and one in an earlier cycle is
 ignored without being counted. A region that was in flight when the reset
 came is lost, and none of its output slots appears.
 
-While the ring reset ``ring_rst_n`` is low, ``ring_out_frame`` and
-``ring_out_data`` are low and nothing is executed. The compute domain carries
+If the ring reset ``ring_rst_n`` falls in ring cycle r, ``ring_out_frame`` and
+``ring_out_data`` are low from ring cycle r+2 until the release below, and
+nothing is executed. The compute domain carries
 on, with its calibration. Let edge F be the first rising edge of
 ``ring_clk`` at which ``ring_rst_n`` is high. Bytes in cycle F+2 and later are
-forwarded, and a frame whose byte 0 is in cycle F+3 or later can be executed.
+forwarded, and earlier ones are dropped. A frame whose byte 0 is in cycle F+3
+or later can be executed.
 Bytes in the forwarding path when the reset came are lost, so no complete frame
 is left behind by a reset in mid-forward.
 
