@@ -72,7 +72,13 @@ module puw_pe (
     .distance (phi_distance)
   );
 
-  // An empty slot on either side enters the pipeline with a zero pT
+  // An empty slot on either side enters the pipeline as a zero pair. The
+  // distances are cleared too, so that the stale operands of an empty slot
+  // never reach the shifter.
+  logic        pair_live;
+
+  assign pair_live = chg_valid_q && neu_valid_q;
+
   logic [6:0]  eta_distance_q;
   logic [6:0]  phi_distance_q;
   logic [13:0] pt_s1_q;
@@ -85,9 +91,9 @@ module puw_pe (
       pt_s1_q <= '0;
       last_s1_q <= 1'b0;
     end else begin
-      eta_distance_q <= eta_distance;
-      phi_distance_q <= phi_distance;
-      pt_s1_q <= (chg_valid_q && neu_valid_q) ? chg_data_q[13:0] : 14'd0;
+      eta_distance_q <= pair_live ? eta_distance : 7'd0;
+      phi_distance_q <= pair_live ? phi_distance : 7'd0;
+      pt_s1_q <= pair_live ? chg_data_q[13:0] : 14'd0;
       last_s1_q <= chg_last_q;
     end
   end

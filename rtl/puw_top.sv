@@ -3,9 +3,7 @@
 // the west block, and the calibration bus runs east along the north strip.
 // The compute reset is synchronized once and fanned out through one tree
 // register and one register for each lane.
-module puw_top #(
-  parameter int COLUMNS = 3
-) (
+module puw_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         ring_clk,
@@ -157,9 +155,7 @@ module puw_top #(
 
   // Tiles
   for (genvar t = 0; t < TILES; t++) begin : u_tile
-    puw_tile #(
-      .COLUMNS (COLUMNS)
-    ) u_core (
+    puw_tile u_core (
       .clk            (clk),
       .rst_n          (lane_rst_n_q[t]),
       .wake_lane      (wake_lane[t]),

@@ -1,0 +1,2 @@
+tb/puw_ref_pkg.sv
+tb/puw_tb.sv
