@@ -15,6 +15,35 @@ sdc = ["constraints/puw_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/puw_tile_shift.sdc"]
 
+# Tile port budgets. Every tile port faces a top register a few microns away,
+# so inputs arrive 30% into the period and outputs are due 30% before its end.
+[[timing.port]]
+name = ["in_*", "cal_req_*", "wake_*", "rst_n"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["out_*", "cal_rsp_*"]
+modes = ["func"]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

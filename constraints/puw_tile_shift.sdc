@@ -1,0 +1,17 @@
+# puw_tile, scan shift mode
+
+# Shift clock, 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 300 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+source constraints/puw_environment.sdc
+
+# Port budgets
+# In shift every port gets 4 ns of the 10 ns period, as the top's pins do. Functional
+# paths stay timed at this period too, which covers the shift paths among them.
+set input_delay_max 4000
+set output_delay_max 4000
+set scan_delay_max 4000
+set enable_delay_max 4000
+source constraints/puw_tile_ports.sdc

@@ -1,0 +1,4 @@
+# Picture of a placed DEF, without the supply grid
+foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
