@@ -1,0 +1,286 @@
+# Ergene-PUW checks that sign-off does not make
+
+# The self-test runs these rules again in a child make, which may name this file twice.
+ifndef CHECKS_RULES
+CHECKS_RULES := 1
+
+CHECKS := $(BUILD)/checks
+POPPY := poppy
+LAYPNR ?= /usr/local/bin/laypnr
+YOSYS ?= yosys
+STA ?= sta
+CHECK_THREADS ?= 4
+
+.PHONY: check-scan-tile check-scan-top check-reset-rtl check-reset-tile check-reset-top \
+  check-slvt-tile check-slvt-top check-power-tile check-power-top check-layout-tile check-flat-top \
+  check-selftest check-selftest-power checks-tile
+
+# Inputs
+TILE_CHECK_NETLIST ?= $(TILE)/place/puw_tile.v
+TILE_CHECK_SPEF ?= none
+TILE_FINAL ?= $(TILE)/final
+TOP_FINAL ?= $(TOP)/final
+TOP_CHECK_NETLIST ?= $(TOP_FINAL)/puw_top.v
+TOP_BLOCK_NETLISTS ?= $(TILE_FINAL)/puw_tile.v
+TOP_TILE_INSTANCES := $(foreach t,0 1 2 3 4 5 6 7 8 9 10 11,u_tile\[$(t)\].u_core)
+POWER_TILE ?= 0
+POWER_IDLE_TEST ?= idle
+CHECK_RTL := $(sort $(wildcard rtl/*.sv))
+TILE_RTL_FILE := rtl/puw_tile.sv
+BENCH_FILES = $(shell cat tb/bench.f)
+
+# Kit views
+KIT_MODEL_DIR := $(ASAP7)/verilog/stdcell
+KIT_MODELS := $(foreach family,AO INVBUF OA SIMPLE,$(KIT_MODEL_DIR)/asap7sc7p5t_$(family)_RVT_TT_201020.v) \
+  $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+corner_libs = $(foreach vt,$(VT_TAGS),\
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+TT_LIBS := $(call corner_libs,TT)
+ICG_MODEL := tb/cells/ICGx1_ASAP7_75t_R.sv
+
+# $(call verdict,RESULT,LINE): record a failure that happened before the check could judge
+verdict = { echo "$(2) FAIL: $$reason" | tee $(1); exit 1; }
+
+# $(call source_note,SOURCE,RESULT): name the netlist or RTL that a result was measured on
+source_note = sed -i 's; \(PASS\|FAIL\)$$; source=$(1) \1;' $(2)
+
+# $(call need,RESULT,NAME,FILES): fail clearly while an input is missing
+define need
+@for file in $(3); do \
+  test -s $$file || { echo "$(2) FAIL: no $$file yet" | tee $(1); exit 1; }; \
+done
+endef
+
+# Cells from Liberty
+# These models update their flops with nonblocking assignments, so a zero-delay clock tree
+# cannot race the data behind it, as the kit's table-based models can.
+$(CHECKS)/cells/liberty_cells.v: tools/checks.mk
+	@mkdir -p $(@D)
+	@$(YOSYS) -q -p "read_liberty -ignore_miss_func $(TT_LIBS); write_verilog -noattr $@" > $(@D)/yosys.log 2>&1 \
+	  || { tail -5 $(@D)/yosys.log; rm -f $@; exit 1; }
+
+# Scan shift: $(call scan_shift,TAG,TOP,NETLISTS,CHAINS,CLOCKS,RESETS)
+# Both clocks run in phase at 100 MHz. The chains are traced from the snapshot that is simulated.
+define scan_shift
+$(call need,$(CHECKS)/scan_shift_$(1).txt,scan_shift $(2),$(3))
+@rm -rf $(CHECKS)/scan_$(1) && mkdir -p $(CHECKS)/scan_$(1)
+@cp $(3) $(CHECKS)/scan_$(1)/
+@cd $(CHECKS)/scan_$(1) && $(PYTHON) $(CURDIR)/scripts/scan_shift.py $(notdir $(3)) --top $(2) --chains $(4) --clocks $(5) --resets $(6) \
+    --include scan_dut.svh --list chains.tsv > trace.log 2>&1 \
+  || { reason="chains not traced: $$(tail -1 trace.log)"; $(call verdict,../scan_shift_$(1).txt,scan_shift $(2)); }
+@cd $(CHECKS)/scan_$(1) && $(PYTHON) $(CURDIR)/scripts/cell_aliases.py $(notdir $(3)) --top $(2) \
+    --models ../cells/liberty_cells.v $(CURDIR)/$(ICG_MODEL) --output extra_cells.v > cells.log 2>&1 \
+  || { reason="$$(tail -1 cells.log)"; $(call verdict,../scan_shift_$(1).txt,scan_shift $(2)); }
+@cd $(CHECKS)/scan_$(1) && $(POPPY) sim -I. $(CURDIR)/tb/scan_shift_tb.sv $(notdir $(3)) ../cells/liberty_cells.v \
+    $(CURDIR)/$(ICG_MODEL) extra_cells.v --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS) > sim.log 2>&1; \
+  status=$$?; grep '^scan_shift ' sim.log | tail -1 > ../scan_shift_$(1).txt; \
+  $(call source_note,$(firstword $(3)),../scan_shift_$(1).txt); \
+  grep -h -v '^scan_shift ' sim.log | grep -v warning | tail -12; cat ../scan_shift_$(1).txt; \
+  test $$status -eq 0 && grep -q ' PASS$$' ../scan_shift_$(1).txt \
+  || { reason="simulation ended with status $$status"; grep -q ' FAIL$$' ../scan_shift_$(1).txt \
+       || $(call verdict,../scan_shift_$(1).txt,scan_shift $(2)); exit 1; }
+endef
+
+check-scan-tile: $(CHECKS)/cells/liberty_cells.v
+	$(call scan_shift,tile,puw_tile,$(TILE_CHECK_NETLIST),4,clk,rst_n)
+
+check-scan-top: $(CHECKS)/cells/liberty_cells.v
+	$(call scan_shift,top,puw_top,$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS),52,clk ring_clk,rst_n ring_rst_n)
+
+# Four-state reset: $(call reset_run,TAG,LEVEL,BENCH,FILES,SOURCE)
+# Netlists run from X on the kit's cell models, with their timing checks off.
+define reset_run
+@cd $(CHECKS)/reset_$(1) && $(POPPY) sim $(4) --top $(3) --seed 1 --threads $(CHECK_THREADS) > sim.log 2>&1; \
+  status=$$?; grep '^reset ' sim.log | tail -1 | sed 's/^reset /reset_$(1) /' > ../reset_$(1).txt; \
+  $(call source_note,$(5),../reset_$(1).txt); \
+  grep -h -v '^reset ' sim.log | grep -v warning | tail -12; cat ../reset_$(1).txt; \
+  test $$status -eq 0 && grep -q ' PASS$$' ../reset_$(1).txt \
+  || { reason="simulation ended with status $$status"; grep -q ' FAIL$$' ../reset_$(1).txt \
+       || $(call verdict,../reset_$(1).txt,reset_$(1) $(2)); exit 1; }
+endef
+
+# $(call kit_cells,TAG,LEVEL,TOP,NETLISTS,RTL_MASTERS)
+define kit_cells
+@cd $(CHECKS)/reset_$(1) && $(PYTHON) $(CURDIR)/scripts/cell_aliases.py $(4) --top $(3) --models $(KIT_MODELS) \
+    --rtl-masters $(5) --output extra_cells.v > cells.log 2>&1 \
+  || { reason="$$(tail -1 cells.log)"; $(call verdict,../reset_$(1).txt,reset_$(1) $(2)); }
+endef
+
+check-reset-rtl:
+	@rm -rf $(CHECKS)/reset_rtl && mkdir -p $(CHECKS)/reset_rtl
+	$(call reset_run,rtl,puw_top,reset_top_tb,$(addprefix $(CURDIR)/,tb/reset_top_tb.sv $(CHECK_RTL) $(ICG_MODEL)),rtl)
+
+check-reset-tile:
+	$(call need,$(CHECKS)/reset_tile.txt,reset_tile puw_tile,$(TILE_CHECK_NETLIST))
+	@rm -rf $(CHECKS)/reset_tile && mkdir -p $(CHECKS)/reset_tile
+	@cp $(TILE_CHECK_NETLIST) $(CHECKS)/reset_tile/puw_tile.v
+	$(call kit_cells,tile,puw_tile,puw_tile,puw_tile.v,)
+	$(call reset_run,tile,puw_tile,reset_tile_tb,$(CURDIR)/tb/reset_tile_tb.sv puw_tile.v extra_cells.v $(KIT_MODELS) -nospecify,$(TILE_CHECK_NETLIST))
+
+check-reset-top:
+	$(call need,$(CHECKS)/reset_top.txt,reset_top puw_top,$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS))
+	@rm -rf $(CHECKS)/reset_top && mkdir -p $(CHECKS)/reset_top
+	@cp $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS) $(CHECKS)/reset_top/
+	$(call kit_cells,top,puw_top,puw_top,$(notdir $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)),)
+	$(call reset_run,top,puw_top,reset_top_tb,$(CURDIR)/tb/reset_top_tb.sv $(notdir $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)) extra_cells.v $(KIT_MODELS) -nospecify,$(TOP_CHECK_NETLIST))
+
+# SLVT share
+check-slvt-tile:
+	$(call need,$(CHECKS)/slvt_tile.txt,slvt_share puw_tile,$(TILE_CHECK_NETLIST))
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/slvt_tile.txt
+	@$(PYTHON) scripts/slvt_share.py $(TILE_CHECK_NETLIST) --top puw_tile --limit 28 --result $(CHECKS)/slvt_tile.txt; \
+	  status=$$?; $(call source_note,$(TILE_CHECK_NETLIST),$(CHECKS)/slvt_tile.txt) 2>/dev/null; \
+	  test $$status -eq 0 || { test -s $(CHECKS)/slvt_tile.txt || echo "slvt_share puw_tile FAIL: not counted" | tee $(CHECKS)/slvt_tile.txt; exit 1; }
+
+check-slvt-top:
+	$(call need,$(CHECKS)/slvt_top.txt,slvt_share puw_top,$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS))
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/slvt_top.txt
+	@$(PYTHON) scripts/slvt_share.py $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS) --top puw_top --limit 28 --result $(CHECKS)/slvt_top.txt; \
+	  status=$$?; $(call source_note,$(TOP_CHECK_NETLIST),$(CHECKS)/slvt_top.txt) 2>/dev/null; \
+	  test $$status -eq 0 || { test -s $(CHECKS)/slvt_top.txt || echo "slvt_share puw_top FAIL: not counted" | tee $(CHECKS)/slvt_top.txt; exit 1; }
+
+# Idle power of the tile against full load: $(call idle_power,TAG,NETLIST)
+# The top's bench runs with every tile as the netlist. Registers start at zero, as in a
+# two-state run, because the power analysis counts a change to or from X as half a
+# transition and an X level as low.
+POWER_SCOPE = power_dump_tb/bench/dut/u_tile[$(POWER_TILE)]/u_core
+
+# $(call power_run,TAG,TEST)
+define power_run
+@cd $(CHECKS)/power_$(1) && $(POPPY) sim -f files.f --top power_dump_tb --seed 1 --threads $(CHECK_THREADS) --x-initial 0 \
+    +define+POWER_TILE=$(POWER_TILE) +test=$(2) +vcd=$(2).vcd > $(2).log 2>&1 \
+  || { reason="the $(2) run failed: $$(grep -m1 -E 'MISMATCH|ERROR|error' $(2).log)"; $(call verdict,../power_$(1).txt,idle_power puw_tile); }
+@cd $(CHECKS)/power_$(1) && $(PYTHON) $(CURDIR)/scripts/vcd_window.py $(2).vcd $(2)_window.vcd --log $(2).log \
+    --start $(2)_start_ns --end $(2)_end_ns > $(2)_window.log 2>&1 \
+  || { reason="$$(tail -1 $(2)_window.log)"; $(call verdict,../power_$(1).txt,idle_power puw_tile); }
+@cat $(CHECKS)/power_$(1)/$(2)_window.log
+@rm -f $(CHECKS)/power_$(1)/$(2).vcd
+endef
+
+define idle_power
+$(call need,$(CHECKS)/power_$(1).txt,idle_power puw_tile,$(2))
+@rm -rf $(CHECKS)/power_$(1) && mkdir -p $(CHECKS)/power_$(1)
+@cp $(2) $(CHECKS)/power_$(1)/netlist.v
+@$(PYTHON) scripts/netlist_parameters.py $(CHECKS)/power_$(1)/netlist.v $(CHECKS)/power_$(1)/puw_tile.v \
+  --module puw_tile --parameter COLUMNS=3
+@cd $(CHECKS)/power_$(1) && $(PYTHON) $(CURDIR)/scripts/cell_aliases.py puw_tile.v --top puw_tile \
+    --models ../cells/liberty_cells.v $(CURDIR)/$(ICG_MODEL) --output extra_cells.v > cells.log 2>&1 \
+  || { reason="$$(tail -1 cells.log)"; $(call verdict,../power_$(1).txt,idle_power puw_tile); }
+@printf '%s\n' $(addprefix $(CURDIR)/,$(filter-out $(TILE_RTL_FILE),$(CHECK_RTL)) $(ICG_MODEL)) \
+  puw_tile.v ../cells/liberty_cells.v extra_cells.v \
+  $(addprefix $(CURDIR)/,$(BENCH_FILES) tb/power_dump_tb.sv) > $(CHECKS)/power_$(1)/files.f
+$(call power_run,$(1),workload)
+$(call power_run,$(1),$(POWER_IDLE_TEST))
+@POWER_TOP=puw_tile POWER_SCOPE='$(POWER_SCOPE)' POWER_LIBS="$(TT_LIBS)" POWER_NETLIST=$(CHECKS)/power_$(1)/netlist.v \
+  POWER_SDC=constraints/puw_tile_func.sdc POWER_SPEF=$(TILE_CHECK_SPEF) POWER_FULL_VCD=$(CHECKS)/power_$(1)/workload_window.vcd \
+  POWER_IDLE_VCD=$(CHECKS)/power_$(1)/$(POWER_IDLE_TEST)_window.vcd POWER_LIMIT_PCT=15 POWER_THREADS=$(CHECK_THREADS) \
+  POWER_RESULT=$(CHECKS)/power_$(1).txt $(STA) -no_init -exit scripts/idle_power.tcl > $(CHECKS)/power_$(1)/sta.log 2>&1; \
+  status=$$?; $(call source_note,$(2),$(CHECKS)/power_$(1).txt) 2>/dev/null; cat $(CHECKS)/power_$(1).txt; \
+  test $$status -eq 0 && grep -q ' PASS$$' $(CHECKS)/power_$(1).txt \
+  || { reason="$$(grep -h -m1 'idle power:' $(CHECKS)/power_$(1)/sta.log || echo power analysis ended with status $$status)"; \
+       grep -q ' FAIL$$' $(CHECKS)/power_$(1).txt 2>/dev/null || $(call verdict,$(CHECKS)/power_$(1).txt,idle_power puw_tile); exit 1; }
+endef
+
+check-power-tile: $(CHECKS)/cells/liberty_cells.v
+	$(call idle_power,tile,$(TILE_CHECK_NETLIST))
+
+check-power-top:
+	@mkdir -p $(CHECKS)
+	@echo "idle_power puw_top FAIL: the top has no routed netlist yet, and its bench window is still to be chosen" \
+	  | tee $(CHECKS)/power_top.txt; exit 1
+
+# Tile layout figures, once the routed tile exists
+# Utilization counts logic cells over the core rows. The clock tree is timed at each corner
+# on the routed netlist and its parasitics.
+TILE_FINAL_DEF ?= $(TILE_FINAL)/puw_tile.def
+TILE_FINAL_NETLIST ?= $(TILE_FINAL)/puw_tile.v
+# One extraction serves every corner unless TILE_SPEF_slow and the like name others.
+tile_spef = $(or $(TILE_SPEF_$(1)),$(TILE_FINAL)/puw_tile.spef)
+top_spef = $(or $(TOP_SPEF_$(1)),$(TOP_FINAL)/puw_top.spef)
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# $(call clock_corner,CORNER)
+define clock_corner
+@CLOCK_TOP=puw_tile CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs,$(call corner_tag,$(1)))" \
+  CLOCK_NETLIST=$(TILE_FINAL_NETLIST) CLOCK_SDC=constraints/puw_tile_func.sdc CLOCK_SPEF=$(call tile_spef,$(1)) \
+  CLOCK_THREADS=$(CHECK_THREADS) CLOCK_RESULT=$(CHECKS)/clock_tile_$(1).txt \
+  $(STA) -no_init -exit scripts/tile_clock.tcl > $(CHECKS)/layout_tile/clock_$(1).log 2>&1; \
+  status=$$?; grep -h '^clock_tree\|clock tree:' $(CHECKS)/layout_tile/clock_$(1).log; \
+  test $$status -eq 0 || { reason="$$(grep -h -m1 -E 'clock tree:|Error' $(CHECKS)/layout_tile/clock_$(1).log)"; \
+    grep -q ' FAIL$$' $(CHECKS)/clock_tile_$(1).txt 2>/dev/null || $(call verdict,$(CHECKS)/clock_tile_$(1).txt,clock_tree puw_tile $(1)); exit 1; }
+endef
+
+check-layout-tile:
+	$(call need,$(CHECKS)/utilization_tile.txt,utilization puw_tile,$(TILE_FINAL_DEF) $(TILE_FINAL_NETLIST) \
+	  $(foreach corner,slow typical fast,$(call tile_spef,$(corner))))
+	@rm -rf $(CHECKS)/layout_tile && mkdir -p $(CHECKS)/layout_tile
+	@$(PYTHON) scripts/utilization.py $(TILE_FINAL_DEF) --name puw_tile --lef $(KIT_LEFS) --result $(CHECKS)/utilization_tile.txt \
+	  || { echo "utilization puw_tile FAIL: not measured" | tee $(CHECKS)/utilization_tile.txt; exit 1; }
+	$(call clock_corner,slow)
+	$(call clock_corner,typical)
+	$(call clock_corner,fast)
+
+# Flat timing of the top with the tiles' netlists and parasitics, setup slow and hold fast
+# $(call flat_corner,CORNER,CHECKS)
+define flat_corner
+@FLAT_TOP=puw_top FLAT_CORNER=$(1) FLAT_CHECKS=$(2) FLAT_LIBS="$(call corner_libs,$(call corner_tag,$(1)))" \
+  FLAT_NETLISTS="$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)" FLAT_SDC=constraints/puw_top_func.sdc \
+  FLAT_TOP_SPEF=$(call top_spef,$(1)) FLAT_BLOCK_SPEF=$(call tile_spef,$(1)) \
+  FLAT_BLOCK_INSTANCES='$(TOP_TILE_INSTANCES)' FLAT_THREADS=$(CHECK_THREADS) \
+  FLAT_REPORT=$(CHECKS)/flat_top/paths_$(1).rpt FLAT_RESULT=$(CHECKS)/flat_top_$(1).txt \
+  $(LAYPNR) -threads $(CHECK_THREADS) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_top/$(1).log 2>&1; \
+  status=$$?; grep -h '^flat_timing\|flat timing:' $(CHECKS)/flat_top/$(1).log; \
+  test $$status -eq 0 || { reason="$$(grep -h -m1 -E 'flat timing:|Error' $(CHECKS)/flat_top/$(1).log)"; \
+    grep -q ' FAIL$$' $(CHECKS)/flat_top_$(1).txt 2>/dev/null || $(call verdict,$(CHECKS)/flat_top_$(1).txt,flat_timing puw_top $(1)); exit 1; }
+endef
+
+check-flat-top:
+	$(call need,$(CHECKS)/flat_top_slow.txt,flat_timing puw_top,$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS) \
+	  $(foreach corner,slow fast,$(call top_spef,$(corner)) $(call tile_spef,$(corner))))
+	@rm -rf $(CHECKS)/flat_top && mkdir -p $(CHECKS)/flat_top
+	$(call flat_corner,slow,setup)
+	$(call flat_corner,fast,hold)
+
+# The checks on faulty inputs: each must fail, or the self-test does
+SELFTEST := $(CHECKS)/selftest
+
+# $(call must_fail,NAME,TARGET VARIABLES)
+define must_fail
+@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tools/checks.mk $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+  echo "$(1): the check passed a faulty input" | tee -a $(SELFTEST)/result.txt; exit 1; \
+else echo "$(1): failed as it must ($$(grep -h -m1 -E 'FAIL|broken|forks' $(SELFTEST)/$(1).log))" | tee -a $(SELFTEST)/result.txt; fi
+endef
+
+check-selftest: $(CHECKS)/cells/liberty_cells.v
+	$(call need,$(CHECKS)/selftest.txt,selftest,$(TILE_CHECK_NETLIST))
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/rtl
+	@cp $(TILE_CHECK_NETLIST) $(SELFTEST)/good.v
+	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST)/good.v $(SELFTEST)/cut_chain.v --cut-chain 700
+	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST)/good.v $(SELFTEST)/stuck_capture.v --stuck-capture 700
+	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST)/good.v $(SELFTEST)/lost_reset.v --lost-reset u_cal.cal_rsp_valid
+	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST)/good.v $(SELFTEST)/all_slvt.v --all-slvt
+	@sed 's/if (!rst_n)/if (1'"'"'b0)/' rtl/puw_ring_node.sv > $(SELFTEST)/rtl/puw_ring_node.sv
+	$(call must_fail,scan_cut_chain,check-scan-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/cut_chain.v)
+	$(call must_fail,scan_stuck_capture,check-scan-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/stuck_capture.v)
+	$(call must_fail,reset_lost_reset,check-reset-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/lost_reset.v)
+	$(call must_fail,reset_rtl_ring_node,check-reset-rtl CHECKS=$(SELFTEST) \
+	  CHECK_RTL="$(filter-out rtl/puw_ring_node.sv,$(CHECK_RTL)) $(SELFTEST)/rtl/puw_ring_node.sv")
+	$(call must_fail,slvt_all_slvt,check-slvt-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/all_slvt.v)
+	@echo "selftest: 5 faulty inputs, 5 failures PASS" | tee $(CHECKS)/selftest.txt
+
+# The busy tile's activity stands in for the idle window. Slow: the gate-level runs take minutes.
+check-selftest-power: $(CHECKS)/cells/liberty_cells.v
+	$(call need,$(CHECKS)/selftest_power.txt,selftest_power,$(TILE_CHECK_NETLIST))
+	@mkdir -p $(SELFTEST)
+	$(call must_fail,power_busy_idle,check-power-tile CHECKS=$(SELFTEST) POWER_IDLE_TEST=workload)
+	@echo "selftest_power: 1 faulty input, 1 failure PASS" | tee $(CHECKS)/selftest_power.txt
+
+checks-tile: check-scan-tile check-reset-rtl check-reset-tile check-slvt-tile check-power-tile check-selftest
+
+endif
