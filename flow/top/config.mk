@@ -1,0 +1,61 @@
+# ORFS settings of the top level
+
+export DESIGN_NAME = puw_top
+export DESIGN_NICKNAME = puw_top
+export PLATFORM = asap7
+export PUW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export SDC_FILE = $(PUW_ROOT)/constraints/puw_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export VERILOG_FILES = $(PUW_ROOT)/rtl/puw_top.sv
+
+# Tile views
+# One folder holds the tile's LEF, its Liberty for each corner and, once routed, its GDS.
+export TILE_VIEWS ?= $(PUW_ROOT)/build/top/tile_views
+TILE_VIEW_DIR := $(abspath $(TILE_VIEWS))
+export ADDITIONAL_LEFS += $(TILE_VIEW_DIR)/puw_tile.lef
+export ADDITIONAL_GDS = $(wildcard $(TILE_VIEW_DIR)/puw_tile.gds)
+export GDS_ALLOW_EMPTY = puw_tile
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/puw_tile_slow.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/puw_tile_fast.lib
+
+# Floorplan
+export TOP_STRIP_ROWS = 40
+export TOP_CHANNEL_SITES = 40
+export TOP_WEST_MIN_WIDTH = 10.0
+export TOP_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(PUW_ROOT)/flow/top/outline.tcl
+export FOOTPRINT_TCL = $(PUW_ROOT)/flow/top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PUW_ROOT)/flow/tile/scan_swap.tcl
+export MACRO_PLACE_HALO = 1.08 0.54
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(PUW_ROOT)/flow/top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PUW_ROOT)/flow/top/fences.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PUW_ROOT)/flow/top/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PUW_ROOT)/flow/top/placed.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(PUW_ROOT)/flow/top/clock.tcl
+export POST_CTS_TCL = $(PUW_ROOT)/flow/top/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Sign-off views
+export PRE_FINAL_REPORT_TCL = $(PUW_ROOT)/flow/top/final.tcl
+export SKIP_REPORT_METRICS = 1

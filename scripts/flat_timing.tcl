@@ -1,0 +1,65 @@
+# Flat timing of a top with its hardened blocks, each block's parasitics read at its instances
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default ne ""} { return $default }
+  puts stderr "flat timing: $name is not set"
+  exit 1
+}
+
+proc fail {text} {
+  puts stderr "flat timing: $text"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file exists $path]} { fail "no file $path" }
+  return $path
+}
+
+set top [setting FLAT_TOP]
+set corner [setting FLAT_CORNER]
+set block_spef [setting FLAT_BLOCK_SPEF]
+set top_spef [setting FLAT_TOP_SPEF]
+set instances [setting FLAT_BLOCK_INSTANCES]
+sta::set_thread_count [setting FLAT_THREADS 4]
+
+foreach library [setting FLAT_LIBS] { read_liberty $library }
+foreach netlist [setting FLAT_NETLISTS] { read_verilog [need_file $netlist] }
+link_design $top
+read_sdc [need_file [setting FLAT_SDC]]
+set_propagated_clock [all_clocks]
+
+# Parasitics, the top's first and then one copy of the block's for each instance
+# A level not yet routed takes "none" and is timed on pin loads alone, and the result says so.
+foreach instance $instances {
+  if {[get_cells -quiet $instance] eq ""} { fail "no instance $instance in $top" }
+}
+if {$top_spef ne "none"} { read_spef [need_file $top_spef] }
+if {$block_spef ne "none"} {
+  foreach instance $instances { read_spef -path $instance [need_file $block_spef] }
+}
+
+# Slack at both checks, with the paths that set them kept beside the result
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set setup_total [sta::total_negative_slack -max]
+foreach value [list $setup $hold $setup_total] {
+  if {![string is double -strict $value]} { fail "no slack at $corner" }
+}
+set report [setting FLAT_REPORT]
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
+
+# Time in the libraries' unit, picoseconds on this kit
+set checked [split [setting FLAT_CHECKS "setup hold"]]
+set verdict PASS
+if {"setup" in $checked && $setup < 0} { set verdict FAIL }
+if {"hold" in $checked && $hold < 0} { set verdict FAIL }
+set line [format "flat_timing %s corner=%s parasitics=%s blocks=%d setup_wns_ps=%.1f setup_tns_ps=%.1f hold_wns_ps=%.1f judged=%s %s" \
+  $top $corner [file tail $top_spef],[file tail $block_spef] [llength $instances] $setup $setup_total $hold [join $checked ,] $verdict]
+puts $line
+set handle [open [setting FLAT_RESULT] w]
+puts $handle $line
+close $handle
+if {$verdict ne "PASS"} { exit 1 }
