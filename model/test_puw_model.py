@@ -210,5 +210,59 @@ def test_vectors_are_current(tmp_path):
         assert filecmp.cmp(tmp_path / name, os.path.join(CASES, name), shallow=False), name
 
 
+def read_hex(name):
+    with open(os.path.join(CASES, name)) as f:
+        return [int(line, 16) for line in f if line.strip() and not line.startswith("//")]
+
+
+def vector_node():
+    node = pm.Node()
+    writes = read_hex("random_writes.hex")
+    for word in writes[1:1 + writes[0]]:
+        node.answer(pm.frame(word >> 32, True, word & 0xFFFFFFFF))
+    return node
+
+
+def vector_regions():
+    words = read_hex("random_regions.hex")
+    for r in range(words[0]):
+        base = 1 + 37 * r
+        header = words[base]
+        charged = [(bool(header >> c & 1), words[base + 13 + c]) for c in range(12)]
+        yield (header >> 40, (header >> 32) & 3, (header >> 12) & 0xFFF, words[base + 1:base + 13], charged)
+
+
+def test_vectors_calibrate_every_register_of_every_tile():
+    writes = read_hex("random_writes.hex")
+    written = {word >> 32 for word in writes[1:1 + writes[0]]}
+    for tile in range(pm.LANES):
+        assert {(tile << 12) | a for a in pm.REGISTER_ADDRESSES} <= written
+    for regs in vector_node().tiles:
+        for sets in regs.sets:
+            assert all(abs(pm.signed(entry >> 24, 8)) >= 16 for entry in sets)
+
+
+def test_vectors_weight_follows_one_step_of_l():
+    # Most weighted neutrals must change their output for one step of L
+    # either way, so that a small error in one contribution shows.
+    node = vector_node()
+    seen, moved = [0] * pm.LANES, [0] * pm.LANES
+    for lane, group, valid, neutrals, charged in vector_regions():
+        regs = node.tiles[lane]
+        for s, word in enumerate(neutrals):
+            if not valid >> s & 1:
+                continue
+            code = pm.log2_code(pm.row_sum(word, charged, regs.annulus_min, regs.annulus_max))
+            k = pm.eta_bin(pm.signed(regs.center[group], 12), pm.eta_of(word), regs.edges[group])
+            entry = regs.sets[group][k]
+            slopes = (pm.signed(entry >> 24, 8), pm.signed(entry >> 16, 8), (entry >> 8) & 0xFF, entry & 0xFF)
+            pt = pm.pt_of(word)
+            outputs = {(pt * pm.weight(code + step, pt, *slopes)) >> 8 for step in (-1, 0, 1)}
+            seen[lane] += 1
+            moved[lane] += len(outputs) == 3
+    for lane in range(pm.LANES):
+        assert seen[lane] >= 60 and moved[lane] >= 0.3 * seen[lane], (lane, seen[lane], moved[lane])
+
+
 if __name__ == "__main__":
     raise SystemExit(pytest.main([__file__]))

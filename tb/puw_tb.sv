@@ -7,20 +7,25 @@ module puw_tb;
   localparam int DEPTH       = 64;
   localparam int REGIONS     = 8;
   localparam int VERSIONS    = 16;
-  localparam int GRACE       = 6;
+  localparam int START_CUT   = 4;
+  localparam int SLOT_CUT    = 5;
   localparam int MAX_REPORTS = 40;
-  localparam int WATCHDOG_NS = 60000;
+  localparam int WATCHDOG_NS = 200000;
 
   localparam int GEN_IDLE   = 0;
   localparam int GEN_RANDOM = 1;
   localparam int GEN_EMPTY  = 2;
   localparam int GEN_FILE   = 3;
 
+  localparam int READ_BACK [5] = '{1, 6, 13, 20, 33};
+
   localparam int KIND_EMPTY      = 0;
   localparam int KIND_FULL       = 1;
   localparam int KIND_SATURATING = 2;
   localparam int KIND_EXTREME    = 3;
   localparam int KIND_TYPICAL    = 4;
+  localparam int KIND_CLUSTER    = 5;
+  localparam int KIND_LIGHT      = 6;
 
   // Ports
   logic          clk;
@@ -92,6 +97,7 @@ module puw_tb;
   int      checked_window;
   int      frames_executed;
   int      frames_failed;
+  int      reset_edges [4];
 
   function automatic logic [31:0] rand32();
     rng_state = next_random(rng_state);
@@ -292,9 +298,79 @@ module puw_tb;
     return 1'b0;
   endfunction
 
+  // Stimulus reach, per lane: leading one and mantissa of counted pairs,
+  // slot pairs counted at a short distance, and group and bin of neutrals
+  // weighted with a nonzero slope
+  bit seen_scale [LANES][15][4];
+  bit seen_pair  [LANES][SLOTS][SLOTS];
+  bit seen_bin   [LANES][4][4];
+
+  function automatic void note_stimulus(int t, int r, int s);
+    word_t neutral, charged;
+    int    dr2, p, g, base, k;
+    neutral = region_neu[t][r % REGIONS][s];
+    for (int c = 0; c < SLOTS; c++) begin
+      if (region_cv[t][r % REGIONS][c]) begin
+        charged = region_chg[t][r % REGIONS][c];
+        dr2 = delta_r2(neutral, charged);
+        if (dr2 > int'(cal_now(t, 0)) && dr2 <= int'(cal_now(t, 1)) && pt_of(charged) != 0) begin
+          p = lead_one(longint'(dr2));
+          seen_scale[t][p][((dr2 << 2) >> p) & 3] = 1'b1;
+          if (p < 9) seen_pair[t][s][c] = 1'b1;
+        end
+      end
+    end
+    g = region_group[t][r % REGIONS];
+    base = 2 + 8 * g;
+    k = eta_bin(int'($signed(cal_now(t, base)[11:0])), eta_of(neutral), int'(cal_now(t, base + 1)),
+                int'(cal_now(t, base + 2)), int'(cal_now(t, base + 3)));
+    if (cal_now(t, base + 4 + k)[31:24] != 0) seen_bin[t][g][k] = 1'b1;
+  endfunction
+
+  // Whether some pair inside the lane's annulus has leading one p and mantissa m
+  function automatic bit scale_reachable(int t, int p, int m);
+    int dr2;
+    for (int de = 0; de < 128; de++)
+      for (int dp = de; dp < 128; dp++) begin
+        dr2 = de * de + dp * dp;
+        if (dr2 > int'(cal_now(t, 0)) && dr2 <= int'(cal_now(t, 1)) && lead_one(longint'(dr2)) == p
+            && (((dr2 << 2) >> p) & 3) == m)
+          return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void expect_reach();
+    int scales, scale_goal, pairs, bin_total;
+    scales = 0;
+    scale_goal = 0;
+    pairs = 0;
+    bin_total = 0;
+    for (int t = 0; t < LANES; t++) begin
+      for (int p = 0; p < 15; p++)
+        for (int m = 0; m < 4; m++)
+          if (scale_reachable(t, p, m)) begin
+            scale_goal++;
+            scales += seen_scale[t][p][m];
+            if (!seen_scale[t][p][m]) $display("reach: lane %0d, no pair with p %0d m %0d", t, p, m);
+          end
+      for (int n = 0; n < SLOTS; n++) for (int c = 0; c < SLOTS; c++) pairs += seen_pair[t][n][c];
+      for (int g = 0; g < 4; g++)
+        for (int k = 0; k < 4; k++) begin
+          bin_total += seen_bin[t][g][k];
+          if (!seen_bin[t][g][k]) $display("reach: lane %0d, no neutral in group %0d bin %0d", t, g, k);
+        end
+    end
+    $display("reach: %0d of %0d dR2 scales, %0d of %0d close slot pairs, %0d of %0d groups and bins",
+             scales, scale_goal, pairs, LANES * SLOTS * SLOTS, bin_total, LANES * 16);
+    expect_count("dR2 scales", scales, scale_goal);
+    expect_count("close slot pairs", pairs, LANES * SLOTS * SLOTS);
+    expect_count("groups and bins", bin_total, LANES * 16);
+  endfunction
+
   function automatic void check_lane(int t);
     int          source, index, r, s, latency;
-    bit          owned, lost, in_grace, zero_out, ok;
+    bit          owned, lost, ok;
     logic        exp_start, exp_valid;
     logic        got_start, got_valid;
     word_t       got_data, shown;
@@ -316,19 +392,18 @@ module puw_tb;
       end
     end
     lost = owned && region_epoch[t][r % REGIONS] != epoch;
-    in_grace = cycle <= reset_fall_cycle + GRACE;
-    exp_start = owned && !lost && s == 0;
-    exp_valid = owned && !lost && region_nv[t][r % REGIONS][s];
-    zero_out = got_start === 1'b0 && got_valid === 1'b0 && got_data === '0;
+    exp_start = owned && s == 0;
+    exp_valid = owned && region_nv[t][r % REGIONS][s];
 
-    // Outputs in the first cycles of a reset may still show a lost region.
-    if (lost && in_grace && !zero_out) begin
-      exp_start = s == 0;
-      exp_valid = region_nv[t][r % REGIONS][s];
-    end else if (lost && !zero_out) begin
-      report_error($sformatf("cycle %0d lane %0d: output of a region lost in reset: start %b valid %b data %h",
-                             cycle, t, got_start, got_valid, got_data));
-      return;
+    // A region lost in a reset still shows its start up to cycle R+3 and
+    // its slots up to R+4, and nothing after that.
+    if (lost) begin
+      if (exp_start && cycle - reset_fall_cycle == START_CUT - 1) reset_edges[0]++;
+      if (exp_start && cycle - reset_fall_cycle == START_CUT) reset_edges[1]++;
+      if (exp_valid && cycle - reset_fall_cycle == SLOT_CUT - 1) reset_edges[2]++;
+      if (exp_valid && cycle - reset_fall_cycle == SLOT_CUT) reset_edges[3]++;
+      exp_start = exp_start && cycle < reset_fall_cycle + START_CUT;
+      exp_valid = exp_valid && cycle < reset_fall_cycle + SLOT_CUT;
     end
 
     if (got_start !== exp_start || got_valid !== exp_valid) begin
@@ -338,6 +413,7 @@ module puw_tb;
       report_error($sformatf("cycle %0d lane %0d: out_data %h while out_valid is low", cycle, t, got_data));
     end else if (exp_valid) begin
       ok = neutral_matches(t, r, s, got_data, shown);
+      if (!lost) note_stimulus(t, r, s);
       checked_valid++;
       if (got_data[13:0] != 0) checked_nonzero++;
       if (!ok) report_error($sformatf("cycle %0d lane %0d region start %0d slot %0d group %0d: out_data %h, expected %h",
@@ -372,6 +448,7 @@ module puw_tb;
   int          gen_length [LANES];
   int          gen_from_cycle [LANES];
   int          gen_group_mask [LANES];
+  bit          gen_dense;
   int          gen_group [LANES];
   int          gen_file_next [LANES];
   word_t       gen_neu [LANES][SLOTS];
@@ -383,8 +460,8 @@ module puw_tb;
   logic [11:0] force_chg;
   logic [1:0]  force_group;
 
-  logic [63:0] file_writes [0:255];
-  logic [63:0] file_regions [0:4095];
+  logic [63:0] file_writes [0:511];
+  logic [63:0] file_regions [0:8191];
   int          file_region_total;
 
   function automatic word_t make_word(int pt, int eta, int phi);
@@ -420,8 +497,63 @@ module puw_tb;
     return make_word(pt, eta, phi);
   endfunction
 
+  // Candidates gathered around a few centres, so that pair distances reach
+  // every scale of dR2 instead of clipping at 127 on both axes.
+  int cluster_count;
+  int cluster_eta [3];
+  int cluster_phi [3];
+
+  function automatic int neutral_pt();
+    case (rand_below(8))
+      0:       return rand_below(64);
+      1, 2:    return rand_below(1024);
+      3:       return rand_below(2) == 0 ? 16383 : rand_below(16384);
+      default: return 1024 + rand_below(15360);
+    endcase
+  endfunction
+
+  function automatic int charged_pt();
+    case (rand_below(4))
+      0:       return rand_below(32);
+      3:       return rand_below(16384);
+      default: return rand_below(800);
+    endcase
+  endfunction
+
+  function automatic int near(int centre, int spread);
+    int value;
+    value = centre + rand_below(2 * spread + 1) - spread;
+    if (value < -512) value = -512;
+    if (value > 511) value = 511;
+    return value;
+  endfunction
+
+  function automatic word_t cluster_word(int pt);
+    int c, spread, eta, phi;
+    c = rand_below(cluster_count);
+    case (rand_below(16))
+      0, 1:             spread = 1;
+      2, 3:             spread = 3;
+      4, 5:             spread = 6;
+      6, 7:             spread = 12;
+      8, 9, 10, 11, 12: spread = 40;
+      13, 14:           spread = 127;
+      default:          spread = -1;
+    endcase
+    if (spread < 0) begin
+      eta = pick(-512, 511, -1, 0);
+      phi = pick(-512, 511, 0, 1);
+      if (eta == -1000) eta = rand_below(1024) - 512;
+      if (phi == -1000) phi = rand_below(1024) - 512;
+    end else begin
+      eta = near(cluster_eta[c], spread);
+      phi = near(cluster_phi[c], spread);
+    end
+    return make_word(pt, eta, phi);
+  endfunction
+
   function automatic void new_region(int t);
-    int kind, fill, step, eta, phi, base, g;
+    int kind, fill, step, eta, phi, base, g, centre;
     logic [63:0] header;
     gen_nv[t] = '0;
     gen_cv[t] = '0;
@@ -453,10 +585,42 @@ module puw_tb;
         gen_file_next[t]++;
       end
     end else begin
-      kind = rand_below(8);
-      if (kind > KIND_TYPICAL) kind = KIND_TYPICAL;
+      kind = gen_dense ? KIND_FULL : rand_below(12);
+      if (kind > KIND_CLUSTER) kind = kind < 9 ? KIND_CLUSTER : KIND_LIGHT;
       case (kind)
         KIND_EMPTY: ;
+        KIND_CLUSTER: begin
+          cluster_count = 1 + rand_below(3);
+          for (int c = 0; c < cluster_count; c++) begin
+            cluster_eta[c] = rand_below(2) == 0 ? rand_below(201) - 100 : rand_below(601) - 300;
+            cluster_phi[c] = rand_below(601) - 300;
+          end
+          for (int s = 0; s < SLOTS; s++) begin
+            gen_nv[t][s] = rand_below(100) < 85;
+            gen_cv[t][s] = rand_below(100) < 80;
+            if (gen_nv[t][s]) gen_neu[t][s] = cluster_word(neutral_pt());
+            if (gen_cv[t][s]) gen_chg[t][s] = cluster_word(charged_pt());
+          end
+        end
+        // Few soft charged at centres far apart, each neutral close to one
+        // of them, so that a single pair sets the row sum and a small error
+        // in its contribution moves L
+        KIND_LIGHT: begin
+          eta = rand_below(201) - 100;
+          for (int c = 0; c < 3; c++) begin
+            cluster_eta[c] = eta + 130 * (c - 1);
+            cluster_phi[c] = rand_below(601) - 300;
+          end
+          for (int s = 0; s < SLOTS; s++) begin
+            centre = rand_below(3);
+            gen_nv[t][s] = rand_below(100) < 85;
+            gen_neu[t][s] = make_word(neutral_pt(), near(cluster_eta[centre], 12), near(cluster_phi[centre], 12));
+            centre = rand_below(3);
+            gen_cv[t][s] = rand_below(100) < 25;
+            gen_chg[t][s] = make_word(rand_below(5) == 0 ? rand_below(32) : 1 + rand_below(4),
+                                      near(cluster_eta[centre], 2), near(cluster_phi[centre], 2));
+          end
+        end
         KIND_SATURATING: begin
           step = 1;
           while (step * step <= int'(cal_now(t, 0))) step++;
@@ -572,6 +736,7 @@ module puw_tb;
   bit         ring_in_reset;
   int         ring_check_from;
   realtime    ring_release_ns;
+  bit         ring_cut_in_traffic;
 
   function automatic void ring_execute(int a);
     logic [7:0]  b [8];
@@ -708,9 +873,13 @@ module puw_tb;
     ring_in_reset = 1'b1;
     ring_forward_from = 32'h7fff_ffff;
     ring_execute_from = 32'h7fff_ffff;
-    for (int i = 0; i < DEPTH; i++) begin
-      ring_exp_frame[i] = 1'b0;
-      ring_exp_data[i] = '0;
+    ring_cut_in_traffic = ring_exp_frame[(ring_cycle + 1) % DEPTH] && ring_exp_data[(ring_cycle + 1) % DEPTH] != 0
+                          && ring_exp_frame[(ring_cycle + 2) % DEPTH] && ring_exp_data[(ring_cycle + 2) % DEPTH] != 0;
+
+    // The reset falls in ring cycle r: ring_out still carries cycles r and r+1.
+    for (int i = 2; i < DEPTH; i++) begin
+      ring_exp_frame[(ring_cycle + i) % DEPTH] = 1'b0;
+      ring_exp_data[(ring_cycle + i) % DEPTH] = '0;
     end
   endtask
 
@@ -786,16 +955,51 @@ module puw_tb;
   // ---------------------------------------------------------------------------
   // Runs
 
+  // Slopes steep enough that one step of L moves the weight, with the
+  // weight mostly inside 0 to 255
+  function automatic logic [31:0] sensitive_set();
+    int a, z_log;
+    case (rand_below(5))
+      0, 1: begin a = 16 + rand_below(8);   z_log = rand_below(24);       end
+      2:    begin a = 32 + rand_below(16);  z_log = 60 + rand_below(60);  end
+      3:    begin a = 64 + rand_below(48);  z_log = 100 + rand_below(80); end
+      default: begin a = -16 - rand_below(8); z_log = 225 + rand_below(30); end
+    endcase
+    return set_word(a, rand_below(9) - 4, z_log, rand_below(256));
+  endfunction
+
+  // Every calibration register of every tile, tiles interleaved
+  task automatic write_calibration();
+    int edges [3];
+    int swap, base;
+    for (int t = 0; t < LANES; t++) ring_write(16'(t << 12 | 'h000), t % 2 == 0 ? 0 : t / 2 % 4);
+    for (int t = 0; t < LANES; t++) ring_write(16'(t << 12 | 'h001), 32767 - 400 * t);
+    for (int g = 0; g < 4; g++) begin
+      for (int t = 0; t < LANES; t++) begin
+        base = 'h100 + 16 * g;
+        edges[0] = 10 + rand_below(40);
+        edges[1] = 70 + rand_below(50);
+        edges[2] = 150 + rand_below(100);
+        swap = rand_below(3);
+        {edges[swap], edges[2 - swap]} = {edges[2 - swap], edges[swap]};
+        ring_write(16'(t << 12 | base), 32'(rand_below(161) - 80));
+        for (int i = 0; i < 3; i++) ring_write(16'(t << 12 | base + 1 + i), edges[i]);
+        for (int k = 0; k < 4; k++) ring_write(16'(t << 12 | base + 4 + k), sensitive_set());
+      end
+    end
+  endtask
+
   task automatic run_workload();
-    for (int t = 0; t < LANES; t++) ring_write(16'(t << 12 | 'h000), 2 + t);
-    for (int t = 0; t < LANES; t++) ring_write(16'(t << 12 | 'h001), 6000 + 500 * t);
-    for (int t = 0; t < LANES; t++) ring_write(16'(t << 12 | 'h107), set_word(12 + t, 6, 120, 4));
+    write_calibration();
+    foreach (READ_BACK[i])
+      for (int t = 0; t < LANES; t++) ring_read(16'(t << 12) | 16'(reg_address(READ_BACK[i])));
     ring_drain();
 
     window_start_ns = $realtime;
-    lanes('1, GEN_RANDOM, 40, SLOTS);
+    lanes('1, GEN_RANDOM, 80, SLOTS, 'hF);
     lanes_drain();
     window_end_ns = $realtime;
+    expect_reach();
 
     if (max_interval != SLOTS) report_error($sformatf("region interval %0d cycles, expected %0d", max_interval, SLOTS));
     expect_count("back-to-back output intervals", intervals_seen, 12 * 30);
@@ -809,6 +1013,7 @@ module puw_tb;
   // the design.
   task automatic run_random();
     int          total, base, tile;
+    int          file_count [LANES];
     cal_t        cal;
     words_t      charged;
     word_t       expected, got;
@@ -818,7 +1023,7 @@ module puw_tb;
     $readmemh("tests/cases/random_regions.hex", file_regions);
     total = int'(file_writes[0]);
     file_region_total = int'(file_regions[0]);
-    if (total < 1 || total > 255 || file_region_total < 1 || file_region_total > 110)
+    if (total < 1 || total > 511 || file_region_total < 1 || file_region_total > 220)
       report_error("vector files missing or malformed");
     for (int i = 1; i <= total; i++) ring_write(file_writes[i][47:32], file_writes[i][31:0]);
     ring_drain();
@@ -839,15 +1044,16 @@ module puw_tb;
     end
 
     for (int t = 0; t < LANES; t++) gen_file_next[t] = 0;
-    lanes(12'h001, GEN_FILE, 16, SLOTS);
-    lanes(12'h020, GEN_FILE, 14, 0);
-    lanes(12'h800, GEN_FILE, 14, 13);
-    lanes(12'h7DE, GEN_FILE, 3, 0);
+    for (int t = 0; t < LANES; t++) begin
+      file_count[t] = 0;
+      for (int r = 0; r < file_region_total; r++) file_count[t] += file_regions[1 + 37 * r][47:40] == 8'(t);
+      lanes(12'(1 << t), GEN_FILE, file_count[t], t < 4 ? SLOTS : t < 8 ? 0 : 13);
+    end
     lanes_drain();
-    lanes(12'h821, GEN_RANDOM, 24, 0, 'hF);
-    lanes(12'h7DE, GEN_RANDOM, 4, SLOTS, 'hF);
+    lanes('1, GEN_RANDOM, 64, 0, 'hF);
     lanes_drain();
-    expect_count("weighted neutrals with nonzero pT", checked_nonzero, 150);
+    expect_count("weighted neutrals with nonzero pT", checked_nonzero, 1000);
+    expect_reach();
   endtask
 
   task automatic run_gaps();
@@ -872,6 +1078,8 @@ module puw_tb;
   // Early starts at every offset inside a region, strays of each kind
   task automatic run_counters();
     int first, region_at;
+    logic [15:0] starts_before [LANES];
+    logic [15:0] strays_before [LANES];
     lanes('1, GEN_RANDOM, 12, SLOTS);
     while (!lane_started[11]) @(posedge clk);
     first = lane_last_start[11];
@@ -912,25 +1120,98 @@ module puw_tb;
     if (count_start[11] != 11 || count_start[8] != 2 || count_stray[2] != 1 || count_stray[5] != 2
         || count_stray[8] != 1 || count_stray[9] != 1)
       report_error("bench counter model disagrees with the intended events");
+
+    // Events on sleeping tiles, every lane: a neutral, a charged, both at
+    // once, and ignored starts inside regions with no candidate
+    for (int t = 0; t < LANES; t++) begin
+      starts_before[t] = count_start[t];
+      strays_before[t] = count_stray[t];
+    end
+    wait_cycles(100);
+    force_neu = '1;
+    wait_cycles(80);
+    force_chg = '1;
+    wait_cycles(80);
+    force_neu = '1;
+    force_chg = '1;
+    wait_cycles(80);
+
+    region_at = cycle + 2;
+    at_cycle(region_at);
+    force_start = '1;
+    for (int k = 1; k < SLOTS; k++) begin
+      at_cycle(region_at + k);
+      for (int t = 0; t < LANES; t++) force_start[t] = 1 + t % (SLOTS - 1) == k;
+    end
+    wait_cycles(80);
+    region_at = cycle + 2;
+    at_cycle(region_at);
+    force_start = '1;
+    at_cycle(region_at + SLOTS - 1);
+    force_start = '1;
+    wait_cycles(80);
+
+    // Events in consecutive cycles on sleeping tiles
+    region_at = cycle + 2;
+    for (int k = 0; k < 4; k++) begin
+      at_cycle(region_at + k);
+      force_neu = k != 2 ? '1 : '0;
+      force_chg = k >= 2 ? '1 : '0;
+    end
+    wait_cycles(80);
+    region_at = cycle + 2;
+    at_cycle(region_at);
+    force_start = '1;
+    for (int k = 1; k <= 2; k++) begin
+      at_cycle(region_at + k);
+      force_start = '1;
+    end
+    at_cycle(region_at + SLOTS - 1);
+    force_start = '1;
+    at_cycle(region_at + SLOTS);
+    force_neu = '1;
+    wait_cycles(80);
+
+    for (int t = 0; t < LANES; t++) begin
+      ring_read(16'(t << 12 | 'h002));
+      ring_read(16'(t << 12 | 'h003));
+    end
+    ring_drain();
+    for (int t = 0; t < LANES; t++)
+      if (count_start[t] - starts_before[t] != 5 || count_stray[t] - strays_before[t] != 10)
+        report_error($sformatf("bench counter model on idle lane %0d disagrees with the intended events", t));
+  endtask
+
+  // Every register of a range of tiles written and read back with random
+  // values and then with their complements, frames back to back and tiles
+  // interleaved
+  task automatic register_sweep(int first, int last);
+    logic [31:0] value [LANES][CAL_REGS];
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < CAL_REGS; i++)
+        for (int tile = first; tile <= last; tile++) begin
+          value[tile][i] = pass == 0 ? rand32() : ~value[tile][i];
+          ring_write(16'(tile << 12) | 16'(reg_address(i)), value[tile][i]);
+        end
+      for (int i = 0; i < CAL_REGS; i++)
+        for (int tile = first; tile <= last; tile++) ring_read(16'(tile << 12) | 16'(reg_address(i)));
+    end
+    for (int tile = first; tile <= last; tile++) begin
+      ring_read(16'(tile << 12 | 'h002));
+      ring_read(16'(tile << 12 | 'h003));
+    end
+    ring_drain();
   endtask
 
   task automatic run_ring();
     int failed_before;
     int executed_before;
 
-    // Every register of two tiles, back to back
-    for (int tile = 0; tile < LANES; tile += LANES - 1)
-      for (int i = 0; i < CAL_REGS; i++) ring_write(16'(tile << 12) | 16'(reg_address(i)), rand32());
-    for (int tile = 0; tile < LANES; tile += LANES - 1) begin
-      for (int i = 0; i < CAL_REGS; i++) ring_read(16'(tile << 12) | 16'(reg_address(i)));
-      ring_read(16'(tile << 12 | 'h002));
-      ring_read(16'(tile << 12 | 'h003));
-    end
-    ring_drain();
+    register_sweep(0, 5);
 
-    // One register of every tile
-    for (int tile = 1; tile < LANES - 1; tile++) ring_write(16'(tile << 12) | 16'(reg_address(tile * 3 % CAL_REGS)), rand32());
-    for (int tile = 1; tile < LANES - 1; tile++) ring_read(16'(tile << 12) | 16'(reg_address(tile * 3 % CAL_REGS)));
+    // One register of each other tile
+    for (int tile = 6; tile < LANES; tile++) ring_write(16'(tile << 12) | 16'(reg_address(tile * 3 % CAL_REGS)), rand32());
+    for (int tile = 6; tile < LANES; tile++) ring_read(16'(tile << 12) | 16'(reg_address(tile * 3 % CAL_REGS)));
     ring_drain();
 
     // Errors, each followed by a good access
@@ -1023,12 +1304,18 @@ module puw_tb;
       ring_write(16'(t << 12 | 'h107), set_word(16, 8, 100, 2));
     end
     ring_drain();
-    lanes('1, GEN_RANDOM, -1, SLOTS);
+
+    // Full regions on every lane, lane t starting t cycles after lane 0, so
+    // that some output slot 0 and some valid slot fall in every cycle
+    gen_dense = 1'b1;
+    e = cycle + 4;
+    for (int t = 0; t < LANES; t++) lanes(12'(1 << t), GEN_RANDOM, -1, SLOTS, 1, e + t);
     wait_cycles(150);
 
     @(posedge clk);
     #0.3;
     assert_compute_reset();
+    gen_dense = 1'b0;
     repeat (2) @(posedge ring_clk);
     ring_read(16'h0001);
     ring_write(16'h1001, 32'h1234);
@@ -1062,6 +1349,8 @@ module puw_tb;
     ring_drain();
     if (count_start[0] != 0 || count_stray[2] != 0 || count_start[2] != 0)
       report_error("bench counter model after compute reset");
+    for (int i = 0; i < 4; i++)
+      expect_count("lost output starts and slots next to the reset's cut", reset_edges[i], 1);
   endtask
 
   task automatic run_ring_reset();
@@ -1075,11 +1364,15 @@ module puw_tb;
     lanes(12'h003, GEN_RANDOM, -1, SLOTS);
     wait_cycles(30);
 
+    // A read, then a strobe run too long to execute, with nonzero bytes
+    // leaving the node when the reset falls
     ring_read(16'h0001);
-    while (ring_queue.size() > 0) @(posedge ring_clk);
+    for (int i = 0; i < 40; i++) ring_queue.push_back({1'b1, 8'(1 + rand_below(255))});
+    while (ring_queue.size() > 24) @(posedge ring_clk);
     repeat (3) @(posedge ring_clk);
     #2;
     assert_ring_reset();
+    if (!ring_cut_in_traffic) report_error("bench: no traffic leaving the node when the ring reset fell");
     ring_frame(16'h1000, 1'b1, 32'h77, 1);
     repeat (5) @(posedge ring_clk);
     ring_queue.delete();
@@ -1113,6 +1406,7 @@ module puw_tb;
     ring_read(16'h3001);
     ring_drain();
     wait_cycles(20);
+    #0.3;
     assert_compute_reset();
     repeat (5) @(posedge ring_clk);
     release_compute_reset();
@@ -1132,6 +1426,8 @@ module puw_tb;
     lanes('1, GEN_RANDOM, 3, SLOTS);
     lanes_drain();
     if (count_stray[7] != 2) report_error("bench counter model: stray on an idle tile");
+
+    register_sweep(6, LANES - 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1153,6 +1449,7 @@ module puw_tb;
     checked_window = 0;
     frames_executed = 0;
     frames_failed = 0;
+    for (int i = 0; i < 4; i++) reset_edges[i] = 0;
     window_start_ns = 0;
     window_end_ns = 0;
     epoch = 0;
@@ -1168,6 +1465,7 @@ module puw_tb;
     ring_in_reset = 1'b1;
     cpu_in_reset = 1'b1;
     file_region_total = 0;
+    gen_dense = 1'b0;
 
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
