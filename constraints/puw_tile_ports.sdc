@@ -16,7 +16,7 @@ set_input_delay {*}$outside -max $enable_delay_max [get_ports {wake_lane wake_ca
 set_input_delay {*}$outside -min 0 [get_ports {wake_lane wake_cal rst_n}]
 
 # Scan inputs
-set_input_delay {*}$outside -max $scan_delay_max [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $scan_input_max [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 
 # Results and calibration answers
@@ -24,5 +24,5 @@ set_output_delay {*}$outside -max $output_delay_max [get_ports {out_* cal_rsp_*}
 set_output_delay {*}$outside -min 0 [get_ports {out_* cal_rsp_*}]
 
 # Scan outputs
-set_output_delay {*}$outside -max $scan_delay_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

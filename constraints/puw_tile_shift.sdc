@@ -12,6 +12,12 @@ source constraints/puw_environment.sdc
 # paths stay timed at this period too, which covers the shift paths among them.
 set input_delay_max 4000
 set output_delay_max 4000
-set scan_delay_max 4000
+set scan_input_max 4000
+set scan_output_max 4000
 set enable_delay_max 4000
 source constraints/puw_tile_ports.sdc
+
+# Scan enable
+# scan_en stays high while the chains shift, so the scan inputs of every flop are the paths
+# timed here.
+set_case_analysis 1 [get_ports scan_en]

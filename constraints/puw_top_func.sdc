@@ -22,3 +22,8 @@ set scan_ring_max [expr {0.40 * 10000}]
 source constraints/puw_top_ports.sdc
 
 source constraints/puw_top_crossings.sdc
+
+# Scan enable
+# scan_en is low throughout functional mode, and the shift mode times every path that it
+# starts, so we hold it here rather than time a functional path from it.
+set_case_analysis 0 [get_ports scan_en]

@@ -22,3 +22,8 @@ set scan_ring_max 4000
 source constraints/puw_top_ports.sdc
 
 source constraints/puw_top_crossings.sdc
+
+# Scan enable
+# scan_en stays high while the chains shift, so the scan inputs of every flop are the paths
+# timed here.
+set_case_analysis 1 [get_ports scan_en]

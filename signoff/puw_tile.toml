@@ -27,11 +27,13 @@ name = ["out_*", "cal_rsp_*"]
 modes = ["func"]
 output_pct = [0.0, 30.0]
 
+# The scan ports face the top's west edge, up to 460 um away, and the top keeps
+# 40% of the period outside its own pins.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = "*"

@@ -40,5 +40,28 @@ export POST_DETAIL_PLACE_TCL = $(PUW_ROOT)/flow/tile/placed.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's own estimate left the busiest 1% of the die at 1.09 of its routing aim, and the
+# grid's middle column then overflowed in global routing. We aim the swelling of cells at 0.9.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The tree hangs below the root clock gate, and its insertion delay is taken off the wake
+# paths, so we build it of SLVT drivers only, with a skew bound that keeps the tree builder
+# from trading skew for slack. Timing repair waits for the SDC's port delays at the mean
+# arrival, which clock_repair.tcl reads again once the tree exists.
+export TILE_SDC = $(SDC_FILE)
+export TILE_ROOT_GATE = ICGx5_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PUW_ROOT)/flow/tile/clock.tcl
+export POST_CTS_TCL = $(PUW_ROOT)/flow/tile/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -max_skew 30 -max_slew 55
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(PUW_ROOT)/flow/tile/global_routed.tcl
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(PUW_ROOT)/flow/tile/final.tcl

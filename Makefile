@@ -1,0 +1,303 @@
+# Ergene-PUW build
+include tools/tools.mk
+
+BUILD := build
+PYTHON ?= python3
+.DEFAULT_GOAL := ci-tile
+.PHONY: FORCE synth-tile place-tile check-tile equivalence-tile picture-tile ci-tile synth-top
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs or settings changes, so the stage
+# behind it runs again on new content and never on a new date alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+TILE := $(BUILD)/tile
+TILE_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+TILE_PARAMETERS ?=
+TILE_SDC := constraints/puw_tile_func.sdc
+TILE_SDC_PARTS := constraints/puw_environment.sdc constraints/puw_tile_ports.sdc
+TILE_RESULTS := $(TILE)/orfs/results/asap7/puw_tile/base
+TILE_REPORTS := $(TILE)/orfs/reports/asap7/puw_tile/base
+
+# Tile synthesis
+$(TILE)/synth.stamp: FORCE
+	$(call stamp,$(TILE_SOURCES) $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES),$(TILE_PARAMETERS))
+
+$(TILE)/synth/puw_tile.v: $(TILE)/synth.stamp
+	$(call synthesize,puw_tile,$(TILE_SOURCES),$(TILE_SDC),$(TILE_PARAMETERS),,$(TILE)/synth)
+
+synth-tile: $(TILE)/synth/puw_tile.v
+
+# Tile floorplan and placement
+$(TILE)/place.stamp: $(TILE)/synth/puw_tile.v FORCE
+	$(call stamp,$< $(TILE_PLACE_FLOW) $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES),$(call tile_settings,Clock tree))
+
+$(TILE)/place/puw_tile.def: $(TILE)/place.stamp
+	$(call layout,flow/tile/config.mk,$(TILE)/orfs,$(TILE)/synth/puw_tile.v,$(TILE_SDC),place,puw_tile)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_RESULTS)/3_5_place_dp.def $@
+	cp $(TILE_RESULTS)/3_5_place_dp.v $(@D)/puw_tile.v
+	cp $(TILE_RESULTS)/slice_sites.tsv $(TILE_REPORTS)/placed_*.rpt $(@D)/
+	@grep -h -E 'Tile outline|Scan swap|Scan chain|Slices:|Placed timing' $(TILE)/orfs/logs/asap7/puw_tile/base/*.log
+
+place-tile: $(TILE)/place/puw_tile.def
+
+# Placement checks
+$(TILE)/check.stamp: $(TILE)/place/puw_tile.def FORCE
+	$(call stamp,$< $(TILE)/place/slice_sites.tsv scripts/check_floorplan.py flow/tile/config.mk,)
+
+$(TILE)/check/passed: $(TILE)/check.stamp
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE)/place/puw_tile.def --config flow/tile/config.mk \
+	  --lef $(KIT_LEFS) --slices $(TILE)/place/slice_sites.tsv --chains 4 --slvt-share 28
+	touch $@
+
+check-tile: $(TILE)/check/passed
+
+# Equivalence of the placed netlist with the RTL
+$(TILE)/equivalence.stamp: $(TILE)/place/puw_tile.def FORCE
+	$(call stamp,$(TILE)/place/puw_tile.v $(TILE_SOURCES) $(TOOL_FILES),$(TILE_PARAMETERS))
+
+$(TILE)/equivalence/passed: $(TILE)/equivalence.stamp
+	$(call equivalence,puw_tile,$(TILE_SOURCES),$(TILE_PARAMETERS),$(TILE)/place/puw_tile.v,$(TILE)/synth/stages,$(TILE)/equivalence)
+	touch $@
+
+equivalence-tile: $(TILE)/equivalence/passed
+
+# Layout picture
+$(TILE)/place/puw_tile.png: $(TILE)/place/puw_tile.def flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_LEFS)" \
+	  openroad -no_init -exit flow/tile/picture.tcl > $(TILE)/place/picture.log 2>&1
+
+picture-tile: $(TILE)/place/puw_tile.png
+
+ci-tile: synth-tile place-tile check-tile equivalence-tile
+
+# Tile clock tree, routing, finish and views
+# Each stage restores the database that the stage before it saved into the flow's folder,
+# runs its steps there and saves its own, so a change reruns the stages from its own on.
+include tools/tile.mk
+.PHONY: cts-tile route-tile final-tile views-tile
+
+TILE_CONFIG := flow/tile/config.mk
+TILE_TOOL_FILES := tools/tile.mk tools/global_route_check.py
+TILE_LOGS := $(TILE)/orfs/logs/asap7/puw_tile/base
+TILE_PLACE_FLOW := $(addprefix flow/tile/,outline.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl slices.tcl scan_stitch.tcl placed.tcl)
+TILE_STAGES := $(addprefix $(TILE)/,cts/puw_tile.odb grt/puw_tile.odb route/puw_tile.odb final/puw_tile.def)
+$(TILE_STAGES): THREADS = 8
+
+# The settings of config.mk ahead of a section, so that a stage sees only its own and earlier
+# ones: $(call tile_settings,SECTION)
+tile_settings = $(shell sed '/^# $(1)$$/,$$d' $(TILE_CONFIG) | sha256sum | cut -c1-16)
+
+# Clock tree
+$(TILE)/cts.stamp: $(TILE)/place/puw_tile.def FORCE
+	$(call stamp,$< flow/tile/clock.tcl flow/tile/clock_repair.tcl $(TILE_SDC) $(TILE_SDC_PARTS) $(TILE_TOOL_FILES) $(TOOL_FILES),$(call tile_settings,Routing))
+
+$(TILE)/cts/puw_tile.odb: $(TILE)/cts.stamp
+	$(call layout_steps,$(TILE_CONFIG),$(TILE)/orfs,do-cts,puw_tile,flow_cts)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_RESULTS)/4_cts.sdc $(TILE_REPORTS)/cts_*.rpt $(@D)/
+	cp $(TILE_RESULTS)/4_cts.odb $@
+	@grep -h -E 'Root clock gate|CTS-0901|Clock tree timing' $(TILE_LOGS)/4_1_cts.log
+	@grep -h -E 'latency$$|skew$$' $(@D)/cts_latency.rpt
+
+cts-tile: $(TILE)/cts/puw_tile.odb
+
+# Global route
+# The router must leave no gcell edge short of tracks on any layer; we read its congestion
+# here, before detailed routing.
+$(TILE)/grt.stamp: $(TILE)/cts/puw_tile.odb FORCE
+	$(call stamp,$< flow/tile/global_routed.tcl $(TILE_TOOL_FILES) $(TOOL_FILES),$(call tile_settings,Finish))
+
+$(TILE)/grt/puw_tile.odb: $(TILE)/grt.stamp
+	cp $(TILE)/cts/puw_tile.odb $(TILE_RESULTS)/4_cts.odb
+	cp $(TILE)/cts/4_cts.sdc $(TILE_RESULTS)/
+	$(call layout_steps,$(TILE_CONFIG),$(TILE)/orfs,do-5_1_grt,puw_tile,flow_grt)
+	$(call global_route_check,$(TILE_LOGS)/5_1_grt.log)
+	@grep -h -E 'Global route timing' $(TILE_LOGS)/5_1_grt.log
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_RESULTS)/5_1_grt.sdc $(TILE_LOGS)/5_1_grt.log $(@D)/
+	cp $(TILE_RESULTS)/5_1_grt.odb $@
+
+# Detailed route and fill cells
+$(TILE)/route.stamp: $(TILE)/grt/puw_tile.odb FORCE
+	$(call stamp,$< $(TILE_TOOL_FILES) $(TOOL_FILES),$(call tile_settings,Finish))
+
+$(TILE)/route/puw_tile.odb: $(TILE)/route.stamp
+	cp $(TILE)/grt/puw_tile.odb $(TILE_RESULTS)/5_1_grt.odb
+	cp $(TILE)/grt/5_1_grt.sdc $(TILE_RESULTS)/
+	$(call layout_steps,$(TILE_CONFIG),$(TILE)/orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,puw_tile,flow_route)
+	$(PYTHON) scripts/check_route.py --drc $(TILE_REPORTS)/5_route_drc.rpt --antennas $(TILE_REPORTS)/drt_antennas.log
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE_REPORTS)/5_route_drc.rpt $(TILE_REPORTS)/drt_antennas.log $(@D)/
+	cp $(TILE_RESULTS)/5_route.odb $@
+
+route-tile: $(TILE)/route/puw_tile.odb
+
+# Finish: final database, DEF, netlist, parasitics and GDS
+$(TILE)/final.stamp: $(TILE)/route/puw_tile.odb FORCE
+	$(call stamp,$< flow/tile/final.tcl $(TILE_CONFIG) $(TILE_TOOL_FILES) $(TOOL_FILES),)
+
+$(TILE)/final/puw_tile.def: $(TILE)/final.stamp
+	cp $(TILE)/route/puw_tile.odb $(TILE_RESULTS)/5_route.odb
+	cp $(TILE)/route/5_route.sdc $(TILE_RESULTS)/
+	$(call layout_steps,$(TILE_CONFIG),$(TILE)/orfs,do-finish do-gds,puw_tile,flow_final)
+	@grep -h -E 'Routed timing|Routed cells|Design area' $(TILE_LOGS)/6_report.log
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE_RESULTS)/6_final.gds $(@D)/puw_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(@D)/puw_tile.v
+	cp $(TILE_RESULTS)/6_final.odb $(@D)/puw_tile.odb
+	cp $(TILE_RESULTS)/6_final.spef $(@D)/puw_tile.spef
+	cp $(TILE_RESULTS)/6_final.sdc $(@D)/puw_tile.sdc
+	cp $(TILE_REPORTS)/final_*.rpt $(@D)/
+	cp $(TILE_RESULTS)/6_final.def $@
+
+$(TILE)/final/puw_tile.png: $(TILE)/final/puw_tile.def flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_LEFS)" \
+	  openroad -no_init -exit flow/tile/picture.tcl > $(TILE)/final/picture.log 2>&1
+
+final-tile: $(TILE)/final/puw_tile.def $(TILE)/final/puw_tile.png
+
+# Views for the top
+# One session a corner, as the top reads them, from the routed database and its extracted
+# parasitics. The SDC loses its set_driving_cell lines, since the timing model would add the
+# clock port's driver into every arc.
+TILE_VIEW_FOLDER := $(TILE)/views
+TILE_VIEW_OUTPUTS := $(addprefix $(TILE_VIEW_FOLDER)/,puw_tile.lef puw_tile_slow.lib puw_tile_typical.lib puw_tile_fast.lib)
+$(TILE_VIEW_OUTPUTS): THREADS = 8
+TILE_VIEW_SDC := $(TILE_VIEW_FOLDER)/puw_tile_views.sdc
+TILE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+TILE_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TILE_VIEW_SETTINGS = VIEW_DB=$(TILE)/final/puw_tile.odb VIEW_SPEF=$(TILE)/final/puw_tile.spef \
+  VIEW_SDC=$(TILE_VIEW_SDC) VIEW_OUT=$(TILE_VIEW_FOLDER)
+
+$(TILE)/views.stamp: $(TILE)/final/puw_tile.def FORCE
+	$(call stamp,$< $(TILE)/final/puw_tile.spef flow/tile/views.tcl $(TILE_SDC) $(TILE_SDC_PARTS) $(TILE_TOOL_FILES),)
+
+$(TILE_VIEW_OUTPUTS) &: $(TILE)/views.stamp
+	rm -rf $(TILE_VIEW_FOLDER) && mkdir -p $(TILE_VIEW_FOLDER)
+	sed '/set_driving_cell/d' constraints/puw_environment.sdc > $(TILE_VIEW_FOLDER)/environment.sdc
+	sed 's|constraints/puw_environment.sdc|$(TILE_VIEW_FOLDER)/environment.sdc|' $(TILE_SDC) > $(TILE_VIEW_SDC)
+	$(call layout_run,flow/tile/views.tcl,$(TILE_VIEW_FOLDER)/slow.log,$(TILE_VIEW_SETTINGS) VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)")
+	$(call layout_run,flow/tile/views.tcl,$(TILE_VIEW_FOLDER)/typical.log,$(TILE_VIEW_SETTINGS) VIEW_CORNER=typical VIEW_LIBS="$(TILE_TYPICAL_LIBS)")
+	$(call layout_run,flow/tile/views.tcl,$(TILE_VIEW_FOLDER)/fast.log,$(TILE_VIEW_SETTINGS) VIEW_CORNER=fast VIEW_LIBS="$(TILE_FAST_LIBS)")
+	cp $(TILE)/final/puw_tile.gds $(TILE_VIEW_FOLDER)/
+	@grep -h -E 'Tile view' $(TILE_VIEW_FOLDER)/*.log
+
+views-tile: $(TILE_VIEW_OUTPUTS)
+
+TOP := $(BUILD)/top
+TOP_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+TOP_PARAMETERS ?=
+TOP_SDC := constraints/puw_top_func.sdc
+TOP_SDC_PARTS := constraints/puw_environment.sdc constraints/puw_top_ports.sdc constraints/puw_top_crossings.sdc
+
+# Top synthesis, with the tile as a black box
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$(TOP_SOURCES) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOOL_FILES),$(TOP_PARAMETERS))
+
+$(TOP)/synth/puw_top.v: $(TOP)/synth.stamp
+	$(call synthesize,puw_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP_PARAMETERS),puw_tile,$(TOP)/synth)
+
+synth-top: $(TOP)/synth/puw_top.v
+
+# Top level
+include tools/top.mk
+.PHONY: tile-views place-top picture-top route-top final-top timing-top
+
+TOP_CONFIG := flow/top/config.mk
+TOP_RESULTS := $(TOP)/orfs/results/asap7/puw_top/base
+TOP_REPORTS := $(TOP)/orfs/reports/asap7/puw_top/base
+TOP_LOGS := $(TOP)/orfs/logs/asap7/puw_top/base
+TOP_FLOW_FILES = $(filter-out $(addprefix flow/top/,tile_view.tcl write_def.tcl timing.tcl),$(sort $(wildcard flow/top/*))) \
+  flow/tile/scan_swap.tcl tools/top.mk
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+# Tile views
+# The routed tile's views once its flow has written them, else our preliminary views of the
+# placed tile, with a trial clock tree for its insertion delay. TILE_VIEWS names the folder.
+TILE_FINAL_VIEWS ?= $(TILE)/final
+TILE_VIEWS ?= $(if $(wildcard $(TILE_FINAL_VIEWS)/puw_tile.lef),$(TILE_FINAL_VIEWS),$(TOP_VIEWS))
+export TILE_VIEWS
+TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS)/,puw_tile.lef puw_tile_slow.lib puw_tile_fast.lib)
+
+# The stamp reads the tile's placed database where the tile's flow left it, and never
+# starts that flow.
+TOP_VIEWS := $(TOP)/tile_views
+TILE_PLACED := $(TILE)/place/puw_tile.def
+$(TOP)/views.stamp: FORCE
+	$(call stamp,$(TILE_PLACED) flow/top/tile_view.tcl $(TILE_SDC) $(TILE_SDC_PARTS) tools/top.mk,)
+
+$(addprefix $(TOP_VIEWS)/,puw_tile.lef puw_tile_slow.lib puw_tile_fast.lib) &: $(TOP)/views.stamp
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	sed '/set_driving_cell/d' constraints/puw_environment.sdc > $(TOP_VIEWS)/environment.sdc
+	sed 's|constraints/puw_environment.sdc|$(TOP_VIEWS)/environment.sdc|' $(TILE_SDC) > $(TOP_VIEWS)/puw_tile_views.sdc
+	$(call pnr_script,flow/top/tile_view.tcl,$(TOP_VIEWS)/slow.log,$(TOP_VIEW_SETTINGS) VIEW_CORNER=slow \
+	  VIEW_LIBS="$(SLOW_LIBS)" VIEW_DEF=$(TILE_PLACED) VIEW_BUILD_TREE=1)
+	$(call pnr_script,flow/top/tile_view.tcl,$(TOP_VIEWS)/fast.log,$(TOP_VIEW_SETTINGS) VIEW_CORNER=fast \
+	  VIEW_LIBS="$(FAST_LIBS)" VIEW_DEF=$(TOP_VIEWS)/puw_tile_tree.def VIEW_BUILD_TREE=0)
+	grep -h 'latency$$' $(TOP_VIEWS)/puw_tile_*_latency.rpt
+
+TOP_VIEW_SETTINGS = VIEW_LEFS="$(KIT_LEFS)" VIEW_SDC=$(TOP_VIEWS)/puw_tile_views.sdc VIEW_OUT=$(TOP_VIEWS) \
+  VIEW_TREE_DEF=$(TOP_VIEWS)/puw_tile_tree.def PLATFORM_DIR=$(ASAP7)
+
+tile-views: $(TILE_VIEW_FILES)
+
+# Top floorplan, power grid and placement
+$(TOP)/place.stamp: $(TOP)/synth/puw_top.v $(TILE_VIEW_FILES) FORCE
+	$(call stamp,$< $(TILE_VIEW_FILES) $(TOP_FLOW_FILES) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOOL_FILES),)
+
+$(TOP)/place/puw_top.def: $(TOP)/place.stamp
+	$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP)/synth/puw_top.v,$(TOP_SDC),place,puw_top)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_RESULTS)/3_5_place_dp.def $@
+	cp $(TOP_RESULTS)/3_5_place_dp.v $(@D)/puw_top.v
+	cp $(TOP_REPORTS)/placed_*.rpt $(@D)/
+	grep -h -E 'Top outline|Tile u_tile|Fences:|Scan chain|Placed timing' $(TOP_LOGS)/*.log
+
+place-top: $(TOP)/place/puw_top.def
+
+$(TOP)/place/puw_top.png: $(TOP)/place/puw_top.def flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/puw_tile.lef" \
+	  openroad -no_init -exit flow/tile/picture.tcl > $(TOP)/place/picture.log 2>&1
+
+picture-top: $(TOP)/place/puw_top.png
+
+# Top clock tree and routing, on from the placed stages
+$(TOP)/route/puw_top.def: $(TOP)/place/puw_top.def
+	$(call layout_stage,$(TOP_CONFIG),$(TOP)/orfs,route,puw_top)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_REPORTS)/cts_skew.rpt $(TOP_REPORTS)/5_route_drc.rpt $(@D)/
+	$(call pnr_script,flow/top/write_def.tcl,$(@D)/write_def.log,DEF_DB=$(TOP_RESULTS)/5_route.odb DEF_OUT=$@)
+	grep -h -E 'GRT-0018|DRT-0199|DRT-9916' $(TOP_LOGS)/5_*.log | tail -3
+
+route-top: $(TOP)/route/puw_top.def
+
+# Top GDS, with the tile's GDS merged where its flow has written one
+$(TOP)/final/puw_top.gds: $(TOP)/route/puw_top.def
+	$(call layout_stage,$(TOP_CONFIG),$(TOP)/orfs,finish,puw_top)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $@
+	cp $(TOP_RESULTS)/6_final.v $(@D)/puw_top.v
+	cp $(TOP_RESULTS)/6_final.sdc $(@D)/puw_top.sdc
+	$(call pnr_script,flow/top/write_def.tcl,$(@D)/write_def.log,DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(@D)/puw_top.def)
+
+final-top: $(TOP)/final/puw_top.gds
+
+# Top timing at each corner on the routed and extracted layout, one corner a session
+$(TOP)/final/timing.done: $(TOP)/final/puw_top.gds flow/top/timing.tcl
+	$(call pnr_script,flow/top/timing.tcl,$(@D)/timing_slow.log,TIMING_CORNER=slow TIMING_OUT=$(@D) \
+	  TIMING_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/puw_tile_slow.lib" $(TOP_TIMING_SETTINGS))
+	$(call pnr_script,flow/top/timing.tcl,$(@D)/timing_fast.log,TIMING_CORNER=fast TIMING_OUT=$(@D) \
+	  TIMING_LIBS="$(FAST_LIBS) $(TILE_VIEWS)/puw_tile_fast.lib" $(TOP_TIMING_SETTINGS))
+	grep -h -E 'Routed timing|Port registers' $(@D)/timing_*.log
+	touch $@
+
+TOP_TIMING_SETTINGS = TIMING_DB=$(TOP_RESULTS)/6_final.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP_RESULTS)/6_final.spef
+
+timing-top: $(TOP)/final/timing.done
