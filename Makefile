@@ -3,8 +3,53 @@ include tools/tools.mk
 
 BUILD := build
 PYTHON ?= python3
-.DEFAULT_GOAL := ci-tile
+.DEFAULT_GOAL := test
 .PHONY: FORCE synth-tile place-tile check-tile equivalence-tile picture-tile ci-tile synth-top
+
+# Project targets
+# test is what CI runs: the model, sign-off's function checks on both levels, the tile's
+# flow through placement with its floorplan checks and equivalence, and the early constraint
+# checks of both levels. signoff rebuilds both levels to GDS and runs the sign-off command and
+# our own checks on each, and fails at the end if any of them failed.
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: test signoff function-top function-tile early-tile early-top signoff-tile signoff-top \
+  checks-final-tile checks-top
+
+test: model-test function-top function-tile ci-tile early-tile early-top
+
+function-top:
+	$(SIGNOFF) run signoff/puw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_top
+
+function-tile:
+	$(SIGNOFF) run signoff/puw_tile.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_tile
+
+early-tile: $(TILE)/place/puw_tile.def
+	$(SIGNOFF) run signoff/puw_tile.toml --early $< --out $(BUILD)/signoff/early_tile
+
+early-top: $(TOP)/synth/puw_top.v
+	$(SIGNOFF) run signoff/puw_top.toml --early $< --out $(BUILD)/signoff/early_top
+
+signoff-tile: final-tile views-tile
+	$(SIGNOFF) run signoff/puw_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_tile
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/puw_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_top
+
+checks-final-tile: final-tile
+	$(MAKE) --no-print-directory checks-tile check-layout-tile TILE_CHECK_NETLIST=$(TILE)/final/puw_tile.v
+
+checks-top: final-top
+	$(MAKE) --no-print-directory check-scan-top check-reset-top check-slvt-top check-flat-top check-power-top
+
+# Every part runs even after another has failed, and the target fails at the end.
+signoff:
+	@failed=""; \
+	for part in signoff-tile checks-final-tile signoff-top checks-top; do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all parts passed"
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs or settings changes, so the stage
@@ -301,3 +346,7 @@ $(TOP)/final/timing.done: $(TOP)/final/puw_top.gds flow/top/timing.tcl
 TOP_TIMING_SETTINGS = TIMING_DB=$(TOP_RESULTS)/6_final.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP_RESULTS)/6_final.spef
 
 timing-top: $(TOP)/final/timing.done
+
+# Bench, model and own checks
+include tools/sim.mk
+include tools/checks.mk
