@@ -253,56 +253,44 @@ synth-top: $(TOP)/synth/puw_top.v
 
 # Top level
 include tools/top.mk
-.PHONY: tile-views place-top picture-top route-top final-top timing-top
+.PHONY: tile-views place-top picture-top cts-top grt-top route-top final-top timing-top
 
 TOP_CONFIG := flow/top/config.mk
 TOP_RESULTS := $(TOP)/orfs/results/asap7/puw_top/base
 TOP_REPORTS := $(TOP)/orfs/reports/asap7/puw_top/base
 TOP_LOGS := $(TOP)/orfs/logs/asap7/puw_top/base
-TOP_FLOW_FILES = $(filter-out $(addprefix flow/top/,tile_view.tcl write_def.tcl timing.tcl),$(sort $(wildcard flow/top/*))) \
-  flow/tile/scan_swap.tcl tools/top.mk
-FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TOP_STAGES := $(addprefix $(TOP)/,place/puw_top.def cts/puw_top.odb grt/puw_top.odb route/puw_top.odb \
+  final/puw_top.gds final/puw_top.png final/timing.done)
+$(TOP_STAGES): THREADS = 8
+
+# The settings of config.mk ahead of a section, so that a stage sees only its own and earlier
+# ones: $(call top_settings,SECTION)
+top_settings = $(shell sed '/^# $(1)$$/,$$d' $(TOP_CONFIG) | sha256sum | cut -c1-16)
 
 # Tile views
-# The routed tile's views once its flow has written them, else our preliminary views of the
-# placed tile, with a trial clock tree for its insertion delay. TILE_VIEWS names the folder.
-TILE_FINAL_VIEWS ?= $(TILE)/final
-TILE_VIEWS ?= $(if $(wildcard $(TILE_FINAL_VIEWS)/puw_tile.lef),$(TILE_FINAL_VIEWS),$(TOP_VIEWS))
+# The routed tile's views, made by the tile's own targets from its final database.
+TILE_FINAL_VIEWS ?= $(TILE)/views
+TILE_VIEWS := $(TILE_FINAL_VIEWS)
 export TILE_VIEWS
-TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS)/,puw_tile.lef puw_tile_slow.lib puw_tile_fast.lib)
-
-# The stamp reads the tile's placed database where the tile's flow left it, and never
-# starts that flow.
-TOP_VIEWS := $(TOP)/tile_views
-TILE_PLACED := $(TILE)/place/puw_tile.def
-$(TOP)/views.stamp: FORCE
-	$(call stamp,$(TILE_PLACED) flow/top/tile_view.tcl $(TILE_SDC) $(TILE_SDC_PARTS) tools/top.mk,)
-
-$(addprefix $(TOP_VIEWS)/,puw_tile.lef puw_tile_slow.lib puw_tile_fast.lib) &: $(TOP)/views.stamp
-	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
-	sed '/set_driving_cell/d' constraints/puw_environment.sdc > $(TOP_VIEWS)/environment.sdc
-	sed 's|constraints/puw_environment.sdc|$(TOP_VIEWS)/environment.sdc|' $(TILE_SDC) > $(TOP_VIEWS)/puw_tile_views.sdc
-	$(call pnr_script,flow/top/tile_view.tcl,$(TOP_VIEWS)/slow.log,$(TOP_VIEW_SETTINGS) VIEW_CORNER=slow \
-	  VIEW_LIBS="$(SLOW_LIBS)" VIEW_DEF=$(TILE_PLACED) VIEW_BUILD_TREE=1)
-	$(call pnr_script,flow/top/tile_view.tcl,$(TOP_VIEWS)/fast.log,$(TOP_VIEW_SETTINGS) VIEW_CORNER=fast \
-	  VIEW_LIBS="$(FAST_LIBS)" VIEW_DEF=$(TOP_VIEWS)/puw_tile_tree.def VIEW_BUILD_TREE=0)
-	grep -h 'latency$$' $(TOP_VIEWS)/puw_tile_*_latency.rpt
-
-TOP_VIEW_SETTINGS = VIEW_LEFS="$(KIT_LEFS)" VIEW_SDC=$(TOP_VIEWS)/puw_tile_views.sdc VIEW_OUT=$(TOP_VIEWS) \
-  VIEW_TREE_DEF=$(TOP_VIEWS)/puw_tile_tree.def PLATFORM_DIR=$(ASAP7)
+TILE_VIEW_FILES = $(TILE_VIEW_OUTPUTS)
+TILE_VIEW_GDS = $(TILE_VIEWS)/puw_tile.gds
 
 tile-views: $(TILE_VIEW_FILES)
 
 # Top floorplan, power grid and placement
+TOP_PLACE_FLOW := $(addprefix flow/top/,outline.tcl floorplan.tcl tiles.tcl pins.tcl pdn.tcl fences.tcl \
+  scan_stitch.tcl placed.tcl) flow/tile/scan_swap.tcl
+
 $(TOP)/place.stamp: $(TOP)/synth/puw_top.v $(TILE_VIEW_FILES) FORCE
-	$(call stamp,$< $(TILE_VIEW_FILES) $(TOP_FLOW_FILES) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOOL_FILES),)
+	$(call stamp,$< $(TILE_VIEW_FILES) $(TOP_PLACE_FLOW) $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES),$(call top_settings,Clock tree))
 
 $(TOP)/place/puw_top.def: $(TOP)/place.stamp
 	$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP)/synth/puw_top.v,$(TOP_SDC),place,puw_top)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(TOP_RESULTS)/3_5_place_dp.def $@
 	cp $(TOP_RESULTS)/3_5_place_dp.v $(@D)/puw_top.v
-	cp $(TOP_REPORTS)/placed_*.rpt $(@D)/
+	cp $(TOP_RESULTS)/3_place.odb $(@D)/puw_top.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_REPORTS)/placed_*.rpt $(@D)/
 	grep -h -E 'Top outline|Tile u_tile|Fences:|Scan chain|Placed timing' $(TOP_LOGS)/*.log
 
 place-top: $(TOP)/place/puw_top.def
@@ -313,26 +301,82 @@ $(TOP)/place/puw_top.png: $(TOP)/place/puw_top.def flow/tile/picture.tcl
 
 picture-top: $(TOP)/place/puw_top.png
 
-# Top clock tree and routing, on from the placed stages
-$(TOP)/route/puw_top.def: $(TOP)/place/puw_top.def
-	$(call layout_stage,$(TOP_CONFIG),$(TOP)/orfs,route,puw_top)
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(TOP_REPORTS)/cts_skew.rpt $(TOP_REPORTS)/5_route_drc.rpt $(@D)/
-	$(call pnr_script,flow/top/write_def.tcl,$(@D)/write_def.log,DEF_DB=$(TOP_RESULTS)/5_route.odb DEF_OUT=$@)
-	grep -h -E 'GRT-0018|DRT-0199|DRT-9916' $(TOP_LOGS)/5_*.log | tail -3
+# Top clock tree
+# Each stage from here restores the database that the stage before it saved into the flow's
+# folder, so a change reruns the stages from its own on.
+$(TOP)/cts.stamp: $(TOP)/place/puw_top.def FORCE
+	$(call stamp,$(TOP)/place/puw_top.odb $(TOP)/place/3_place.sdc flow/top/clock.tcl flow/top/clock_repair.tcl \
+	  $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES),$(call top_settings,Routing))
 
-route-top: $(TOP)/route/puw_top.def
-
-# Top GDS, with the tile's GDS merged where its flow has written one
-$(TOP)/final/puw_top.gds: $(TOP)/route/puw_top.def
-	$(call layout_stage,$(TOP_CONFIG),$(TOP)/orfs,finish,puw_top)
+$(TOP)/cts/puw_top.odb: $(TOP)/cts.stamp
+	cp $(TOP)/place/puw_top.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP)/place/3_place.sdc $(TOP_RESULTS)/
+	$(call top_steps,$(TOP_CONFIG),$(TOP)/orfs,do-cts,puw_top,flow_cts)
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.gds $@
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_REPORTS)/cts_*.rpt $(@D)/
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	@grep -h -E 'CTS-0901|RSZ-0032|Clock tree timing|Port registers' $(TOP_LOGS)/4_1_cts.log
+
+cts-top: $(TOP)/cts/puw_top.odb
+
+# Top global route
+# No gcell edge may be short of tracks; we read the congestion here, before detailed routing.
+$(TOP)/grt.stamp: $(TOP)/cts/puw_top.odb FORCE
+	$(call stamp,$< flow/top/global_routed.tcl tools/top.mk tools/global_route_check.py $(TOOL_FILES),$(call top_settings,Sign-off views))
+
+$(TOP)/grt/puw_top.odb: $(TOP)/grt.stamp
+	cp $(TOP)/cts/puw_top.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP)/cts/4_cts.sdc $(TOP_RESULTS)/
+	$(call top_steps,$(TOP_CONFIG),$(TOP)/orfs,do-5_1_grt,puw_top,flow_grt)
+	$(call global_route_check,$(TOP_LOGS)/5_1_grt.log)
+	@grep -h -E 'Global route timing' $(TOP_LOGS)/5_1_grt.log
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LOGS)/5_1_grt.log $(@D)/
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+grt-top: $(TOP)/grt/puw_top.odb
+
+# Top detailed route and fill cells
+$(TOP)/route.stamp: $(TOP)/grt/puw_top.odb FORCE
+	$(call stamp,$< tools/top.mk $(TOOL_FILES),$(call top_settings,Sign-off views))
+
+$(TOP)/route/puw_top.odb: $(TOP)/route.stamp
+	cp $(TOP)/grt/puw_top.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP)/grt/5_1_grt.sdc $(TOP_RESULTS)/
+	$(call top_steps,$(TOP_CONFIG),$(TOP)/orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,puw_top,flow_route)
+	$(PYTHON) scripts/check_route.py --drc $(TOP_REPORTS)/5_route_drc.rpt --antennas $(TOP_REPORTS)/drt_antennas.log
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_REPORTS)/5_route_drc.rpt $(@D)/
+	cp $(TOP_RESULTS)/5_route.odb $@
+	$(call pnr_script,flow/top/write_def.tcl,$(@D)/write_def.log,DEF_DB=$@ DEF_OUT=$(@D)/puw_top.def)
+
+route-top: $(TOP)/route/puw_top.odb
+
+# Top finish and GDS, with the tile's GDS merged into each tile instance
+$(TOP)/final.stamp: $(TOP)/route/puw_top.odb $(TILE_VIEW_FILES) FORCE
+	$(call stamp,$< $(TILE_VIEW_GDS) flow/top/final.tcl tools/top.mk $(TOOL_FILES),$(shell sha256sum $(TOP_CONFIG)))
+
+$(TOP)/final/puw_top.gds: $(TOP)/final.stamp
+	cp $(TOP)/route/puw_top.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/route/5_route.sdc $(TOP_RESULTS)/
+	$(call top_steps,$(TOP_CONFIG),$(TOP)/orfs,do-finish do-gds,puw_top,flow_final)
+	grep -q "puw_tile" $(TOP_LOGS)/6_1_merge.log && ! grep -q "LEF Cell 'puw_tile' ignored" $(TOP_LOGS)/6_1_merge.log \
+	  || { echo "$(TOP_LOGS)/6_1_merge.log: the tile's GDS is not merged"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.v $(@D)/puw_top.v
 	cp $(TOP_RESULTS)/6_final.sdc $(@D)/puw_top.sdc
-	$(call pnr_script,flow/top/write_def.tcl,$(@D)/write_def.log,DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(@D)/puw_top.def)
+	cp $(TOP_RESULTS)/6_final.spef $(@D)/puw_top.spef
+	cp $(TOP_RESULTS)/6_final.odb $(@D)/puw_top.odb
+	$(call pnr_script,flow/top/write_def.tcl,$(@D)/write_def.log,DEF_DB=$(@D)/puw_top.odb DEF_OUT=$(@D)/puw_top.def)
+	cp $(TOP_RESULTS)/6_final.gds $@
 
-final-top: $(TOP)/final/puw_top.gds
+# Picture of the routed top, with the tile's placed cells drawn into each tile
+$(TOP)/final/puw_top.png: $(TOP)/final/puw_top.gds flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/puw_top.def PICTURE_TILE_DEF=$(TILE)/final/puw_tile.def PICTURE_PNG=$@ \
+	  PICTURE_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/puw_tile.lef" PICTURE_WIDTH=1200 \
+	  openroad -no_init -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+final-top: $(TOP)/final/puw_top.gds $(TOP)/final/puw_top.png
 
 # Top timing at each corner on the routed and extracted layout, one corner a session
 $(TOP)/final/timing.done: $(TOP)/final/puw_top.gds flow/top/timing.tcl
@@ -343,7 +387,8 @@ $(TOP)/final/timing.done: $(TOP)/final/puw_top.gds flow/top/timing.tcl
 	grep -h -E 'Routed timing|Port registers' $(@D)/timing_*.log
 	touch $@
 
-TOP_TIMING_SETTINGS = TIMING_DB=$(TOP_RESULTS)/6_final.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP_RESULTS)/6_final.spef
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TOP_TIMING_SETTINGS = TIMING_DB=$(TOP)/final/puw_top.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP)/final/puw_top.spef
 
 timing-top: $(TOP)/final/timing.done
 

@@ -10,7 +10,7 @@ export VERILOG_FILES = $(PUW_ROOT)/rtl/puw_top.sv
 
 # Tile views
 # One folder holds the tile's LEF, its Liberty for each corner and, once routed, its GDS.
-export TILE_VIEWS ?= $(PUW_ROOT)/build/top/tile_views
+export TILE_VIEWS ?= $(PUW_ROOT)/build/tile/views
 TILE_VIEW_DIR := $(abspath $(TILE_VIEWS))
 export ADDITIONAL_LEFS += $(TILE_VIEW_DIR)/puw_tile.lef
 export ADDITIONAL_GDS = $(wildcard $(TILE_VIEW_DIR)/puw_tile.gds)
@@ -40,6 +40,8 @@ export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 1
 
 # Placement
+# The tiles' scan nets keep to M6 and M7 from placement on, see the routing script.
+export TOP_SCAN_ROUTING = $(PUW_ROOT)/tools/top_scan_routing.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PUW_ROOT)/flow/top/fences.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PUW_ROOT)/flow/top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PUW_ROOT)/flow/top/placed.tcl
@@ -55,6 +57,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCAN_ROUTING)
+export POST_GLOBAL_ROUTE_TCL = $(PUW_ROOT)/flow/top/global_routed.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_SCAN_ROUTING)
 
 # Sign-off views
 export PRE_FINAL_REPORT_TCL = $(PUW_ROOT)/flow/top/final.tcl

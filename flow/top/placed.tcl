@@ -65,6 +65,7 @@ if {[llength $failures]} {
 # The flow repairs only slew and load before the tree, so we repair setup here as well, to
 # judge the floorplan by its timing rather than by unbuffered long wires.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TOP_SCAN_ROUTING)
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -102,3 +102,4 @@ dict for {chain order} $chains {
 }
 
 source $::env(PUW_ROOT)/flow/top/pins.tcl
+source $::env(TOP_SCAN_ROUTING)
