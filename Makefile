@@ -6,51 +6,6 @@ PYTHON ?= python3
 .DEFAULT_GOAL := test
 .PHONY: FORCE synth-tile place-tile check-tile equivalence-tile picture-tile ci-tile synth-top
 
-# Project targets
-# test is what CI runs: the model, sign-off's function checks on both levels, the tile's
-# flow through placement with its floorplan checks and equivalence, and the early constraint
-# checks of both levels. signoff rebuilds both levels to GDS and runs the sign-off command and
-# our own checks on each, and fails at the end if any of them failed.
-SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: test signoff function-top function-tile early-tile early-top signoff-tile signoff-top \
-  checks-final-tile checks-top
-
-test: model-test function-top function-tile ci-tile early-tile early-top
-
-function-top:
-	$(SIGNOFF) run signoff/puw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_top
-
-function-tile:
-	$(SIGNOFF) run signoff/puw_tile.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_tile
-
-early-tile: $(TILE)/place/puw_tile.def
-	$(SIGNOFF) run signoff/puw_tile.toml --early $< --out $(BUILD)/signoff/early_tile
-
-early-top: $(TOP)/synth/puw_top.v
-	$(SIGNOFF) run signoff/puw_top.toml --early $< --out $(BUILD)/signoff/early_top
-
-signoff-tile: final-tile views-tile
-	$(SIGNOFF) run signoff/puw_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_tile
-
-signoff-top: final-top
-	$(SIGNOFF) run signoff/puw_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_top
-
-checks-final-tile: final-tile
-	$(MAKE) --no-print-directory checks-tile check-layout-tile TILE_CHECK_NETLIST=$(TILE)/final/puw_tile.v
-
-checks-top: final-top
-	$(MAKE) --no-print-directory check-scan-top check-reset-top check-slvt-top check-flat-top check-power-top
-
-# Every part runs even after another has failed, and the target fails at the end.
-signoff:
-	@failed=""; \
-	for part in signoff-tile checks-final-tile signoff-top checks-top; do \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all parts passed"
-
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs or settings changes, so the stage
 # behind it runs again on new content and never on a new date alone.
@@ -279,7 +234,7 @@ tile-views: $(TILE_VIEW_FILES)
 
 # Top floorplan, power grid and placement
 TOP_PLACE_FLOW := $(addprefix flow/top/,outline.tcl floorplan.tcl tiles.tcl pins.tcl pdn.tcl fences.tcl \
-  scan_stitch.tcl placed.tcl) flow/tile/scan_swap.tcl
+  scan_stitch.tcl placed.tcl) flow/tile/scan_swap.tcl tools/top_scan_routing.tcl
 
 $(TOP)/place.stamp: $(TOP)/synth/puw_top.v $(TILE_VIEW_FILES) FORCE
 	$(call stamp,$< $(TILE_VIEW_FILES) $(TOP_PLACE_FLOW) $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES),$(call top_settings,Clock tree))
@@ -306,7 +261,7 @@ picture-top: $(TOP)/place/puw_top.png
 # folder, so a change reruns the stages from its own on.
 $(TOP)/cts.stamp: $(TOP)/place/puw_top.def FORCE
 	$(call stamp,$(TOP)/place/puw_top.odb $(TOP)/place/3_place.sdc flow/top/clock.tcl flow/top/clock_repair.tcl \
-	  $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES),$(call top_settings,Routing))
+	  flow/top/port_registers.tcl tools/top_scan_routing.tcl $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES),$(call top_settings,Routing))
 
 $(TOP)/cts/puw_top.odb: $(TOP)/cts.stamp
 	cp $(TOP)/place/puw_top.odb $(TOP_RESULTS)/3_place.odb
@@ -322,7 +277,7 @@ cts-top: $(TOP)/cts/puw_top.odb
 # Top global route
 # No gcell edge may be short of tracks; we read the congestion here, before detailed routing.
 $(TOP)/grt.stamp: $(TOP)/cts/puw_top.odb FORCE
-	$(call stamp,$< flow/top/global_routed.tcl tools/top.mk tools/global_route_check.py $(TOOL_FILES),$(call top_settings,Sign-off views))
+	$(call stamp,$< flow/top/global_routed.tcl flow/top/port_registers.tcl tools/top_scan_routing.tcl tools/top.mk tools/global_route_check.py $(TOOL_FILES),$(call top_settings,Sign-off views))
 
 $(TOP)/grt/puw_top.odb: $(TOP)/grt.stamp
 	cp $(TOP)/cts/puw_top.odb $(TOP_RESULTS)/4_cts.odb
@@ -338,7 +293,7 @@ grt-top: $(TOP)/grt/puw_top.odb
 
 # Top detailed route and fill cells
 $(TOP)/route.stamp: $(TOP)/grt/puw_top.odb FORCE
-	$(call stamp,$< tools/top.mk $(TOOL_FILES),$(call top_settings,Sign-off views))
+	$(call stamp,$< tools/top_scan_routing.tcl tools/top.mk $(TOOL_FILES),$(call top_settings,Sign-off views))
 
 $(TOP)/route/puw_top.odb: $(TOP)/route.stamp
 	cp $(TOP)/grt/puw_top.odb $(TOP_RESULTS)/5_1_grt.odb
@@ -371,10 +326,10 @@ $(TOP)/final/puw_top.gds: $(TOP)/final.stamp
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Picture of the routed top, with the tile's placed cells drawn into each tile
-$(TOP)/final/puw_top.png: $(TOP)/final/puw_top.gds flow/top/picture.tcl
+$(TOP)/final/puw_top.png: $(TOP)/final/puw_top.gds flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/puw_top.def PICTURE_TILE_DEF=$(TILE)/final/puw_tile.def PICTURE_PNG=$@ \
 	  PICTURE_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/puw_tile.lef" PICTURE_WIDTH=1200 \
-	  openroad -no_init -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	  openroad -no_init -exit flow/tile/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 final-top: $(TOP)/final/puw_top.gds $(TOP)/final/puw_top.png
 
@@ -391,6 +346,51 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TOP_TIMING_SETTINGS = TIMING_DB=$(TOP)/final/puw_top.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP)/final/puw_top.spef
 
 timing-top: $(TOP)/final/timing.done
+
+# Project targets
+# test is what CI runs: the model, sign-off's function checks on both levels, the tile's
+# flow through placement with its floorplan checks and equivalence, and the early constraint
+# checks of both levels. signoff rebuilds both levels to GDS and runs the sign-off command and
+# our own checks on each, and fails at the end if any of them failed.
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: test signoff function-top function-tile early-tile early-top signoff-tile signoff-top \
+  checks-final-tile checks-top
+
+test: model-test function-top function-tile ci-tile early-tile early-top
+
+function-top:
+	$(SIGNOFF) run signoff/puw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_top
+
+function-tile:
+	$(SIGNOFF) run signoff/puw_tile.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_tile
+
+early-tile: $(TILE)/place/puw_tile.def
+	$(SIGNOFF) run signoff/puw_tile.toml --early $< --out $(BUILD)/signoff/early_tile
+
+early-top: $(TOP)/synth/puw_top.v
+	$(SIGNOFF) run signoff/puw_top.toml --early $< --out $(BUILD)/signoff/early_top
+
+signoff-tile: final-tile views-tile
+	$(SIGNOFF) run signoff/puw_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_tile
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/puw_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_top
+
+checks-final-tile: final-tile
+	$(MAKE) --no-print-directory checks-tile check-layout-tile TILE_CHECK_NETLIST=$(TILE)/final/puw_tile.v
+
+checks-top: final-top
+	$(MAKE) --no-print-directory check-scan-top check-reset-top check-slvt-top check-flat-top check-power-top
+
+# Every part runs even after another has failed, and the target fails at the end.
+signoff:
+	@failed=""; \
+	for part in signoff-tile checks-final-tile signoff-top checks-top; do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all parts passed"
 
 # Bench, model and own checks
 include tools/sim.mk
