@@ -3,8 +3,9 @@
 # laypnr under ORFS, one or more steps on from a database the stage restored into WORK:
 # $(call layout_steps,CONFIG,WORK,STEPS,DESIGN,LOG)
 # The do- targets of ORFS run their step whatever the dates, so no -o is needed.
+# -j1: the flow's own steps run one after another, whatever -j the project's make has.
 define layout_steps
-@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+@$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(3) > $(2)/$(5).log 2>&1 \
   || { grep -h -E 'ERROR|Error' $(2)/$(5).log $(2)/logs/asap7/$(4)/base/*.log | tail -20; exit 1; }

@@ -40,11 +40,12 @@ endef
 # The netlist comes from gatesyn, so ORFS starts at 1_synth: -o keeps its own synthesis from
 # running. The first read of the SDC must match every name it gives: laypnr only warns of a
 # name that matches nothing (STA-0363 to STA-0368) or of an exception left empty (STA-0471).
+# -j1: the flow's own steps run one after another, whatever -j the project's make has.
 define layout
 @rm -rf $(2) && mkdir -p $(2)/results/asap7/$(6)/base
 @cp $(3) $(2)/results/asap7/$(6)/base/1_2_yosys.v
 @cp $(4) $(2)/results/asap7/$(6)/base/1_2_yosys.sdc
-@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+@$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(abspath $(2))/results/asap7/$(6)/base/1_2_yosys.v \

@@ -13,9 +13,9 @@ TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP
 
 # laypnr under ORFS, one or more steps on from a database the stage restored into WORK:
 # $(call top_steps,CONFIG,WORK,STEPS,DESIGN,LOG)
-# The do- targets of ORFS run their step whatever the dates.
+# The do- targets of ORFS run their step whatever the dates; -j1 keeps them in order.
 define top_steps
-@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+@$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" CTS_ARGS='$(TOP_CTS_ARGS)' $(3) > $(2)/$(5).log 2>&1 \
   || { grep -h -E 'ERROR|Error' $(2)/$(5).log $(2)/logs/asap7/$(4)/base/*.log | tail -20; exit 1; }
