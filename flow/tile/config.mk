@@ -16,6 +16,8 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
 export TILE_UTILIZATION = 58
+# Cell area from the netlist with scan to the routed tile: 4,612 to 4,854 um2 in tile-route-1.
+export TILE_AREA_GROWTH = 1.05
 export TILE_ASPECT_RATIO = 6.2
 export PRE_FLOORPLAN_TCL = $(PUW_ROOT)/flow/tile/outline.tcl
 export FOOTPRINT_TCL = $(PUW_ROOT)/flow/tile/pins.tcl

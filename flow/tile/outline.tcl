@@ -14,6 +14,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# The clock tree, the hold buffers and timing repair add to the cells before the tile is
+# routed; TILE_AREA_GROWTH is that growth as the first routed tile measured it (runs, record
+# tile-route-1), so that the routed tile, not the netlist, meets the utilization.
+set cell_area [expr {$cell_area * $::env(TILE_AREA_GROWTH)}]
+
 set site_width 0.054
 set row_height 0.27
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
@@ -38,5 +43,5 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-utl::report [format "Tile outline: cells %.1f um2 with scan, taps %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+utl::report [format "Tile outline: cells %.1f um2 with scan and growth, taps %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $tap_area $core_width $core_height $die_width $die_height]
