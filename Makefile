@@ -261,7 +261,7 @@ picture-top: $(TOP)/place/puw_top.png
 # folder, so a change reruns the stages from its own on.
 $(TOP)/cts.stamp: $(TOP)/place/puw_top.def FORCE
 	$(call stamp,$(TOP)/place/puw_top.odb $(TOP)/place/3_place.sdc flow/top/clock.tcl flow/top/clock_repair.tcl \
-	  flow/top/port_registers.tcl tools/top_scan_routing.tcl $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES),$(call top_settings,Routing))
+	  flow/top/port_registers.tcl tools/top_scan_routing.tcl $(TOP_SDC) $(TOP_SDC_PARTS) constraints/puw_top_shift.sdc tools/top.mk $(TOOL_FILES),$(call top_settings,Routing))
 
 $(TOP)/cts/puw_top.odb: $(TOP)/cts.stamp
 	cp $(TOP)/place/puw_top.odb $(TOP_RESULTS)/3_place.odb
@@ -307,12 +307,33 @@ $(TOP)/route/puw_top.odb: $(TOP)/route.stamp
 
 route-top: $(TOP)/route/puw_top.odb
 
+# Top timing ECO on the routed database
+# Sizing and buffering on the extracted routes at the slow corner, hold kept at the fast one,
+# then fillers again and a router check. The final stage starts from this database.
+TOP_ECO_SETTINGS = ECO_DB=$(TOP)/route/puw_top.odb ECO_OUT=$(TOP)/eco ECO_SDC=$(TOP_SDC) \
+  ECO_SLOW_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/puw_tile_slow.lib" ECO_FAST_LIBS="$(FAST_LIBS) $(TILE_VIEWS)/puw_tile_fast.lib" \
+  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(TOP_FILL_CELLS)" ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
+  TOP_SCAN_ROUTING=$(CURDIR)/tools/top_scan_routing.tcl
+TOP_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+$(TOP)/eco.stamp: $(TOP)/route/puw_top.odb FORCE
+	$(call stamp,$< tools/top_eco.tcl tools/top_scan_routing.tcl $(TOP_SDC) $(TOP_SDC_PARTS) $(TILE_VIEW_FILES) tools/top.mk $(TOOL_FILES),$(TOP_ECO_SETTINGS))
+
+$(TOP)/eco/puw_top.odb: $(TOP)/eco.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call pnr_script,tools/top_eco.tcl,$(@D)/eco.log,$(TOP_ECO_SETTINGS))
+	@grep -h -E '^ECO ' $(@D)/eco.log
+
+eco-top: $(TOP)/eco/puw_top.odb
+
 # Top finish and GDS, with the tile's GDS merged into each tile instance
-$(TOP)/final.stamp: $(TOP)/route/puw_top.odb $(TILE_VIEW_FILES) FORCE
+$(TOP)/final.stamp: $(TOP)/eco/puw_top.odb $(TILE_VIEW_FILES) FORCE
 	$(call stamp,$< $(TILE_VIEW_GDS) flow/top/final.tcl tools/top.mk $(TOOL_FILES),$(shell sha256sum $(TOP_CONFIG)))
 
 $(TOP)/final/puw_top.gds: $(TOP)/final.stamp
-	cp $(TOP)/route/puw_top.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/eco/puw_top.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/route/5_route.sdc $(TOP_RESULTS)/
 	$(call top_steps,$(TOP_CONFIG),$(TOP)/orfs,do-finish do-gds,puw_top,flow_final)
 	grep -q "puw_tile" $(TOP_LOGS)/6_1_merge.log && ! grep -q "LEF Cell 'puw_tile' ignored" $(TOP_LOGS)/6_1_merge.log \
@@ -326,10 +347,12 @@ $(TOP)/final/puw_top.gds: $(TOP)/final.stamp
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Picture of the routed top, with the tile's placed cells drawn into each tile
-$(TOP)/final/puw_top.png: $(TOP)/final/puw_top.gds flow/tile/picture.tcl
+$(TOP)/final/puw_top.png: $(TOP)/final/puw_top.gds $(TILE)/final/puw_tile.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/puw_top.def PICTURE_TILE_DEF=$(TILE)/final/puw_tile.def PICTURE_PNG=$@ \
-	  PICTURE_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/puw_tile.lef" PICTURE_WIDTH=1200 \
-	  openroad -no_init -exit flow/tile/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	  PICTURE_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/puw_tile.lef" PICTURE_FULL=$(@D)/picture_full.png \
+	  openroad -no_init -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	magick $(@D)/picture_full.png -resize 1200x $@
+	rm $(@D)/picture_full.png
 
 final-top: $(TOP)/final/puw_top.gds $(TOP)/final/puw_top.png
 
@@ -346,6 +369,36 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 TOP_TIMING_SETTINGS = TIMING_DB=$(TOP)/final/puw_top.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP)/final/puw_top.spef
 
 timing-top: $(TOP)/final/timing.done
+
+# Hand-off views of the top
+# The integrator's LEF and the timing models at the slow and fast corners, one session a
+# corner, from the functional constraints without their set_driving_cell lines.
+TOP_VIEW_FOLDER := $(TOP)/views
+TOP_VIEW_OUTPUTS := $(addprefix $(TOP_VIEW_FOLDER)/,puw_top.lef puw_top_slow.lib puw_top_fast.lib)
+TOP_VIEW_SETTINGS = VIEW_DB=$(TOP)/final/puw_top.odb VIEW_SPEF=$(TOP)/final/puw_top.spef \
+  VIEW_SDC=$(TOP_VIEW_FOLDER)/puw_top_views.sdc VIEW_OUT=$(TOP_VIEW_FOLDER)
+.PHONY: views-top
+$(TOP_VIEW_OUTPUTS) &: $(TOP)/final/puw_top.gds flow/top/views.tcl
+	rm -rf $(TOP_VIEW_FOLDER) && mkdir -p $(TOP_VIEW_FOLDER)
+	sed '/set_driving_cell/d' constraints/puw_environment.sdc > $(TOP_VIEW_FOLDER)/environment.sdc
+	sed 's|constraints/puw_environment.sdc|$(TOP_VIEW_FOLDER)/environment.sdc|' $(TOP_SDC) > $(TOP_VIEW_FOLDER)/puw_top_views.sdc
+	$(call pnr_script,flow/top/views.tcl,$(TOP_VIEW_FOLDER)/slow.log,$(TOP_VIEW_SETTINGS) VIEW_CORNER=slow \
+	  VIEW_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/puw_tile_slow.lib")
+	$(call pnr_script,flow/top/views.tcl,$(TOP_VIEW_FOLDER)/fast.log,$(TOP_VIEW_SETTINGS) VIEW_CORNER=fast \
+	  VIEW_LIBS="$(FAST_LIBS) $(TILE_VIEWS)/puw_tile_fast.lib")
+	@grep -h -E 'Top view' $(TOP_VIEW_FOLDER)/*.log
+
+views-top: $(TOP_VIEW_OUTPUTS)
+
+# Bump feed points
+# The top's power sources in its sign-off configuration follow the M9 straps of the placed top.
+# bumps-top writes them after a change of outline; check-bumps-top holds the routed top to them.
+.PHONY: bumps-top check-bumps-top
+bumps-top: $(TOP)/place/puw_top.def
+	$(PYTHON) scripts/bump_sources.py --def $< --toml signoff/puw_top.toml
+
+check-bumps-top: $(TOP)/final/puw_top.gds
+	$(PYTHON) scripts/bump_sources.py --def $(TOP)/final/puw_top.def --toml signoff/puw_top.toml --check
 
 # Project targets
 # test is what CI runs: the model, sign-off's function checks on both levels, the tile's
@@ -375,14 +428,14 @@ early-top: $(TOP)/synth/puw_top.v
 signoff-tile: final-tile views-tile
 	$(SIGNOFF) run signoff/puw_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_tile
 
-signoff-top: final-top
+signoff-top: final-top views-top check-bumps-top
 	$(SIGNOFF) run signoff/puw_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_top
 
 checks-final-tile: final-tile
 	$(MAKE) --no-print-directory checks-tile check-layout-tile TILE_CHECK_NETLIST=$(TILE)/final/puw_tile.v
 
 checks-top: final-top
-	$(MAKE) --no-print-directory check-scan-top check-reset-top check-slvt-top check-flat-top check-power-top
+	$(MAKE) --no-print-directory check-bumps-top check-scan-top check-reset-top check-slvt-top check-flat-top check-power-top
 
 # Every part runs even after another has failed, and the target fails at the end.
 signoff:

@@ -35,7 +35,7 @@ Plan review
      - high
      - Forwarding latency of two frames. The access starts after byte 7 and
        must be answered before byte 1 leaves, 9 ring cycles later.
-     - ``registers`` (back-to-back writes and reads of every register kind,
+     - ``ring`` (back-to-back writes and reads of every register,
        flags checked), ``compute_reset`` (error flag during a reset)
    * - The banks swapped only at the next start, so a region reached the grid
        only when the next one began, and the last region before a gap never
@@ -62,7 +62,7 @@ Plan review
      - medium
      - The strobe is high on all eight bytes, and only a frame of exactly
        eight is executed.
-     - ``registers`` (truncated frame), ``ring_reset``
+     - ``ring`` (truncated frame), ``ring_reset``
    * - The output budget seemed to leave out the output register's insertion
        delay.
      - not a fault
@@ -103,13 +103,13 @@ Second reading
      - The compute half answers an error at once for tiles 12 to 15, and a
        tile answers every address of its range, with an error where no
        register is.
-     - ``registers`` (unmapped tiles and registers, then good accesses)
+     - ``ring`` (unmapped tiles and registers, then good accesses)
    * - The strobe was defined on byte 0 in one place and on all eight bytes in
        another, and back-to-back frames were never executed.
      - medium
      - The strobe is high on all eight bytes, and frames are separated by at
        least one low cycle.
-     - ``registers`` (frames at the minimum spacing, frames with no gap)
+     - ``ring`` (frames at the minimum spacing, frames with no gap)
    * - The output lanes did not show where a region begins, so the finders
        could place a neutral in the wrong region.
      - medium

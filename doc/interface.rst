@@ -22,30 +22,30 @@ are differences of cycle numbers in this sense.
 Ports
 -----
 
-=================  =========  =====  ==========  =====  ==============================================
-Port               Width      Dir    Clock       Edge   Meaning
-=================  =========  =====  ==========  =====  ==============================================
-``clk``            1          in                 west   compute clock, 1.122 GHz (891 ps)
-``rst_n``          1          in     async       west   compute reset, active low
-``ring_clk``       1          in                 west   ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``     1          in     async       west   ring reset, active low
-``ring_in_data``   8          in     ring_clk    west   ring bytes from the previous node
-``ring_in_frame``  1          in     ring_clk    west   frame strobe, high on all eight bytes of a frame
-``ring_out_data``  8          out    ring_clk    west   ring bytes to the next node
-``ring_out_frame`` 1          out    ring_clk    west   frame strobe to the next node
-``cand_start``     12         in     clk         south  slot 0 of a region, bit t for lane t
-``cand_region``    24         in     clk         south  calibration group of the region, bits 2t+1:2t
-``cand_neu_valid`` 12         in     clk         south  neutral slot holds a candidate
-``cand_neu_data``  12 x 48    in     clk         south  neutral candidate words, bits 48t+47:48t
-``cand_chg_valid`` 12         in     clk         south  charged slot holds a candidate
-``cand_chg_data``  12 x 48    in     clk         south  charged candidate words
-``out_start``      12         out    clk         north  output slot 0 of a region
-``out_valid``      12         out    clk         north  output slot holds a weighted neutral
-``out_data``       12 x 48    out    clk         north  weighted neutral words
-``scan_en``        1          in     both        west   scan shift enable, low in functional mode
-``scan_in``        52         in     both        west   scan chain inputs
-``scan_out``       52         out    both        west   scan chain outputs
-=================  =========  =====  ==========  =====  ==============================================
+==================  =========  =====  ==========  =====  ==============================================
+Port                Width      Dir    Clock       Edge   Meaning
+==================  =========  =====  ==========  =====  ==============================================
+``clk``             1          in                 west   compute clock, 1.122 GHz (891 ps)
+``rst_n``           1          in     async       west   compute reset, active low
+``ring_clk``        1          in                 west   ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``      1          in     async       west   ring reset, active low
+``ring_in_data``    8          in     ring_clk    west   ring bytes from the previous node
+``ring_in_frame``   1          in     ring_clk    west   frame strobe, high on all eight bytes of a frame
+``ring_out_data``   8          out    ring_clk    west   ring bytes to the next node
+``ring_out_frame``  1          out    ring_clk    west   frame strobe to the next node
+``cand_start``      12         in     clk         south  slot 0 of a region, bit t for lane t
+``cand_region``     24         in     clk         south  calibration group of the region, bits 2t+1:2t
+``cand_neu_valid``  12         in     clk         south  neutral slot holds a candidate
+``cand_neu_data``   12 x 48    in     clk         south  neutral candidate words, bits 48t+47:48t
+``cand_chg_valid``  12         in     clk         south  charged slot holds a candidate
+``cand_chg_data``   12 x 48    in     clk         south  charged candidate words
+``out_start``       12         out    clk         north  output slot 0 of a region
+``out_valid``       12         out    clk         north  output slot holds a weighted neutral
+``out_data``        12 x 48    out    clk         north  weighted neutral words
+``scan_en``         1          in     both        west   scan shift enable, low in functional mode
+``scan_in``         52         in     both        west   scan chain inputs
+``scan_out``        52         out    both        west   scan chain outputs
+==================  =========  =====  ==========  =====  ==============================================
 
 Lane t of every bus belongs to tile t. Scan chains 4t to 4t+3 run through
 tile t, chains 48 to 50 through the top's compute registers and chain 51
@@ -222,7 +222,7 @@ Address (bits 11:0)       Bits    Kind  Contents
                                         signed), zL in 15:8, zP in 7:0
 ========================  ======  ====  ===========================================
 
-g is the calibration group (0 to 3) and k the |eta| bin (0 to 3). Unused bits
+g is the calibration group (0 to 3) and k the \|eta\| bin (0 to 3). Unused bits
 read as zero and ignore writes. A read or write of any other address in a
 tile's range, and a write to a read-only register, is answered with an error
 and changes nothing. All registers reset to zero.

@@ -21,7 +21,7 @@ A region holds up to 12 neutral and 12 charged candidates. For each neutral
 the tile adds up pT/dR2 of the charged candidates in an annulus around it,
 takes a logarithm of the sum, and forms a linear weight from that logarithm
 and the neutral's own pT, with slopes and zero points chosen by the region's
-calibration group and one of four |eta| bins. A tile accepts a region every
+calibration group and one of four \|eta\| bins. A tile accepts a region every
 12 cycles, because its two input lanes bring one neutral and one charged
 candidate a cycle.
 
@@ -33,16 +33,16 @@ reload between them.
 Levels and names
 ----------------
 
-============  =============================================================
-Item          Name
-============  =============================================================
-Levels        ``puw_tile`` (twelve instances in ``puw_top``), ``puw_top``
-Clocks        ``clk`` (891 ps, 10 ns in shift), ``ring_clk`` (10 ns)
-Modes         ``func``, ``shift`` (scan shift, both clocks at 100 MHz)
-Resets        ``rst_n`` (compute), ``ring_rst_n`` (ring), both active low
-Port prefixes ``cand_``, ``out_``, ``ring_``, ``scan_``
-Parameter     ``COLUMNS``, the grid's column count C
-============  =============================================================
+=============  =============================================================
+Item           Name
+=============  =============================================================
+Levels         ``puw_tile`` (twelve instances in ``puw_top``), ``puw_top``
+Clocks         ``clk`` (891 ps, 10 ns in shift), ``ring_clk`` (10 ns)
+Modes          ``func``, ``shift`` (scan shift, both clocks at 100 MHz)
+Resets         ``rst_n`` (compute), ``ring_rst_n`` (ring), both active low
+Port prefixes  ``cand_``, ``out_``, ``ring_``, ``scan_``
+Parameter      ``COLUMNS``, the grid's column count C
+=============  =============================================================
 
 Tile
 ----
@@ -68,7 +68,7 @@ The tile runs on ``clk`` behind its own root clock gate.
    and dR2, the annulus test with the leading one and mantissa, the product of
    pT and mantissa, and the shift with the saturating add.
 5. The weight unit ``puw_weight`` takes the row sums in neutral order, one a
-   cycle, in five stages: log2 and |eta| bin, differences and slope products,
+   cycle, in five stages: log2 and \|eta\| bin, differences and slope products,
    sum with scale and clamp, pT times weight, and the output word.
 6. ``puw_tile_cal`` holds the calibration and the error counters, and
    ``puw_tile_ctrl`` sequences the banks and batches and keeps the clock gate

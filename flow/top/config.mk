@@ -6,6 +6,7 @@ export PLATFORM = asap7
 export PUW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export SDC_FILE = $(PUW_ROOT)/constraints/puw_top_func.sdc
 export TOP_SDC = $(SDC_FILE)
+export TOP_SHIFT_SDC = $(PUW_ROOT)/constraints/puw_top_shift.sdc
 export VERILOG_FILES = $(PUW_ROOT)/rtl/puw_top.sv
 
 # Tile views
@@ -46,6 +47,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PUW_ROOT)/flow/top/fences.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PUW_ROOT)/flow/top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PUW_ROOT)/flow/top/placed.tcl
 export PLACE_DENSITY = 0.55
+# The wire estimate before routing reads the scan paths to the far tiles some 70 ps faster
+# than sign-off's extraction of their routes, so repair aims every path at 80 ps of setup
+# slack. Other paths keep far more than that.
+export SETUP_SLACK_MARGIN = 80
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
