@@ -1,13 +1,13 @@
-# Timing ECO on the routed top, in laypnr
+# Timing ECO on a routed level, in laypnr
 #
-# The routed top is timed on its own extraction at the slow and fast corners; the setup
-# misses that remain after routing (the tiles' scan outputs to the west edge, where the
-# wire estimate before routing was optimistic) are repaired by laypnr's repair_routed_timing,
-# which sizes and buffers on extracted parasitics, reroutes what it touched and extracts
-# again, and undoes a round that makes things worse. Hold is held at the fast corner.
+# The routed level is timed on its own extraction at the slow and fast corners, and what
+# remains after routing (hold on the top's short scan inputs to the nearest tiles) is
+# repaired by laypnr's repair_routed_timing, which sizes
+# and buffers on extracted parasitics, reroutes what it touched and extracts again, and
+# undoes a round that makes things worse.
 # Settings come from the environment: ECO_DB, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS,
 # ECO_FAST_LIBS, ECO_RCX_RULES, ECO_SET_RC, ECO_DONT_USE, ECO_FILL_CELLS, ECO_SETUP_MARGIN,
-# ECO_HOLD_MARGIN (ps).
+# ECO_HOLD_MARGIN (ps); optional ECO_SCAN_ROUTING (a script of net layer ranges).
 
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
@@ -16,8 +16,10 @@ read_db $::env(ECO_DB)
 source $::env(ECO_SET_RC)
 set_dont_use $::env(ECO_DONT_USE)
 
-# The tiles' scan nets keep to M6 and M7, as in the flow.
-source $::env(TOP_SCAN_ROUTING)
+# Layer ranges of the flow, such as the top's scan nets on M6 and M7
+if {[info exists ::env(ECO_SCAN_ROUTING)] && $::env(ECO_SCAN_ROUTING) ne ""} {
+  source $::env(ECO_SCAN_ROUTING)
+}
 
 # Fillers are laid again after the repair.
 remove_fillers
@@ -31,8 +33,9 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 proc eco_report {label} {
-  utl::report [format "ECO %s: setup WNS slow %.1f ps, TNS %.1f ps; hold WNS fast %.1f ps" $label \
-    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+  utl::report [format "ECO %s: setup WNS slow %.1f ps, TNS %.1f ps; hold WNS fast %.1f ps; slew over the bound at %d pins" $label \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast] \
+    [sta::max_slew_violation_count]]
 }
 
 eco_report "before"
