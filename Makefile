@@ -313,17 +313,17 @@ route-top: $(TOP)/route/puw_top.odb
 TOP_ECO_SETTINGS = ECO_DB=$(TOP)/route/puw_top.odb ECO_OUT=$(TOP)/eco ECO_SDC=$(TOP_SDC) \
   ECO_SLOW_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/puw_tile_slow.lib" ECO_FAST_LIBS="$(FAST_LIBS) $(TILE_VIEWS)/puw_tile_fast.lib" \
   ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(TOP_FILL_CELLS)" ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
-  TOP_SCAN_ROUTING=$(CURDIR)/tools/top_scan_routing.tcl
-TOP_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(LAYOUT_FILL_CELLS)" ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
+  ECO_SCAN_ROUTING=$(CURDIR)/tools/top_scan_routing.tcl
+LAYOUT_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
   DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
 $(TOP)/eco.stamp: $(TOP)/route/puw_top.odb FORCE
-	$(call stamp,$< tools/top_eco.tcl tools/top_scan_routing.tcl $(TOP_SDC) $(TOP_SDC_PARTS) $(TILE_VIEW_FILES) tools/top.mk $(TOOL_FILES),$(TOP_ECO_SETTINGS))
+	$(call stamp,$< tools/eco.tcl tools/top_scan_routing.tcl $(TOP_SDC) $(TOP_SDC_PARTS) $(TILE_VIEW_FILES) tools/top.mk $(TOOL_FILES),$(TOP_ECO_SETTINGS))
 
 $(TOP)/eco/puw_top.odb: $(TOP)/eco.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call pnr_script,tools/top_eco.tcl,$(@D)/eco.log,$(TOP_ECO_SETTINGS))
+	$(call pnr_script,tools/eco.tcl,$(@D)/eco.log,$(TOP_ECO_SETTINGS))
 	@grep -h -E '^ECO ' $(@D)/eco.log
 
 eco-top: $(TOP)/eco/puw_top.odb

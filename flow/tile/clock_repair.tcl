@@ -42,5 +42,35 @@ foreach port [$block getBTerms] {
 }
 utl::report "Port cells: $added inputs buffered again"
 
+# Scan enable tree
+# Both modes hold scan_en by case analysis, and repair leaves a constant net alone, so the
+# buffers that placement's repair put into the scan enable tree keep whatever drive they got.
+# Sign-off still reads the tree's slews: an INVx2 with 16 loads ahead of another with 17 gave
+# 321 ps at the root clock gate's SE against the limit of 320 (tile-signoff-3). Every buffer
+# or inverter of the tree that drives eight loads or more gets a drive of at least 4.
+set db [ord::get_db]
+set resized 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size vt]} continue
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} { set output [$pin getNet] }
+    }
+    if {$output eq "" || $output eq "NULL"} continue
+    lappend nets $output
+    if {$size < 4 && [llength [$output getITerms]] > 8} {
+      $inst swapMaster [$db findMaster ${kind}x4_ASAP7_75t_$vt]
+      incr resized
+    }
+  }
+}
+utl::report "Scan enable tree: $resized buffers and inverters driving eight loads or more raised to a drive of 4"
+
 detailed_placement
 check_placement
