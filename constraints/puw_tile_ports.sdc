@@ -17,7 +17,8 @@ set_input_delay {*}$outside -min 0 [get_ports {wake_lane wake_cal rst_n}]
 
 # Scan inputs
 set_input_delay {*}$outside -max $scan_input_max [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_input_min [get_ports {scan_in[*]}]
 
 # Results and calibration answers
 set_output_delay {*}$outside -max $output_delay_max [get_ports {out_* cal_rsp_*}]

@@ -13,6 +13,8 @@ source constraints/puw_environment.sdc
 set input_delay_max 4000
 set output_delay_max 4000
 set scan_input_max 4000
+# Scan inputs arrive at least 60 ps after the mean clock arrival, as in the functional mode.
+set scan_input_min 60
 set scan_output_max 4000
 set enable_delay_max 4000
 source constraints/puw_tile_ports.sdc

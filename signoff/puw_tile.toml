@@ -27,13 +27,30 @@ name = ["out_*", "cal_rsp_*"]
 modes = ["func"]
 output_pct = [0.0, 30.0]
 
-# The scan ports face the top's west edge, up to 460 um away, and the top keeps
-# 40% of the period outside its own pins.
+# The scan ports face the top's west edge, up to 460 um away. The top keeps 40%
+# of the period outside its own pins and its wire to the far tiles takes about
+# another 45%, so scan inputs arrive 85% into the period and scan outputs are due
+# 85% before its end. The nearest tile's wire and buffers at the top still give
+# scan inputs at least 60 ps after the mean clock arrival, in both modes.
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_pct = [0.0, 65.0]
-output_pct = [0.0, 70.0]
+input_ns = [0.060, 0.757]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_pct = [0.0, 85.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 85.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.060, 4.0]
 
 [[timing.port]]
 name = "*"

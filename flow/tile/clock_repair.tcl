@@ -12,6 +12,35 @@ set reports $::env(REPORTS_DIR)
 report_clock_latency -include_internal_latency -digits 1 > $reports/cts_latency.rpt
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
 
+# Early scan outputs
+# The scan outputs cross the top to its west edge, up to 460 um of wire, which the top's
+# budget for them doesn't quite cover (top-route-6: -29 ps at SS). The last flop of each
+# chain is therefore clocked one buffer level earlier, from its leaf buffer's input: about
+# 20 ps, inside the 45 ps that port registers may stand from the mean clock arrival.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set block [ord::get_db_block]
+set moved 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  set inst [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  while {$inst ne "" && ![string match SDFH* [[$inst getMaster] getName]]} {
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$inst eq ""} { utl::error FLW 942 "Early scan outputs: no flop behind scan_out\[$chain\]" }
+  set clock [$inst findITerm CLK]
+  set leaf [driver_of [$clock getNet]]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+  $clock disconnect
+  $clock connect [[$leaf findITerm A] getNet]
+  incr moved
+}
+estimate_parasitics -placement
+utl::report "Early scan outputs: $moved chain ends clocked ahead of their leaf buffers"
+
 repair_timing_helper
 
 foreach corner {WC BC} {
