@@ -308,12 +308,14 @@ $(TOP)/route/puw_top.odb: $(TOP)/route.stamp
 route-top: $(TOP)/route/puw_top.odb
 
 # Top timing ECO on the routed database
-# Sizing and buffering on the extracted routes at the slow corner, hold kept at the fast one,
-# then fillers again and a router check. The final stage starts from this database.
+# Not in the chain to GDS: the routed top meets timing without it (top-route-6). The stage
+# is kept for a layout that misses; its extraction read hold into the tiles up to 25 ps
+# worse than the finished top's own and sign-off's do (top-route-5), so it is run by hand
+# (make eco-top) and its result judged by sign-off.
 TOP_ECO_SETTINGS = ECO_DB=$(TOP)/route/puw_top.odb ECO_OUT=$(TOP)/eco ECO_SDC=$(TOP_SDC) \
   ECO_SLOW_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/puw_tile_slow.lib" ECO_FAST_LIBS="$(FAST_LIBS) $(TILE_VIEWS)/puw_tile_fast.lib" \
   ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(LAYOUT_FILL_CELLS)" ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
+  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(LAYOUT_FILL_CELLS)" ECO_HOLD_MARGIN=5 ECO_LAYERS=M2-M7 \
   ECO_SCAN_ROUTING=$(CURDIR)/tools/top_scan_routing.tcl
 LAYOUT_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
   DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
@@ -329,11 +331,11 @@ $(TOP)/eco/puw_top.odb: $(TOP)/eco.stamp
 eco-top: $(TOP)/eco/puw_top.odb
 
 # Top finish and GDS, with the tile's GDS merged into each tile instance
-$(TOP)/final.stamp: $(TOP)/eco/puw_top.odb $(TILE_VIEW_FILES) FORCE
+$(TOP)/final.stamp: $(TOP)/route/puw_top.odb $(TILE_VIEW_FILES) FORCE
 	$(call stamp,$< $(TILE_VIEW_GDS) flow/top/final.tcl tools/top.mk $(TOOL_FILES),$(shell sha256sum $(TOP_CONFIG)))
 
 $(TOP)/final/puw_top.gds: $(TOP)/final.stamp
-	cp $(TOP)/eco/puw_top.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/route/puw_top.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/route/5_route.sdc $(TOP_RESULTS)/
 	$(call top_steps,$(TOP_CONFIG),$(TOP)/orfs,do-finish do-gds,puw_top,flow_final)
 	grep -q "puw_tile" $(TOP_LOGS)/6_1_merge.log && ! grep -q "LEF Cell 'puw_tile' ignored" $(TOP_LOGS)/6_1_merge.log \

@@ -21,16 +21,6 @@ set scan_compute_max [expr {0.40 * 891}]
 set scan_ring_max [expr {0.40 * 10000}]
 source constraints/puw_top_ports.sdc
 
-# Scan ports in functional mode
-# scan_en is held low here, so scan_in reaches only the deselected scan input of each chain's
-# first flop, and scan_out carries each chain's last flop, which nothing reads until the
-# tester shifts in the shift mode, where these paths are timed at its 100 MHz. Their setup
-# is not a functional requirement, and is not timed here; their hold checks stay. Sign-off's
-# equivalence check, with scan_en held at 0 and the scan ports taken off, shows that neither
-# carries a function of the design.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
-
 source constraints/puw_top_crossings.sdc
 
 # Scan enable

@@ -36,8 +36,7 @@ Clock          Period      Notes
 Both clocks enter on the west edge. Port budgets count from the mean arrival
 of each clock at the block's port registers, so the integrator balances the
 block's clock pin against its neighbours as it would a register. In
-functional mode ``scan_en`` must be low; the other scan ports then carry no
-function, and only their hold is timed. Their setup is timed in shift mode. In scan shift mode both clocks run
+functional mode ``scan_en`` must be low. In scan shift mode both clocks run
 at 100 MHz and ``scan_en`` is high.
 
 Port budgets
@@ -51,7 +50,7 @@ Ports                  Budget            Notes
 ``ring_*``             4 ns each way     against ``ring_clk``
 ``rst_n``              asynchronous      bounded at 891 ps to the synchronizer
 ``ring_rst_n``         asynchronous      bounded at 891 ps to the synchronizer
-``scan_*``             4 ns in shift     hold only in functional mode
+``scan_*``             40% of the clock  in functional mode, 4 ns in shift
 =====================  ================  ======================================
 
 Every port is characterized with a BUFx4 driver and a 5 fF load, except the

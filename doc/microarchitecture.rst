@@ -2,7 +2,8 @@ Microarchitecture
 =================
 
 The block is hardened in two levels. ``puw_tile`` is placed twelve times
-(``u_tile[0]`` to ``u_tile[11]`` of a generate loop in ``puw_top``), and
+(instances ``u_tile[0].u_core`` to ``u_tile[11].u_core``, one in each block
+``u_tile[t]`` of a generate loop in ``puw_top``), and
 ``puw_top`` holds the input strip, the output collector, the ring node, the
 crossing into the compute clock, the calibration bus and the reset tree.
 Everything in the tile runs on ``clk``. The ring node and the ring half of the

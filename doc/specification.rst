@@ -165,8 +165,11 @@ The top places the twelve tiles in one row, west to east in lane order, with
 channels no wider than 12 um. The south strip holds the input registers and
 the clock trunk, the north strip the output registers and the calibration bus,
 and the west block the ring and reset logic. The outline is a 2:1 rectangle.
-The measured sizes and the outline derived from them are in the run records
-and the README.
+From the measured tile (tile-route-5: 38.070 by 230.310 um at 58% of its
+core) the top's die is 508.140 by 254.070 um (129,103 um2): the tile's
+height, two strips of 40 rows (10.8 um) and two margins make the height, and
+the width is twice that. The twelve tiles take 456.84 um of it with eleven
+channels of 2.538 um, and the west block the remaining 20.952 um.
 
 Power grid
 ----------

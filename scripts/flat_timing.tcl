@@ -27,8 +27,6 @@ sta::set_thread_count [setting FLAT_THREADS 4]
 foreach library [setting FLAT_LIBS] { read_liberty $library }
 foreach netlist [setting FLAT_NETLISTS] { read_verilog [need_file $netlist] }
 link_design $top
-read_sdc [need_file [setting FLAT_SDC]]
-set_propagated_clock [all_clocks]
 
 # Parasitics, the top's first and then one copy of the block's for each instance
 # A level not yet routed takes "none" and is timed on pin loads alone, and the result says so.
@@ -39,6 +37,12 @@ if {$top_spef ne "none"} { read_spef [need_file $top_spef] }
 if {$block_spef ne "none"} {
   foreach instance $instances { read_spef -path $instance [need_file $block_spef] }
 }
+
+# The port budgets count from the mean clock arrival at the registers, which the SDC finds
+# only with the tree marked as built and the parasitics in place.
+set ::clock_tree_built 1
+read_sdc [need_file [setting FLAT_SDC]]
+set_propagated_clock [all_clocks]
 
 # Slack at both checks, with the paths that set them kept beside the result
 set setup [sta::worst_slack -max]

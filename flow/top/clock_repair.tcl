@@ -41,6 +41,19 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 utl::report [format "Clock tree timing after the shift repair at BC: hold WNS %.1f ps" [worst_slack -min -corner BC]]
 
+# Scan input hold at the near tiles
+# The extracted routes read the tiles' scan inputs from the west edge to the nearest tiles
+# 40 to 50 ps faster at FF than this estimate does (top-route-4: -39 ps routed against
+# +10 ps here). So for one more hold repair the tiles' scan inputs are taken to arrive 50 ps
+# early, and the SDC is then read again.
+set tile_scan_inputs {}
+for {set chain 0} {$chain < 48} {incr chain} { lappend tile_scan_inputs [get_ports "scan_in\[$chain\]"] }
+set_input_delay {*}[at_mean_arrival clk] -min -50 $tile_scan_inputs
+repair_timing_helper -hold
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+utl::report [format "Clock tree timing after the scan input repair at BC: hold WNS %.1f ps" [worst_slack -min -corner BC]]
+
 report_checks -path_delay max -corner WC -group_path_count 20 -format end > $reports/cts_setup_ends.rpt
 report_checks -path_delay max -corner WC -group_path_count 3 -fields {fanout cap slew} -digits 1 > $reports/cts_setup.rpt
 

@@ -64,6 +64,10 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCAN_ROUTING)
 export POST_GLOBAL_ROUTE_TCL = $(PUW_ROOT)/flow/top/global_routed.tcl
+# Hold margin of the repair on the global routes, in ps. At 20 ps its buffers cost the
+# candidate inputs their setup (top-route-8: -3.3 ps at SS), while sign-off read hold at FF
+# with 15 ps to spare (top-route-5).
+export TOP_GRT_HOLD_MARGIN = 5
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCAN_ROUTING)
 
 # Sign-off views

@@ -1,4 +1,29 @@
-# Timing on the global routes
+# Hold repair and timing on the global routes
+
+# The port budgets count from the mean clock arrival at the registers, which the SDC finds on
+# the layout at hand; the stage's own SDC holds the reference register chosen at the clock
+# tree, so the SDC is read again on the global routes.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# Hold on the global routes
+# The estimate at the clock tree puts long clock branches late: the calibration bus's first
+# registers in the north strip came out 118 ps earlier routed than estimated there, and
+# their paths into the tiles missed hold by 10 ps at FF (top-route-5). The global routes
+# carry the clock tree's real wires, so hold is repaired again here, with its own margin,
+# and the new cells are placed and routed globally before the guides are written again.
+set hold_before [worst_slack -min -corner BC]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+utl::report [format "Global route hold repair at BC: hold WNS %.1f ps before, %.1f ps after" \
+  $hold_before [worst_slack -min -corner BC]]
+
 source $::env(PUW_ROOT)/flow/top/port_registers.tcl
 report_port_registers "global route" WC
 foreach corner {WC BC} {

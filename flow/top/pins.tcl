@@ -31,7 +31,7 @@ dict for {lane box} $tile_box {
 # the tiles' scan chains, then the top's own chains, the resets and the ring.
 set tile_chains {}
 for {set chain 0} {$chain < 48} {incr chain} { lappend tile_chains "scan_in\[$chain\]" "scan_out\[$chain\]" }
-set tile_chains_top [expr {$strip_top + 60.0}]
+set tile_chains_top [expr {$strip_top + 40.0}]
 set_io_pin_constraint -region [format "left:0-%.3f" $strip_top] -pin_names [port_names {clk scan_en}]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $strip_top $tile_chains_top] -pin_names [port_names $tile_chains]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $tile_chains_top $die_top] \

@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is a run that decided something, failed ones too. Timing is setup at
+the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), in ps;
+"own" marks the project's single-corner timing on the flow's extraction,
+"sign-off" the sign-off command's. Area is the standard-cell area after the
+stage. Overflow is gcell edges over the router's derated capacity at the last
+global-route pass; DRC is the router's violation count.
+
+==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
+Run                 Level  Stage        WNS       TNS     Hold    Overflow  DRC  Area (um2)    Record
+==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
+first-synthesis     both   synthesis    n/a       n/a     n/a     n/a       n/a  4,149 tile    first_synthesis.rst
+tile-place-1        tile   placement    +22.6     0       +0.6    n/a       n/a  4,604         tile_place_1.rst
+top-place-1         top    placement    -275.6    -50511  n/a     n/a       n/a  n/a           top_place_1.rst
+tile-route-1        tile   GDS          +30.7     0       +8.1    4,210     0    4,854         tile_route_1.rst
+tile-route-2        tile   GDS          +19.6     0       +7.1    10        0    4,884         tile_route_2.rst
+tile-signoff-3      tile   sign-off     +28.2     0       +7.6    n/a       0    4,822         tile_signoff_3.rst
+tile-route-4        tile   GDS          +24.9     0       +4.6    n/a       0    4,827         tile_route_4.rst
+tile-signoff-4      tile   sign-off     +31.3     0       +5.3    n/a       0    4,827         tile_signoff_4.rst
+top-route-2         top    GDS, own     -19.7     n/a     +6.5    n/a       0    n/a           top_route_scan.rst
+top-route-4         top    GDS, own     -36.5     n/a     +4.7    2         0    n/a           top_route_scan.rst
+top-route-5         top    sign-off     -54.5     -635    +14.7   n/a       0    n/a           top_route_scan.rst
+tile-route-5        tile   GDS          +19.2     0       +8.9    n/a       0    n/a           tile_route_5.rst
+top-route-6         top    GDS, own     -28.7     -193    +16.3   n/a       0    n/a           top_route_scan.rst
+top-route-7         top    GDS, own     -59.2     -817    -3.8    n/a       0    n/a           top_route_scan.rst
+tile-route-6        tile   GDS          +9.1      0       +8.3    n/a       0    n/a           tile_route_6.rst
+top-route-8         top    GDS, own     -3.3      -4      +15.7   n/a       0    n/a           top_route_scan.rst
+top-route-9         top    GDS, own     -0.3      -0.3    +8.6    n/a       0    n/a           top_route_scan.rst
+==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
+
+The sign-off runs of the current tile and top are recorded in
+tile_signoff_6.rst and top_signoff_2.rst. ``signoff.csv`` holds the figures
+of the tile's last sign-off run with ``--record``.
