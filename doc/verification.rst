@@ -58,12 +58,13 @@ Results
 ============================  ===============================  ==========================
 Check                         Result                           Run
 ============================  ===============================  ==========================
-bench, both levels            12 of 12 runs pass               sign-off ``bench``
+bench, both levels            12 of 12 runs pass               tile-signoff-6, top-signoff-2
 region interval               12 cycles                        ``+test=workload``
 largest latency               32 cycles                        every run
-coverage                      above 90% of lines and branches  sign-off ``coverage``
-mutants, top                  28 of 30, 19 of 20 in control    top-mutants-3
-mutants, tile                 passed                           tile-signoff-2
+coverage                      100% of lines and branches       tile-signoff-6
+mutants, tile                 93% killed, 95% in control       tile-signoff-6
+mutants, top                  93% killed, 95% in control       top-signoff-1
+gate-level bench              24 of 24 items pass              tile-signoff-6
 ============================  ===============================  ==========================
 
 Known gaps
@@ -100,4 +101,5 @@ scripts cover the rest, and each was seen to fail on a bad input
 - SLVT share of the cells;
 - idle power against full load at TT, 0.7 V, 25 C;
 - utilization, clock insertion and skew of the tile at each corner;
-- flat timing of the top with each tile's netlist and parasitics.
+- flat timing of the top with each tile's netlist and parasitics;
+- the top's bump feed points against its M9 straps.

@@ -45,23 +45,38 @@ read_sdc [need_file [setting FLAT_SDC]]
 set_propagated_clock [all_clocks]
 
 # Slack at both checks, with the paths that set them kept beside the result
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set setup_total [sta::total_negative_slack -max]
-foreach value [list $setup $hold $setup_total] {
+# The checks judged are those from register to register, across the hierarchy too. Paths
+# from and to the top's ports are listed but not judged here: their budgets count from the
+# mean clock arrival at the top's own registers (Specification, Timing budgets), and a flat
+# session's mean takes in the tiles' registers as well. Sign-off times those paths at the
+# top with the tile's views.
+set setup_all [sta::worst_slack -max]
+set hold_all [sta::worst_slack -min]
+proc worst_between {side} {
+  set paths [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { fail "no register-to-register path at $::corner" }
+  return [get_property [lindex $paths 0] slack]
+}
+set setup [worst_between max]
+set hold [worst_between min]
+foreach value [list $setup $hold $setup_all $hold_all] {
   if {![string is double -strict $value]} { fail "no slack at $corner" }
 }
 set report [setting FLAT_REPORT]
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $report
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max \
+  -group_path_count 5 -sort_by_slack -format full_clock_expanded > $report
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay min \
+  -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end >> $report
 
 # Time in the libraries' unit, picoseconds on this kit
 set checked [split [setting FLAT_CHECKS "setup hold"]]
 set verdict PASS
 if {"setup" in $checked && $setup < 0} { set verdict FAIL }
 if {"hold" in $checked && $hold < 0} { set verdict FAIL }
-set line [format "flat_timing %s corner=%s parasitics=%s blocks=%d setup_wns_ps=%.1f setup_tns_ps=%.1f hold_wns_ps=%.1f judged=%s %s" \
-  $top $corner [file tail $top_spef],[file tail $block_spef] [llength $instances] $setup $setup_total $hold [join $checked ,] $verdict]
+set line [format "flat_timing %s corner=%s parasitics=%s blocks=%d reg_setup_wns_ps=%.1f reg_hold_wns_ps=%.1f all_setup_wns_ps=%.1f all_hold_wns_ps=%.1f judged=%s,registers %s" \
+  $top $corner [file tail $top_spef],[file tail $block_spef] [llength $instances] $setup $hold $setup_all $hold_all [join $checked ,] $verdict]
 puts $line
 set handle [open [setting FLAT_RESULT] w]
 puts $handle $line
