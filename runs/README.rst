@@ -28,6 +28,9 @@ top-route-7         top    GDS, own     -59.2     -817    -3.8    n/a       0   
 tile-route-6        tile   GDS          +9.1      0       +8.3    n/a       0    n/a           tile_route_6.rst
 top-route-8         top    GDS, own     -3.3      -4      +15.7   n/a       0    n/a           top_route_scan.rst
 top-route-9         top    GDS, own     -0.3      -0.3    +8.6    n/a       0    n/a           top_route_scan.rst
+tile-signoff-6      tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         tile_signoff_6.rst
+top-signoff-1       top    sign-off     +1.7      0       +14.4   n/a       0    2,651         top_signoff_2.rst
+top-signoff-2       top    sign-off     +7.6      0       +8.1    n/a       0    2,497         top_signoff_2.rst
 ==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The sign-off runs of the current tile and top are recorded in

@@ -5,15 +5,34 @@ puw_tile,bench_latency_cycles,32
 puw_tile,bench_region_interval_cycles,12
 puw_tile,bench_workload_end_ns,43417
 puw_tile,bench_workload_start_ns,42518
-puw_tile,cell_area_um2,4827.47
+puw_tile,cell_area_um2,4821.43
 puw_tile,core_area_um2,8479.22
 puw_tile,die_area_um2,8767.9
 puw_tile,excepted_endpoints,0
 puw_tile,exceptions,2
-puw_tile,hold_slack_ns,0.005276
+puw_tile,hold_slack_ns,0.008162
 puw_tile,period_ns,0.891
-puw_tile,power_mw,17.9911
-puw_tile,setup_slack_ns,0.03133
+puw_tile,power_mw,17.9276
+puw_tile,setup_slack_ns,0.018523
 puw_tile,synth_cells,28932
 puw_tile,timed_endpoints,25132
-puw_tile,wire_length_um,221846
+puw_tile,wire_length_um,222562
+puw_top,bench_idle_end_ns,805
+puw_top,bench_idle_start_ns,252
+puw_top,bench_latency_cycles,32
+puw_top,bench_region_interval_cycles,12
+puw_top,bench_workload_end_ns,43417
+puw_top,bench_workload_start_ns,42518
+puw_top,cell_area_um2,2497.12
+puw_top,core_area_um2,127461
+puw_top,die_area_um2,129103
+puw_top,excepted_endpoints,512
+puw_top,exceptions,8
+puw_top,hold_slack_ns,0.008067
+puw_top,max_delays_ns,0.891
+puw_top,period_ns,0.891
+puw_top,power_mw,226.759
+puw_top,setup_slack_ns,0.007588
+puw_top,synth_cells,7174
+puw_top,timed_endpoints,16874
+puw_top,wire_length_um,172687
