@@ -41,7 +41,7 @@ specification gives them 40% of the period outside::
 From tile 7's scan output the path crosses 300 um of the south strip and
 climbs the west edge through nine BUFx2 and BUFx3, 40 to 55 ps each: 360 ps of
 wire against the 342 ps left after the tile's own 106 ps. A routed ECO
-(laypnr's repair on its own extraction) gained 1.4 ps.
+(the router's repair on its own extraction) gained 1.4 ps.
 
 top-route-3 (dropped)
 ---------------------
