@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline fixed at RTL freeze: 38.070 x 230.310 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8768

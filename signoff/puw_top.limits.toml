@@ -90,3 +90,8 @@ max = 12
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 38
+
+# Outline fixed at RTL freeze: the 2:1 rectangle of 508.140 x 254.070 um
+[[goal]]
+figure = "die_area_um2"
+max = 129104
