@@ -122,3 +122,95 @@ Second reading
      - The strip frames regions and wakes the tile only at a valid slot. Idle
        power is measured with starts still running.
      - ``idle`` (empty regions framed on every lane), the idle power script
+
+Review of the as-built architecture
+-----------------------------------
+
+A reading of the RTL as built raised three cases about resets that meet
+traffic. Each was then run on the RTL as it stands with a directed bench run,
+and all three fail there. They stay open until the RTL is changed, and their
+runs stay in the bench as listed misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A compute reset alone during a ring access, with the acknowledge
+       toggle at 1, clears the compute half's toggle to 0. For most phases of
+       ``rst_n`` against ``ring_clk`` the change reaches the ring half at the
+       same edge as the synchronized reset, one edge before the ring half
+       enters reset, and is taken as an answer. The node then acknowledges
+       the access with the previous access's error flag and read data, and a
+       write that was never carried out is confirmed.
+     - high
+     - open, see below
+     - ``compute_reset_access`` (toggle at 1 and at 0, ``rst_n`` at eight
+       phases of the ring period at four points from 10 ns before the access
+       starts to 30 ns after it, a read-only write, an unmapped read, a read
+       and a write of tile 11)
+   * - A ring reset alone that falls in the cycle of a write frame's byte 7
+       still lets the frame end start the access. The node's reset stage is
+       low only from the next cycle, and the crossing's ready one cycle later
+       still, so the compute half writes the register although nothing may
+       be executed.
+     - low
+     - open, see below
+     - ``ring_reset_frame_end`` (``ring_rst_n`` at 24 phases from the cycle
+       before byte 7 to the cycle after it, register read back after the
+       release)
+   * - A compute reset cuts ``out_start`` from cycle R+4, but the collector's
+       output register has no reset and follows the tile, so ``out_valid``
+       and ``out_data`` are cut only from R+5. A region whose ``out_start``
+       is due in R+4 shows its slot 0 with no start, and a downstream finder
+       appends it to the previous region.
+     - low
+     - open, see below
+     - ``compute_reset_output`` (``rst_n`` swept over twelve cycles of the
+       output with regions back to back and with gaps of three cycles, every
+       valid slot checked against the framing a finder sees)
+
+Open cases
+~~~~~~~~~~
+
+In ``compute_reset_access``, 53 of the 128 probes with the toggle at 1 are
+answered wrongly, 32 of them with the previous read's data, and none of the
+128 with the toggle at 0. The wrong answers come at 14 of the 16 phases from
+10 ns before the start to 10 ns after it and up to 11.6 ns into the wait,
+which is about when tile 11 answers. The acknowledge synchronizer is as deep
+as the one that carries the compute reset, and the ring half's reset stage
+adds one more edge, so the cleared toggle arrives while the ring half still
+takes answers. Its answer registers then load the compute half's answer
+registers, which hold the previous answer because they have no reset. The fix
+must keep the ring half from taking an acknowledge once the synchronized
+compute reset is low. The Interface does not state the outcome of an access
+that is in flight when ``rst_n`` falls. The run therefore requires the error
+flag where no acknowledge can ever be right (a read-only write, an unmapped
+read) or where ``rst_n`` fell more than four compute cycles before the
+access started, and otherwise requires that an acknowledge carry the access's
+own answer. A write of a real register that is acknowledged in flight cannot
+be told from a carried-out one at the ports, so it is accepted there.
+
+In ``ring_reset_frame_end``, the write reaches the register in all 8 trials
+with the reset in the cycle of byte 7 (cycle a), and in none with the reset
+one cycle earlier. The node starts the access from its frame end in cycle
+a+1, and at that point only the synchronizer has fallen, not the node's reset
+stage or the crossing's ready. The fix must hold off the start in the cycle
+after the synchronized ring reset falls. The run reads "nothing is executed"
+in Interface, Resets as holding from cycle r+2 with the outputs, so a reset
+in cycle a+1, which is after the frame end, may still let the write through
+(it does in all 8 trials).
+
+In ``compute_reset_output``, 21 of the 24 resets show an unframed valid slot
+in cycle R+4 on one lane. The three that do not fall where no lane of the
+gapped traffic has a region due. The start line is cleared by the
+collector's own reset stage, while the output register only follows the tile,
+which is cleared one cycle later. The fix must cut both in the same cycle.
+Interface, Resets gives exactly these cut cycles, and also says that none of
+a lost region's output slots appears, which the slot in R+4 contradicts.
+Whichever way the fix goes, those cut cycles and the ``compute_reset`` run's
+model, which holds a lost slot in R+4 as required, must change with it. The
+framing run already accepts a lost slot that is cut in R+4.

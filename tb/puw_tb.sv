@@ -404,6 +404,11 @@ module puw_tb;
       if (exp_valid && cycle - reset_fall_cycle == SLOT_CUT) reset_edges[3]++;
       exp_start = exp_start && cycle < reset_fall_cycle + START_CUT;
       exp_valid = exp_valid && cycle < reset_fall_cycle + SLOT_CUT;
+
+      // The framing run also takes a lost slot in cycle R+4 as cut, since
+      // only its absence from R+5 is required.
+      if (framing_check && exp_valid && cycle == reset_fall_cycle + SLOT_CUT - 1 && got_valid === 1'b0)
+        exp_valid = 1'b0;
     end
 
     if (got_start !== exp_start || got_valid !== exp_valid) begin
@@ -435,6 +440,23 @@ module puw_tb;
         last_out_start[t] = cycle;
         last_out_region[t] = owned ? r : -1;
       end
+    end
+  endfunction
+
+  // A downstream finder's view of a lane: out_start opens a region of twelve
+  // output slots, and a valid slot outside every open region is unframed.
+  bit framing_check;
+  int frame_slot [LANES];
+  int unframed_seen [LANES];
+
+  function automatic void check_framing(int t);
+    if (out_start[t] === 1'b1) frame_slot[t] = 0;
+    else if (frame_slot[t] >= 0 && frame_slot[t] < SLOTS - 1) frame_slot[t]++;
+    else frame_slot[t] = -1;
+    if (out_valid[t] !== 1'b0 && frame_slot[t] < 0) begin
+      unframed_seen[t]++;
+      report_error($sformatf("cycle %0d lane %0d: out_valid high with no region framed by out_start (rst_n fell in cycle %0d, %0d cycles before)",
+                             cycle, t, reset_fall_cycle, cycle - reset_fall_cycle));
     end
   endfunction
 
@@ -694,6 +716,8 @@ module puw_tb;
     if (cycle >= 0 && !finished) begin
       if (cycle >= check_from_cycle)
         for (int t = 0; t < LANES; t++) check_lane(t);
+      if (framing_check)
+        for (int t = 0; t < LANES; t++) check_framing(t);
       for (int t = 0; t < LANES; t++) begin
         generate_lane(t, start, group, nv, nd, cv, cd);
         if (force_start[t]) begin
@@ -738,6 +762,13 @@ module puw_tb;
   realtime    ring_release_ns;
   bit         ring_cut_in_traffic;
 
+  // Probed frame: its byte 1 and bytes 4 to 7 are judged by the run itself
+  bit         probe_armed;
+  int         probe_cycle;
+  logic [7:0] probe_sent [8];
+  logic [7:0] probe_seen [17];
+  bit         ring_exp_open [DEPTH];
+
   function automatic void ring_execute(int a);
     logic [7:0]  b [8];
     logic [15:0] address;
@@ -778,6 +809,15 @@ module puw_tb;
     ring_exp_data[(a + 10) % DEPTH] = error ? (b[1] | 8'h80) : (b[1] | 8'h40);
     if (!error && !write)
       for (int i = 0; i < 4; i++) ring_exp_data[(a + 13 + i) % DEPTH] = rdata[31 - 8*i -: 8];
+
+    if (probe_armed) begin
+      probe_armed = 1'b0;
+      probe_cycle = a;
+      for (int i = 0; i < 8; i++) probe_sent[i] = b[i];
+      for (int i = 0; i < 17; i++) probe_seen[i] = 'x;
+      ring_exp_open[(a + 10) % DEPTH] = 1'b1;
+      for (int i = 13; i <= 16; i++) ring_exp_open[(a + i) % DEPTH] = 1'b1;
+    end
   endfunction
 
   always @(negedge ring_clk) begin
@@ -787,13 +827,16 @@ module puw_tb;
     j = ring_cycle;
     if (j >= 0 && !finished) begin
       if (j >= ring_check_from) begin
-        if (ring_out_frame !== ring_exp_frame[j % DEPTH] || ring_out_data !== ring_exp_data[j % DEPTH])
+        if (ring_exp_open[j % DEPTH] && j - probe_cycle <= 16) probe_seen[j - probe_cycle] = ring_out_data;
+        if (ring_out_frame !== ring_exp_frame[j % DEPTH]
+            || (!ring_exp_open[j % DEPTH] && ring_out_data !== ring_exp_data[j % DEPTH]))
           report_error($sformatf("ring cycle %0d: ring_out frame %b data %h, expected %b %h", j,
                                  ring_out_frame, ring_out_data, ring_exp_frame[j % DEPTH],
                                  ring_exp_data[j % DEPTH]));
       end
       ring_exp_frame[j % DEPTH] = 1'b0;
       ring_exp_data[j % DEPTH] = '0;
+      ring_exp_open[j % DEPTH] = 1'b0;
 
       item = ring_queue.size() > 0 ? ring_queue.pop_front() : 9'd0;
       ring_in_frame = item[8];
@@ -880,6 +923,7 @@ module puw_tb;
     for (int i = 2; i < DEPTH; i++) begin
       ring_exp_frame[(ring_cycle + i) % DEPTH] = 1'b0;
       ring_exp_data[(ring_cycle + i) % DEPTH] = '0;
+      ring_exp_open[(ring_cycle + i) % DEPTH] = 1'b0;
     end
   endtask
 
@@ -1430,6 +1474,223 @@ module puw_tb;
     register_sweep(6, LANES - 1);
   endtask
 
+  function automatic string signed_ns(realtime value);
+    return value < 0 ? $sformatf("%0.2f", value) : $sformatf("+%0.2f", value);
+  endfunction
+
+  // Compute reset alone while an access of tile 11 is in flight, with the
+  // crossing's toggles at 1 (three earlier accesses) or at 0 (four). The
+  // access just before the probe is a read of FIRST answered without error,
+  // so an answer taken over from it shows as an acknowledge or as its data.
+  // The write of a read-only register and the read of an unmapped one can
+  // only ever be answered with the error flag.
+  task automatic run_compute_reset_access();
+    localparam int PHASES = 8;
+    localparam logic [15:0] FIRST = 16'hB104;
+    localparam logic [15:0] SECOND = 16'hB105;
+    string       kind_name [4];
+    string       point_name [4];
+    string       outcome, expected;
+    logic [31:0] first_value, second_value, data_seen, data_sent;
+    logic [15:0] probe_address;
+    bit          probe_write, acknowledged, refused, must_refuse, ok;
+    realtime     start_ns, offset_ns, allowance_ns;
+    int          first_cycle, last_byte_cycle;
+    int          wrong [2];
+    int          stale [2];
+    int          trials [2];
+
+    kind_name = '{"write of read-only 0xB002", "read of unmapped 0xB0FF", "read of 0xB105", "write of 0xB105"};
+    point_name = '{"before the start", "after the start", "mid-wait", "late in the wait"};
+    allowance_ns = HOLD * period_ns;
+    wrong = '{0, 0};
+    stale = '{0, 0};
+    trials = '{0, 0};
+
+    for (int parity = 0; parity < 2; parity++)
+      for (int point = 0; point < 4; point++)
+        for (int phase = 0; phase < PHASES; phase++)
+          for (int kind = 0; kind < 4; kind++) begin
+            // Both toggles are at 0 after the last release.
+            do first_value = rand32(); while (first_value == '0);
+            do second_value = rand32(); while (second_value == first_value);
+            ring_write(FIRST, first_value);
+            ring_write(SECOND, second_value);
+            if (parity == 1) ring_read(SECOND);
+            ring_read(FIRST);
+            while (ring_queue.size() > 0) @(posedge ring_clk);
+
+            case (kind)
+              0:       begin probe_address = 16'hB002; probe_write = 1'b1; end
+              1:       begin probe_address = 16'hB0FF; probe_write = 1'b0; end
+              2:       begin probe_address = SECOND;   probe_write = 1'b0; end
+              default: begin probe_address = SECOND;   probe_write = 1'b1; end
+            endcase
+
+            // Byte 0 goes out in this ring cycle, so the access starts at
+            // the rising edge nine cycles on.
+            @(posedge ring_clk);
+            #0.1;
+            first_cycle = ring_cycle;
+            last_byte_cycle = first_cycle + 7;
+            start_ns = $realtime - 0.1 + 90.0;
+            probe_armed = 1'b1;
+            ring_frame(probe_address, probe_write, rand32());
+            offset_ns = 10.0 * (point - 1) + 0.3 + 10.0 * phase / PHASES;
+            #(start_ns + offset_ns - $realtime);
+            assert_compute_reset();
+            while (ring_cycle < last_byte_cycle + 18) @(posedge ring_clk);
+            release_compute_reset();
+            repeat (6) @(posedge ring_clk);
+
+            if (probe_cycle != last_byte_cycle)
+              report_error($sformatf("bench: probe frame executed with byte 7 in ring cycle %0d, planned %0d",
+                                     probe_cycle, last_byte_cycle));
+            data_seen = {probe_seen[13], probe_seen[14], probe_seen[15], probe_seen[16]};
+            data_sent = {probe_sent[4], probe_sent[5], probe_sent[6], probe_sent[7]};
+            acknowledged = probe_seen[10] === (probe_sent[1] | 8'h40);
+            refused = probe_seen[10] === (probe_sent[1] | 8'h80);
+
+            // Refused for certain when the access starts a few compute cycles
+            // after the fall. Otherwise it was in flight, and an acknowledge
+            // is right only if it carries this access's own answer.
+            must_refuse = kind < 2 || -offset_ns > allowance_ns;
+            if (must_refuse) expected = $sformatf("error flag, data %h unchanged", data_sent);
+            else if (probe_write) expected = $sformatf("error flag or acknowledge, data %h unchanged", data_sent);
+            else expected = $sformatf("error flag with data %h unchanged, or acknowledge with %h", data_sent, second_value);
+            if (refused) ok = data_seen === data_sent;
+            else if (acknowledged) ok = !must_refuse && (probe_write ? data_seen === data_sent : data_seen === second_value);
+            else ok = 1'b0;
+            outcome = refused ? "error flag" : acknowledged ? "acknowledge" : $sformatf("byte 1 %h", probe_seen[10]);
+            if (acknowledged && !probe_write && data_seen === first_value) begin
+              outcome = {outcome, " with the previous read's data"};
+              stale[parity]++;
+            end
+
+            trials[parity]++;
+            $display("%s probe: toggle %0d, %s, rst_n fell %s ns from the access start (%s, ring cycle %0d, byte 7 in %0d): %s, data %h; expected %s",
+                     ok ? "pass" : "FAIL", 1 - parity, kind_name[kind], signed_ns(offset_ns), point_name[point],
+                     last_byte_cycle + 2 + int'($floor(offset_ns / 10.0)), last_byte_cycle, outcome, data_seen, expected);
+            if (!ok) begin
+              wrong[parity]++;
+              report_error($sformatf("access with byte 7 in ring cycle %0d answered wrongly during a compute reset: toggle %0d, %s, rst_n at %s ns from the start, %s",
+                                     last_byte_cycle, 1 - parity, kind_name[kind], signed_ns(offset_ns), outcome));
+            end
+          end
+
+    $display("compute_reset_access: toggle 1, %0d of %0d probes answered wrongly (%0d with stale read data); toggle 0, %0d of %0d",
+             wrong[0], trials[0], stale[0], wrong[1], trials[1]);
+    lanes(12'h001, GEN_RANDOM, 2, SLOTS);
+    lanes_drain();
+  endtask
+
+  // Ring reset alone around the edge that takes byte 7 of a write. Nothing is
+  // executed from cycle r+2 on, and the access would start in cycle a+2, so
+  // the write must not reach the register when the reset fell in cycle a or
+  // earlier. One that fell in cycle a+1 may let it through.
+  task automatic run_ring_reset_frame_end();
+    localparam logic [15:0] TARGET = 16'h5137;
+    localparam int PHASES = 24;
+    logic [31:0] old_value, new_value, seen;
+    realtime     edge_ns, offset_ns;
+    int          first_cycle, last_byte_cycle, fall_cycle, slot;
+    int          written [3];
+    int          trials [3];
+    bit          allowed, acknowledged, ok;
+    string       answer, expected, relative;
+
+    written = '{0, 0, 0};
+    trials = '{0, 0, 0};
+    for (int phase = 0; phase < PHASES; phase++) begin
+      old_value = rand32();
+      do new_value = rand32(); while (new_value == old_value);
+      ring_write(TARGET, old_value);
+      ring_drain();
+
+      @(posedge ring_clk);
+      #0.1;
+      first_cycle = ring_cycle;
+      last_byte_cycle = first_cycle + 7;
+      edge_ns = $realtime - 0.1 + 80.0;
+      ring_write(TARGET, new_value);
+      offset_ns = -19.7 + 1.25 * phase;
+      #(edge_ns + offset_ns - $realtime);
+      fall_cycle = ring_cycle;
+      assert_ring_reset();
+      repeat (6) @(posedge ring_clk);
+      ring_queue.delete();
+      release_ring_reset();
+      repeat (14) @(posedge ring_clk);
+
+      probe_armed = 1'b1;
+      ring_read(TARGET);
+      ring_drain();
+      seen = {probe_seen[13], probe_seen[14], probe_seen[15], probe_seen[16]};
+      acknowledged = probe_seen[10] === (probe_sent[1] | 8'h40);
+      allowed = fall_cycle > last_byte_cycle;
+      ok = acknowledged && (seen === old_value || (allowed && seen === new_value));
+      slot = fall_cycle - last_byte_cycle + 1;
+      if (slot >= 0 && slot < 3) begin
+        trials[slot]++;
+        if (seen === new_value) written[slot]++;
+      end else begin
+        report_error($sformatf("bench: ring reset placed in cycle %0d, byte 7 in %0d", fall_cycle, last_byte_cycle));
+      end
+
+      answer = acknowledged ? "acknowledge" : "no acknowledge";
+      expected = allowed ? "old or new" : "old";
+      relative = fall_cycle == last_byte_cycle ? "a" : fall_cycle > last_byte_cycle ? "a+1" : "a-1";
+      $display("%s ring reset %s ns from the edge taking byte 7 (fell in cycle %s, a = %0d): read back %s %h, old %h, new %h; expected %s",
+               ok ? "pass" : "FAIL", signed_ns(offset_ns), relative, last_byte_cycle, answer, seen, old_value,
+               new_value, expected);
+      if (!ok && seen === new_value)
+        report_error($sformatf("write with byte 7 in ring cycle %0d was executed although ring_rst_n fell in cycle %0d",
+                               last_byte_cycle, fall_cycle));
+      else if (!ok)
+        report_error($sformatf("read-back after the ring reset of cycle %0d: %s %h, expected %h",
+                               fall_cycle, answer, seen, old_value));
+    end
+
+    $display("ring_reset_frame_end: written in %0d of %0d trials with the reset in cycle a-1, %0d of %0d in cycle a, %0d of %0d in cycle a+1",
+             written[0], trials[0], written[1], trials[1], written[2], trials[2]);
+    ring_write(TARGET, rand32());
+    ring_drain();
+    lanes(12'h001, GEN_RANDOM, 2, SLOTS);
+    lanes_drain();
+  endtask
+
+  // Compute reset in dense traffic with lane t t cycles behind lane 0, swept
+  // over twelve cycles of a region's output, so that out_start is cut just as
+  // a region's slot 0 is due once on each lane. Back-to-back regions first,
+  // then gaps of three cycles.
+  task automatic run_compute_reset_output();
+    int e, gap, due, fall, errors_before;
+    framing_check = 1'b1;
+    for (int trial = 0; trial < 2 * SLOTS; trial++) begin
+      gap = trial < SLOTS ? SLOTS : SLOTS + 3;
+      gen_dense = 1'b1;
+      e = cycle + 4;
+      for (int t = 0; t < LANES; t++) lanes(12'(1 << t), GEN_RANDOM, -1, gap, 1, e + t);
+      due = e + 7 * gap + LATENCY;
+      fall = due - START_CUT - 6 + trial % SLOTS;
+      errors_before = errors;
+      at_cycle(fall);
+      #0.3;
+      assert_compute_reset();
+      gen_dense = 1'b0;
+      stop_lanes();
+      for (int t = 0; t < LANES; t++) gen_phase[t] = -1;
+      repeat (5) @(posedge ring_clk);
+      release_compute_reset();
+      wait_cycles(LATENCY + SLOTS + 8);
+      $display("%s reset trial %0d: regions every %0d cycles, rst_n fell in cycle %0d, lane 0 out_start due in cycle %0d",
+               errors == errors_before ? "pass" : "FAIL", trial, gap, fall, due);
+    end
+    framing_check = 1'b0;
+    for (int t = 0; t < LANES; t++)
+      $display("compute_reset_output: lane %0d, %0d unframed valid slots", t, unframed_seen[t]);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence
 
@@ -1530,22 +1791,33 @@ module puw_tb;
       ring_hist_data[i] = '0;
       ring_exp_frame[i] = 1'b0;
       ring_exp_data[i] = '0;
+      ring_exp_open[i] = 1'b0;
+    end
+    probe_armed = 1'b0;
+    probe_cycle = -100;
+    framing_check = 1'b0;
+    for (int t = 0; t < LANES; t++) begin
+      frame_slot[t] = -1;
+      unframed_seen[t] = 0;
     end
 
     start_up();
 
     case (test_name)
-      "workload":         run_workload();
-      "random":           run_random();
-      "gaps":             run_gaps();
-      "counters":         run_counters();
-      "ring":             run_ring();
-      "live_calibration": run_live_calibration();
-      "compute_reset":    run_compute_reset();
-      "ring_reset":       run_ring_reset();
-      "idle":             run_idle();
-      "idle_reset":       run_idle_reset();
-      default:            report_error($sformatf("unknown test %s", test_name));
+      "workload":             run_workload();
+      "random":               run_random();
+      "gaps":                 run_gaps();
+      "counters":             run_counters();
+      "ring":                 run_ring();
+      "live_calibration":     run_live_calibration();
+      "compute_reset":        run_compute_reset();
+      "ring_reset":           run_ring_reset();
+      "idle":                 run_idle();
+      "idle_reset":           run_idle_reset();
+      "compute_reset_access": run_compute_reset_access();
+      "ring_reset_frame_end": run_ring_reset_frame_end();
+      "compute_reset_output": run_compute_reset_output();
+      default:                report_error($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
     lanes_drain();
