@@ -127,9 +127,8 @@ Review of the as-built architecture
 -----------------------------------
 
 A reading of the RTL as built raised three cases about resets that meet
-traffic. Each was then run on the RTL as it stands with a directed bench run,
-and all three fail there. They stay open until the RTL is changed, and their
-runs stay in the bench as listed misses.
+traffic. Each was first run on the RTL as it then stood with a directed bench
+run, and all three failed there. The RTL was then changed, and the runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +146,10 @@ runs stay in the bench as listed misses.
        the access with the previous access's error flag and read data, and a
        write that was never carried out is confirmed.
      - high
-     - open, see below
+     - The ring half takes an acknowledge only while its synchronized view
+       of the compute reset is high, and the compute half's answer
+       registers reset to an error with zero data, so any toggle that a
+       reset causes can only refuse the access.
      - ``compute_reset_access`` (toggle at 1 and at 0, ``rst_n`` at eight
        phases of the ring period at four points from 10 ns before the access
        starts to 30 ns after it, a read-only write, an unmapped read, a read
@@ -158,7 +160,9 @@ runs stay in the bench as listed misses.
        still, so the compute half writes the register although nothing may
        be executed.
      - low
-     - open, see below
+     - The node's launch is held off by the synchronized ring reset, which
+       falls as soon as ``ring_rst_n`` does. The Interface states that a
+       frame whose last byte is taken in the reset's cycle is not executed.
      - ``ring_reset_frame_end`` (``ring_rst_n`` at 24 phases from the cycle
        before byte 7 to the cycle after it, register read back after the
        release)
@@ -168,49 +172,30 @@ runs stay in the bench as listed misses.
        is due in R+4 shows its slot 0 with no start, and a downstream finder
        appends it to the previous region.
      - low
-     - open, see below
+     - The collector's output register is cleared by the same reset stage
+       as its start line, so all three outputs are cut from R+4, as the
+       Interface now states.
      - ``compute_reset_output`` (``rst_n`` swept over twelve cycles of the
        output with regions back to back and with gaps of three cycles, every
-       valid slot checked against the framing a finder sees)
+       valid slot checked against the framing a finder sees),
+       ``compute_reset`` (cut cycles)
 
-Open cases
-~~~~~~~~~~
+Before the change, ``compute_reset_access`` answered 53 of the 128 probes with
+the toggle at 1 wrongly, 32 of them with the previous read's data, and none of
+the 128 with the toggle at 0. The acknowledge synchronizer was as deep as the
+one that carries the compute reset, and the ring half's reset stage added one
+more edge, so the cleared toggle arrived while the ring half still took
+answers. Its answer registers then loaded the compute half's answer
+registers, which held the previous answer because they had no reset. Since
+the change no probe is answered wrongly. The run requires the error flag where
+no acknowledge can be right (a read-only write, an unmapped read) or where
+``rst_n`` fell more than four compute cycles before the access started, and
+otherwise requires that an acknowledge carry the access's own answer.
 
-In ``compute_reset_access``, 53 of the 128 probes with the toggle at 1 are
-answered wrongly, 32 of them with the previous read's data, and none of the
-128 with the toggle at 0. The wrong answers come at 14 of the 16 phases from
-10 ns before the start to 10 ns after it and up to 11.6 ns into the wait,
-which is about when tile 11 answers. The acknowledge synchronizer is as deep
-as the one that carries the compute reset, and the ring half's reset stage
-adds one more edge, so the cleared toggle arrives while the ring half still
-takes answers. Its answer registers then load the compute half's answer
-registers, which hold the previous answer because they have no reset. The fix
-must keep the ring half from taking an acknowledge once the synchronized
-compute reset is low. The Interface does not state the outcome of an access
-that is in flight when ``rst_n`` falls. The run therefore requires the error
-flag where no acknowledge can ever be right (a read-only write, an unmapped
-read) or where ``rst_n`` fell more than four compute cycles before the
-access started, and otherwise requires that an acknowledge carry the access's
-own answer. A write of a real register that is acknowledged in flight cannot
-be told from a carried-out one at the ports, so it is accepted there.
+Before the change, ``ring_reset_frame_end`` wrote the register in all 8 trials
+with the reset in the cycle of byte 7, and in none with the reset one cycle
+earlier. It now writes it in none of the 24 trials.
 
-In ``ring_reset_frame_end``, the write reaches the register in all 8 trials
-with the reset in the cycle of byte 7 (cycle a), and in none with the reset
-one cycle earlier. The node starts the access from its frame end in cycle
-a+1, and at that point only the synchronizer has fallen, not the node's reset
-stage or the crossing's ready. The fix must hold off the start in the cycle
-after the synchronized ring reset falls. The run reads "nothing is executed"
-in Interface, Resets as holding from cycle r+2 with the outputs, so a reset
-in cycle a+1, which is after the frame end, may still let the write through
-(it does in all 8 trials).
-
-In ``compute_reset_output``, 21 of the 24 resets show an unframed valid slot
-in cycle R+4 on one lane. The three that do not fall where no lane of the
-gapped traffic has a region due. The start line is cleared by the
-collector's own reset stage, while the output register only follows the tile,
-which is cleared one cycle later. The fix must cut both in the same cycle.
-Interface, Resets gives exactly these cut cycles, and also says that none of
-a lost region's output slots appears, which the slot in R+4 contradicts.
-Whichever way the fix goes, those cut cycles and the ``compute_reset`` run's
-model, which holds a lost slot in R+4 as required, must change with it. The
-framing run already accepts a lost slot that is cut in R+4.
+Before the change, ``compute_reset_output`` showed an unframed valid slot in
+cycle R+4 in 21 of its 24 resets. It now shows none, and ``compute_reset``
+holds the new cut cycles.

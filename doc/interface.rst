@@ -257,11 +257,15 @@ and stays low:
 
 - every compute register, the calibration and the counters included, is
   cleared;
-- ``out_start`` is low from cycle R+4, and ``out_valid`` and ``out_data``
-  from cycle R+5, until regions accepted after the release come out;
+- ``out_start``, ``out_valid`` and ``out_data`` are low from cycle R+4,
+  until regions accepted after the release come out;
 - candidates and starts are ignored and not counted;
 - the ring node refuses every access that reaches it, so each executed frame
   leaves with its error flag.
+
+An access that is already in flight when ``rst_n`` falls is either answered
+with its own result or refused with the error flag. It never carries the
+answer or read data of an earlier access.
 
 Let edge E be the first rising edge of ``clk`` at which ``rst_n`` is high. A
 start in cycle E+4 or later is accepted, and one in an earlier cycle is
@@ -270,8 +274,9 @@ came is lost, and none of its output slots appears.
 
 If the ring reset ``ring_rst_n`` falls in ring cycle r, ``ring_out_frame`` and
 ``ring_out_data`` are low from ring cycle r+2 until the release below, and
-nothing is executed. The compute domain carries
-on, with its calibration. Let edge F be the first rising edge of
+nothing is executed. A frame whose last byte is taken at the end of cycle r
+or later is not executed either. The compute domain carries on, with its
+calibration. Let edge F be the first rising edge of
 ``ring_clk`` at which ``ring_rst_n`` is high. Bytes in cycle F+2 and later are
 forwarded, and earlier ones are dropped. A frame whose byte 0 is in cycle F+3
 or later can be executed.

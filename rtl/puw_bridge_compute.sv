@@ -80,8 +80,13 @@ module puw_bridge_compute (
   end
 
   // Answer held across the crossing
+  // A reset leaves an error with zero data, so a toggle that the reset
+  // causes can only refuse the access in flight.
   always_ff @(posedge clk) begin
-    if (refused) begin
+    if (!reset_n_q) begin
+      error_q <= 1'b1;
+      rdata_q <= 32'd0;
+    end else if (refused) begin
       error_q <= 1'b1;
       rdata_q <= 32'd0;
     end else if (answered) begin

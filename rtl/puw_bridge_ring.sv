@@ -56,7 +56,10 @@ module puw_bridge_ring (
     .sync_out (acknowledge_sync)
   );
 
-  assign acknowledged = acknowledge_sync != acknowledge_seen_q;
+  // A compute reset clears the acknowledge toggle, which must not answer the
+  // access in flight, so the toggle counts only while the compute half is
+  // seen out of reset. The reset reaches our synchronizer before the toggle.
+  assign acknowledged = compute_rst_seen_n && (acknowledge_sync != acknowledge_seen_q);
 
   always_ff @(posedge ring_clk) begin
     if (!reset_n_q) begin

@@ -35,9 +35,16 @@ module puw_collector (
   end
 
   // Output register
+  // It clears with the start line, so no slot leaves without the out_start
+  // of its region.
   always_ff @(posedge clk) begin
-    valid_q <= tile_out_valid;
-    data_q <= tile_out_data;
+    if (!reset_n_q) begin
+      valid_q <= 1'b0;
+      data_q <= '0;
+    end else begin
+      valid_q <= tile_out_valid;
+      data_q <= tile_out_data;
+    end
   end
 
   assign out_start = start_line_q[START_DELAY-1];

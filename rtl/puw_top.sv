@@ -64,6 +64,7 @@ module puw_top (
   logic [TILES-1:0][31:0] cal_rsp_rdata;
 
   logic                   access_ready;
+  logic                   access_open;
   logic                   access_busy;
   logic                   access_launch;
   logic                   access_write;
@@ -188,6 +189,10 @@ module puw_top (
   assign scan_out[51:48] = 4'd0;
 
   // Register ring
+  // A ring reset blocks the launch from the moment it falls, ahead of the
+  // node's own reset stage, so a frame that ends in that cycle is not run.
+  assign access_open = access_ready && ring_sync_rst_n;
+
   puw_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .rst_n          (ring_tree_rst_n_q),
@@ -195,7 +200,7 @@ module puw_top (
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .access_ready   (access_ready),
+    .access_ready   (access_open),
     .access_busy    (access_busy),
     .access_launch  (access_launch),
     .access_write   (access_write),

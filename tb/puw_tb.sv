@@ -8,7 +8,7 @@ module puw_tb;
   localparam int REGIONS     = 8;
   localparam int VERSIONS    = 16;
   localparam int START_CUT   = 4;
-  localparam int SLOT_CUT    = 5;
+  localparam int SLOT_CUT    = 4;
   localparam int MAX_REPORTS = 40;
   localparam int WATCHDOG_NS = 200000;
 
@@ -395,8 +395,8 @@ module puw_tb;
     exp_start = owned && s == 0;
     exp_valid = owned && region_nv[t][r % REGIONS][s];
 
-    // A region lost in a reset still shows its start up to cycle R+3 and
-    // its slots up to R+4, and nothing after that.
+    // A region lost in a reset still shows its start and its slots up to
+    // cycle R+3, and nothing after that.
     if (lost) begin
       if (exp_start && cycle - reset_fall_cycle == START_CUT - 1) reset_edges[0]++;
       if (exp_start && cycle - reset_fall_cycle == START_CUT) reset_edges[1]++;
@@ -404,11 +404,6 @@ module puw_tb;
       if (exp_valid && cycle - reset_fall_cycle == SLOT_CUT) reset_edges[3]++;
       exp_start = exp_start && cycle < reset_fall_cycle + START_CUT;
       exp_valid = exp_valid && cycle < reset_fall_cycle + SLOT_CUT;
-
-      // The framing run also takes a lost slot in cycle R+4 as cut, since
-      // only its absence from R+5 is required.
-      if (framing_check && exp_valid && cycle == reset_fall_cycle + SLOT_CUT - 1 && got_valid === 1'b0)
-        exp_valid = 1'b0;
     end
 
     if (got_start !== exp_start || got_valid !== exp_valid) begin
