@@ -70,10 +70,7 @@
       "+test=idle",
       "+test=idle_reset",
       "+test=random +seed=2",
-      "+test=live_calibration +seed=2",
-      "+test=compute_reset_access",
-      "+test=ring_reset_frame_end",
-      "+test=compute_reset_output"
+      "+test=live_calibration +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -127,8 +127,11 @@ Review of the as-built architecture
 -----------------------------------
 
 A reading of the RTL as built raised three cases about resets that meet
-traffic. Each was first run on the RTL as it then stood with a directed bench
-run, and all three failed there. The RTL was then changed, and the runs pass.
+traffic. Each was first run on the RTL as it then stood with directed bench
+trials, and all three failed there. The RTL was then changed, and the trials
+pass. The trials run inside the ``compute_reset`` and ``ring_reset`` runs, and
+each set can also be run alone (``+test=compute_reset_access``,
+``compute_reset_output``, ``ring_reset_frame_end``).
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +153,7 @@ run, and all three failed there. The RTL was then changed, and the runs pass.
        of the compute reset is high, and the compute half's answer
        registers reset to an error with zero data, so any toggle that a
        reset causes can only refuse the access.
-     - ``compute_reset_access`` (toggle at 1 and at 0, ``rst_n`` at eight
+     - ``compute_reset``, access probes (toggle at 1 and at 0, ``rst_n`` at eight
        phases of the ring period at four points from 10 ns before the access
        starts to 30 ns after it, a read-only write, an unmapped read, a read
        and a write of tile 11)
@@ -163,7 +166,7 @@ run, and all three failed there. The RTL was then changed, and the runs pass.
      - The node's launch is held off by the synchronized ring reset, which
        falls as soon as ``ring_rst_n`` does. The Interface states that a
        frame whose last byte is taken in the reset's cycle is not executed.
-     - ``ring_reset_frame_end`` (``ring_rst_n`` at 24 phases from the cycle
+     - ``ring_reset``, frame-end trials (``ring_rst_n`` at 24 phases from the cycle
        before byte 7 to the cycle after it, register read back after the
        release)
    * - A compute reset cuts ``out_start`` from cycle R+4, but the collector's
@@ -175,12 +178,12 @@ run, and all three failed there. The RTL was then changed, and the runs pass.
      - The collector's output register is cleared by the same reset stage
        as its start line, so all three outputs are cut from R+4, as the
        Interface now states.
-     - ``compute_reset_output`` (``rst_n`` swept over twelve cycles of the
-       output with regions back to back and with gaps of three cycles, every
-       valid slot checked against the framing a finder sees),
-       ``compute_reset`` (cut cycles)
+     - ``compute_reset``, output trials (``rst_n`` swept over twelve cycles
+       of the output with regions back to back and with gaps of three
+       cycles, every valid slot checked against the framing a finder sees,
+       and the cut cycles)
 
-Before the change, ``compute_reset_access`` answered 53 of the 128 probes with
+Before the change, the access probes answered 53 of the 128 probes with
 the toggle at 1 wrongly, 32 of them with the previous read's data, and none of
 the 128 with the toggle at 0. The acknowledge synchronizer was as deep as the
 one that carries the compute reset, and the ring half's reset stage added one
@@ -192,10 +195,10 @@ no acknowledge can be right (a read-only write, an unmapped read) or where
 ``rst_n`` fell more than four compute cycles before the access started, and
 otherwise requires that an acknowledge carry the access's own answer.
 
-Before the change, ``ring_reset_frame_end`` wrote the register in all 8 trials
+Before the change, the frame-end trials wrote the register in all 8 trials
 with the reset in the cycle of byte 7, and in none with the reset one cycle
 earlier. It now writes it in none of the 24 trials.
 
-Before the change, ``compute_reset_output`` showed an unframed valid slot in
+Before the change, the output trials showed an unframed valid slot in
 cycle R+4 in 21 of its 24 resets. It now shows none, and ``compute_reset``
 holds the new cut cycles.

@@ -10,7 +10,7 @@ module puw_tb;
   localparam int START_CUT   = 4;
   localparam int SLOT_CUT    = 4;
   localparam int MAX_REPORTS = 40;
-  localparam int WATCHDOG_NS = 200000;
+  localparam int WATCHDOG_NS = 300000;
 
   localparam int GEN_IDLE   = 0;
   localparam int GEN_RANDOM = 1;
@@ -1805,8 +1805,15 @@ module puw_tb;
       "counters":             run_counters();
       "ring":                 run_ring();
       "live_calibration":     run_live_calibration();
-      "compute_reset":        run_compute_reset();
-      "ring_reset":           run_ring_reset();
+      "compute_reset": begin
+        run_compute_reset();
+        run_compute_reset_output();
+        run_compute_reset_access();
+      end
+      "ring_reset": begin
+        run_ring_reset();
+        run_ring_reset_frame_end();
+      end
       "idle":                 run_idle();
       "idle_reset":           run_idle_reset();
       "compute_reset_access": run_compute_reset_access();
