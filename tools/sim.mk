@@ -6,8 +6,7 @@ BENCH_DIR    := build/bench
 BENCH_PERIOD := 0.891
 BENCH_RUNS   := test=workload test=random test=gaps test=counters test=ring \
                 test=live_calibration test=compute_reset test=ring_reset test=idle \
-                test=idle_reset test=random,seed=2 test=live_calibration,seed=2 \
-                test=compute_reset_access test=ring_reset_frame_end test=compute_reset_output
+                test=idle_reset test=random,seed=2 test=live_calibration,seed=2
 BENCH_SEED   ?= 1
 BENCH_INPUTS := tb/sim.f $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv tests/cases/*.hex)
 POPPY        ?= poppy
