@@ -1,92 +1,147 @@
 # Timing ECO on a routed level, in laypnr
 #
-# The routed level is timed on its own extraction at the slow and fast corners, and what
-# remains after routing (hold into the tiles at FF) is repaired on that extraction, and
-# the nets that the repair touched are routed again.
-# Settings come from the environment: ECO_DB, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS,
-# ECO_FAST_LIBS, ECO_RCX_RULES, ECO_SET_RC, ECO_DONT_USE, ECO_FILL_CELLS,
-# ECO_HOLD_MARGIN (ps), ECO_LAYERS (signal layers, such as M2-M7); optional ECO_SCAN_ROUTING
-# (a script of net layer ranges).
+# Settings come from the environment: ECO_ROUND (before or after), ECO_DB, ECO_SPEF (the
+# parasitics of ECO_DB from eco_extract.tcl), ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), and for the repair ECO_DONT_USE,
+# ECO_FILL_CELLS, ECO_LAYERS (signal layers, such as M2-M7), ECO_ROUTE_THREADS and the
+# optional ECO_SCAN_ROUTING (a script of net layer ranges that sets scan_nets).
+#
+# The before round times the routed level. A level that meets both margins is left as it is
+# and the round writes "closed" into ECO_OUT/verdict, so that the stage copies the routed
+# database. Otherwise it repairs setup and hold on the parasitics, routes the nets that the
+# repair touched and writes "repaired". The after round times the repaired level on its own
+# extraction and fails where setup or hold still misses.
 
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_DB)
-source $::env(ECO_SET_RC)
-set_dont_use $::env(ECO_DONT_USE)
+set out $::env(ECO_OUT)
+set round $::env(ECO_ROUND)
 
-# Layer ranges of the flow, such as the top's scan nets on M6 and M7
-if {[info exists ::env(ECO_SCAN_ROUTING)] && $::env(ECO_SCAN_ROUTING) ne ""} {
-  source $::env(ECO_SCAN_ROUTING)
+# Parasitics and constraints, in sign-off's order
+# The port budgets count from the register nearest the mean clock arrival, which the SDC
+# finds on the layout at hand, so the parasitics come first. They are read again after the
+# SDC, because its set_load lines reach a net only when its parasitics are read anew.
+proc annotate {} {
+  foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 }
-
-# The port budgets count from the mean clock arrival at the port registers, which the SDC
-# finds on the layout at hand, so it is read once the routes are extracted, as sign-off
-# reads it. A routed stage's written SDC holds the reference register of an earlier stage.
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+annotate
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+annotate
+
+source [file join [file dirname [info script]] output_delays.tcl]
+utl::report "ECO: [restate_output_delays $out/${round}_written.sdc] output ports restated against their reference's arrival"
 
 proc eco_report {label} {
-  utl::report [format "ECO %s: setup WNS slow %.1f ps, TNS %.1f ps; hold WNS fast %.1f ps; slew over the bound at %d pins" $label \
-    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast] \
-    [sta::max_slew_violation_count]]
+  foreach {corner side check} {slow max setup fast min hold} {
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+    utl::report [format "ECO %s: %s WNS %s %.1f ps, TNS %.1f ps, %s to %s" $label $check $corner \
+      [get_property $path slack] [total_negative_slack -$side -corner $corner] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(ECO_OUT)/${label}_setup_ends.rpt
+  report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(ECO_OUT)/${label}_hold_ends.rpt
+  report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew} -digits 2 > $::env(ECO_OUT)/${label}_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 3 -fields {cap slew} -digits 2 > $::env(ECO_OUT)/${label}_hold.rpt
 }
 
-eco_report "before"
-set before_setup [worst_slack -max -corner slow]
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(ECO_OUT)/eco_before_ends.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(ECO_OUT)/eco_before_hold_ends.rpt
+eco_report $round
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
 
-# A routed level that meets setup and hold here is left as it is.
-if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0} {
-  utl::report "ECO: setup and hold met on the extraction, nothing repaired"
-  write_db $::env(ECO_OUT)/[[ord::get_db_block] getName].odb
+# After the repair
+if {$round eq "after"} {
+  if {$setup < 0 || $hold < 0} {
+    utl::error FLW 931 [format "ECO: the repaired level misses, setup %.1f ps at the slow corner, hold %.1f ps at the fast one" $setup $hold]
+  }
   exit 0
 }
 
-# Hold repair, and the router for the nets it touched
-# laypnr's repair_routed_timing was tried here first: it routes again from a start of its
-# own and lost the top's wide scan wires (top-route-4, setup +107 to -73 ps). The repair is
-# therefore OpenROAD's hold repair, which keeps setup, on the extracted routes, and only the
-# nets of new or moved cells are routed again.
+# A level that meets both margins is left as it is.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+  utl::report [format "ECO: setup and hold meet their margins (%s and %s ps), nothing repaired" $setup_margin $hold_margin]
+  set stream [open $out/verdict w]; puts $stream closed; close $stream
+  exit 0
+}
+
+# Repair
+# laypnr's repair_routed_timing routes again from a start of its own, and lost the top's
+# scan wires (top-route-4), so we repair with repair_timing on the parasitics, and only the
+# nets whose pins changed or moved are routed again. The scan nets keep their layer ranges
+# and are left untouched, so that their routes stay as they are.
 set block [ord::get_db_block]
-set placed [dict create]
-foreach inst [$block getInsts] { dict set placed [$inst getName] [$inst getLocation] }
+set_dont_use $::env(ECO_DONT_USE)
+set held {}
+if {[info exists ::env(ECO_SCAN_ROUTING)] && $::env(ECO_SCAN_ROUTING) ne ""} {
+  source $::env(ECO_SCAN_ROUTING)
+  set_dont_touch [lmap net $scan_nets {get_nets [$net getName]}]
+  set stream [open $out/held_nets.txt w]
+  puts $stream [join [lmap net $scan_nets {$net getName}] \n]
+  close $stream
+  foreach net $scan_nets {
+    foreach iterm [$net getITerms] { dict set held [[$iterm getInst] getName] [$iterm getInst] }
+  }
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+    }]]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+
 remove_fillers
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
-  }
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_buffer_removal
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
+# Hold repair pads only the ends that miss the margin. By default laypnr also pads the ends
+# that meet it narrowly, which took 3,835 buffers for 3 ends under a 10 ps margin on the top.
+if {[worst_slack -min -corner fast] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
+# The scan nets' cells keep their places while the new cells are legalized.
+set statuses [dict map {name inst} $held { $inst getPlacementStatus }]
+dict for {name inst} $held { $inst setPlacementStatus LOCKED }
+detailed_placement
+dict for {name inst} $held { $inst setPlacementStatus [dict get $statuses $name] }
+
+set touched {}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { lappend touched $name }
+}
+set stream [open $out/touched_nets.txt w]
+puts $stream [join $touched \n]
+close $stream
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::report "ECO: [dict size $touched] nets of new or moved cells routed again"
+utl::report "ECO: [llength $touched] nets with new or moved pins routed again"
 global_route -end_incremental
 lassign [split $::env(ECO_LAYERS) -] bottom top
+set_thread_count $::env(ECO_ROUTE_THREADS)
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 0
 
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 set remaining [finish_route]
-utl::report "ECO router markers left: $remaining"
+utl::report "ECO: router markers left: $remaining"
 if {$remaining > 0} { utl::error FLW 930 "ECO: $remaining router markers left" }
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-eco_report "after"
-if {[worst_slack -max -corner slow] < min(0.0, $before_setup)} {
-  utl::error FLW 931 [format "ECO: setup WNS at the slow corner fell to %.1f ps" [worst_slack -max -corner slow]]
-}
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(ECO_OUT)/eco_after_ends.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(ECO_OUT)/eco_after_hold_ends.rpt
-write_db $::env(ECO_OUT)/[[ord::get_db_block] getName].odb
+write_db $out/[$block getName].odb
+set stream [open $out/verdict w]; puts $stream repaired; close $stream
