@@ -8,10 +8,12 @@ PYTHON ?= python3
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs or settings changes, so the stage
-# behind it runs again on new content and never on a new date alone.
+# behind it runs again on new content and never on a new date alone. Paths in the build
+# folder are written as build/, so that a copy of the build under another BUILD keeps its
+# stamps.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.next
+@{ sha256sum $(1) | sed 's|^\([0-9a-f]*  \)$(BUILD)/|\1build/|'; printf '%s\n' '$(subst $(BUILD)/,build/,$(2))'; } > $@.next
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
@@ -57,6 +59,16 @@ $(TILE)/check/passed: $(TILE)/check.stamp
 	touch $@
 
 check-tile: $(TILE)/check/passed
+
+# The same checks on the routed tile, after the tree and timing repair: slice registers
+# must still sit within 1 um of their sites.
+.PHONY: check-routed-tile
+check-routed-tile:
+	@mkdir -p $(BUILD)/checks
+	@test -s $(TILE)/final/puw_tile.def || { echo "floorplan puw_tile FAIL: no routed tile" | tee $(BUILD)/checks/floorplan_routed_tile.txt; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE)/final/puw_tile.def --config flow/tile/config.mk \
+	  --lef $(KIT_LEFS) --slices $(TILE)/place/slice_sites.tsv --chains 4 --slvt-share 28 \
+	  > $(BUILD)/checks/floorplan_routed_tile.txt; status=$$?; cat $(BUILD)/checks/floorplan_routed_tile.txt; exit $$status
 
 # Equivalence of the placed netlist with the RTL
 $(TILE)/equivalence.stamp: $(TILE)/place/puw_tile.def FORCE
@@ -139,12 +151,36 @@ $(TILE)/route/puw_tile.odb: $(TILE)/route.stamp
 
 route-tile: $(TILE)/route/puw_tile.odb
 
-# Finish: final database, DEF, netlist, parasitics and GDS
-$(TILE)/final.stamp: $(TILE)/route/puw_tile.odb FORCE
-	$(call stamp,$< flow/tile/final.tcl $(TILE_CONFIG) $(TILE_TOOL_FILES) $(TOOL_FILES),)
+# Timing ECO on the routed database
+# The routed tile is timed as sign-off times it. A tile that meets the margins passes on as
+# a copy of the routed database; otherwise what remains is repaired, and only the nets that
+# the repair touched are routed again.
+include tools/eco.mk
+.PHONY: eco-tile
+TILE_ECO_SETUP_MARGIN ?= 0
+TILE_ECO_HOLD_MARGIN ?= 5
+TILE_ECO_SETTINGS = ECO_SDC=$(TILE_SDC) ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
+  ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_LAYERS=M2-M5 \
+  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(LAYOUT_FILL_CELLS)"
 
+$(TILE)/eco.stamp: $(TILE)/route/puw_tile.odb FORCE
+	$(call stamp,$< tools/eco.tcl tools/output_delays.tcl tools/eco_extract.tcl tools/eco.mk flow/top/write_def.tcl \
+	  scripts/check_held_wires.py $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES),$(TILE_ECO_SETTINGS))
+
+$(TILE)/eco/puw_tile.odb: $(TILE)/eco.stamp
+	$(call eco_round,$(TILE)/route/puw_tile.odb,$(KIT_LEFS),$(@D),puw_tile,$(TILE_ECO_SETTINGS))
+
+eco-tile: $(TILE)/eco/puw_tile.odb
+
+# Finish: final database, DEF, netlist, parasitics and GDS
+$(TILE)/final.stamp: $(TILE)/eco/puw_tile.odb FORCE
+	$(call stamp,$< flow/tile/final.tcl tools/output_delays.tcl $(TILE_CONFIG) $(TILE_TOOL_FILES) $(TOOL_FILES),)
+
+# The final report times the tile on the ECO stage's extraction of the same database.
+$(TILE)/final/puw_tile.def: export FINAL_TIMING_SPEF = $(abspath $(TILE)/eco/puw_tile.spef)
+$(TILE)/final/puw_tile.def: export FINAL_OUTPUT_DELAYS = $(CURDIR)/tools/output_delays.tcl
 $(TILE)/final/puw_tile.def: $(TILE)/final.stamp
-	cp $(TILE)/route/puw_tile.odb $(TILE_RESULTS)/5_route.odb
+	cp $(TILE)/eco/puw_tile.odb $(TILE_RESULTS)/5_route.odb
 	cp $(TILE)/route/5_route.sdc $(TILE_RESULTS)/
 	$(call layout_steps,$(TILE_CONFIG),$(TILE)/orfs,do-finish do-gds,puw_tile,flow_final)
 	@grep -h -E 'Routed timing|Routed cells|Design area' $(TILE_LOGS)/6_report.log
@@ -308,34 +344,33 @@ $(TOP)/route/puw_top.odb: $(TOP)/route.stamp
 route-top: $(TOP)/route/puw_top.odb
 
 # Top timing ECO on the routed database
-# Not in the chain to GDS: the routed top meets timing without it (top-route-6). The stage
-# is kept for a layout that misses; its extraction read hold into the tiles up to 25 ps
-# worse than the finished top's own and sign-off's do (top-route-5), so it is run by hand
-# (make eco-top) and its result judged by sign-off.
-TOP_ECO_SETTINGS = ECO_DB=$(TOP)/route/puw_top.odb ECO_OUT=$(TOP)/eco ECO_SDC=$(TOP_SDC) \
+# As the tile's. The scan nets of the tiles' chains keep their routes: the repair leaves
+# them alone and their cells keep their places.
+.PHONY: eco-top
+TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SETTINGS = ECO_SDC=$(TOP_SDC) \
   ECO_SLOW_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/puw_tile_slow.lib" ECO_FAST_LIBS="$(FAST_LIBS) $(TILE_VIEWS)/puw_tile_fast.lib" \
-  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(LAYOUT_FILL_CELLS)" ECO_HOLD_MARGIN=5 ECO_LAYERS=M2-M7 \
-  ECO_SCAN_ROUTING=$(CURDIR)/tools/top_scan_routing.tcl
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_LAYERS=M2-M7 \
+  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_FILL_CELLS="$(LAYOUT_FILL_CELLS)" ECO_SCAN_ROUTING=$(CURDIR)/tools/top_scan_routing.tcl
 LAYOUT_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
   DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
-$(TOP)/eco.stamp: $(TOP)/route/puw_top.odb FORCE
-	$(call stamp,$< tools/eco.tcl tools/top_scan_routing.tcl $(TOP_SDC) $(TOP_SDC_PARTS) $(TILE_VIEW_FILES) tools/top.mk $(TOOL_FILES),$(TOP_ECO_SETTINGS))
+$(TOP)/eco.stamp: $(TOP)/route/puw_top.odb $(TILE_VIEW_FILES) FORCE
+	$(call stamp,$< tools/eco.tcl tools/output_delays.tcl tools/eco_extract.tcl tools/eco.mk flow/top/write_def.tcl \
+	  tools/top_scan_routing.tcl scripts/check_held_wires.py $(TOP_SDC) $(TOP_SDC_PARTS) $(TILE_VIEW_FILES) $(TOOL_FILES),$(TOP_ECO_SETTINGS))
 
 $(TOP)/eco/puw_top.odb: $(TOP)/eco.stamp
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(call pnr_script,tools/eco.tcl,$(@D)/eco.log,$(TOP_ECO_SETTINGS))
-	@grep -h -E '^ECO ' $(@D)/eco.log
+	$(call eco_round,$(TOP)/route/puw_top.odb,$(KIT_LEFS) $(TILE_VIEWS)/puw_tile.lef,$(@D),puw_top,$(TOP_ECO_SETTINGS))
 
 eco-top: $(TOP)/eco/puw_top.odb
 
 # Top finish and GDS, with the tile's GDS merged into each tile instance
-$(TOP)/final.stamp: $(TOP)/route/puw_top.odb $(TILE_VIEW_FILES) FORCE
+$(TOP)/final.stamp: $(TOP)/eco/puw_top.odb $(TILE_VIEW_FILES) FORCE
 	$(call stamp,$< $(TILE_VIEW_GDS) flow/top/final.tcl tools/top.mk $(TOOL_FILES),$(shell sha256sum $(TOP_CONFIG)))
 
 $(TOP)/final/puw_top.gds: $(TOP)/final.stamp
-	cp $(TOP)/route/puw_top.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/eco/puw_top.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/route/5_route.sdc $(TOP_RESULTS)/
 	$(call top_steps,$(TOP_CONFIG),$(TOP)/orfs,do-finish do-gds,puw_top,flow_final)
 	grep -q "puw_tile" $(TOP_LOGS)/6_1_merge.log && ! grep -q "LEF Cell 'puw_tile' ignored" $(TOP_LOGS)/6_1_merge.log \
@@ -359,7 +394,7 @@ $(TOP)/final/puw_top.png: $(TOP)/final/puw_top.gds $(TILE)/final/puw_tile.def fl
 final-top: $(TOP)/final/puw_top.gds $(TOP)/final/puw_top.png
 
 # Top timing at each corner on the routed and extracted layout, one corner a session
-$(TOP)/final/timing.done: $(TOP)/final/puw_top.gds flow/top/timing.tcl
+$(TOP)/final/timing.done: $(TOP)/final/puw_top.gds flow/top/timing.tcl tools/output_delays.tcl
 	$(call pnr_script,flow/top/timing.tcl,$(@D)/timing_slow.log,TIMING_CORNER=slow TIMING_OUT=$(@D) \
 	  TIMING_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/puw_tile_slow.lib" $(TOP_TIMING_SETTINGS))
 	$(call pnr_script,flow/top/timing.tcl,$(@D)/timing_fast.log,TIMING_CORNER=fast TIMING_OUT=$(@D) \
@@ -368,7 +403,8 @@ $(TOP)/final/timing.done: $(TOP)/final/puw_top.gds flow/top/timing.tcl
 	touch $@
 
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
-TOP_TIMING_SETTINGS = TIMING_DB=$(TOP)/final/puw_top.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP)/final/puw_top.spef
+TOP_TIMING_SETTINGS = TIMING_DB=$(TOP)/final/puw_top.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP)/eco/puw_top.spef \
+  TIMING_OUTPUT_DELAYS=tools/output_delays.tcl
 
 timing-top: $(TOP)/final/timing.done
 
@@ -427,26 +463,50 @@ early-tile: $(TILE)/place/puw_tile.def
 early-top: $(TOP)/synth/puw_top.v
 	$(SIGNOFF) run signoff/puw_top.toml --early $< --out $(BUILD)/signoff/early_top
 
+# SIGNOFF_FLAGS takes --release and --record for a run that is to be recorded.
+SIGNOFF_FLAGS ?=
 signoff-tile: final-tile views-tile
-	$(SIGNOFF) run signoff/puw_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_tile
+	$(MAKE) --no-print-directory run-signoff-tile
 
 signoff-top: final-top views-top check-bumps-top
-	$(SIGNOFF) run signoff/puw_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/puw_top
+	$(MAKE) --no-print-directory run-signoff-top
 
 checks-final-tile: final-tile
-	$(MAKE) --no-print-directory checks-tile check-layout-tile TILE_CHECK_NETLIST=$(TILE)/final/puw_tile.v
+	$(MAKE) --no-print-directory run-checks-final-tile
 
-checks-top: final-top
-	$(MAKE) --no-print-directory check-bumps-top check-scan-top check-reset-top check-slvt-top check-flat-top check-power-top
+checks-top: final-top check-bumps-top
+	$(MAKE) --no-print-directory run-checks-top
 
-# Every part runs even after another has failed, and the target fails at the end.
+# The run- targets judge what is built and build nothing, so that they can run beside a
+# flow without two makes walking the same stages.
+.PHONY: run-signoff-tile run-signoff-top run-checks-final-tile run-checks-top
+run-signoff-tile:
+	$(SIGNOFF) run signoff/puw_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw_tile
+
+run-signoff-top:
+	$(SIGNOFF) run signoff/puw_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw_top
+
+run-checks-final-tile:
+	$(MAKE) --no-print-directory -k checks-tile check-layout-tile check-routed-tile TILE_CHECK_NETLIST=$(TILE)/final/puw_tile.v
+
+run-checks-top:
+	$(MAKE) --no-print-directory -k check-scan-top check-reset-top check-slvt-top check-flat-top check-power-top check-selftest-top
+
+# The tile's flow comes first. Its sign-off and own checks then run beside the top's flow,
+# and the top's sign-off beside the top's own checks. Every part runs even after another
+# has failed, each into its log in build/parts, and the target fails at the end.
+PARTS := $(BUILD)/parts
+part = { $(MAKE) --no-print-directory $(1) > $(PARTS)/$(1).log 2>&1 && echo "passed $(1)" || echo "FAILED $(1)"; } | tee -a $(PARTS)/result.txt
 signoff:
-	@failed=""; \
-	for part in signoff-tile checks-final-tile signoff-top checks-top; do \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all parts passed"
+	@rm -rf $(PARTS) && mkdir -p $(PARTS)
+	@$(call part,views-tile) ; $(call part,final-tile)
+	@$(call part,run-signoff-tile) & $(call part,run-checks-final-tile) & \
+	  { $(call part,views-top) ; $(call part,final-top) ; $(call part,check-bumps-top) ; } & wait
+	@$(call part,run-signoff-top) & $(call part,run-checks-top) & wait
+	@grep -h -E '^(SIGNOFF|FAIL|.* (PASS|FAIL)$$)' $(PARTS)/*.log | grep -v '^ *pass' | tail -40
+	@! grep -q '^FAILED' $(PARTS)/result.txt && echo "all parts passed" || { grep '^FAILED' $(PARTS)/result.txt; exit 1; }
 
 # Bench, model and own checks
 include tools/sim.mk
 include tools/checks.mk
+include tools/handoff.mk

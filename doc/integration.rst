@@ -1,98 +1,413 @@
 Integration notes
 =================
 
-Ergene-PUW is delivered as one hard block, ``puw_top``, with the twelve
-region tiles already placed inside it. This page lists what the chip
-integrator receives and what the block expects of its surroundings.
+Ergene-PUW is delivered as one hard block, ``puw_top``, 508.140 by 254.070 um,
+with the twelve region tiles (``puw_tile``) already placed and merged inside
+it. This page is written for an integrator who has only the hand-off files. It
+gives what each file is and how it was made, the pins, the clocks and port
+budgets, the resets, scan and power, and what was checked.
+
+``make handoff`` writes every hand-off file into ``build/handoff`` from the
+signed-off layouts of both levels. It never rebuilds a level: it reads the
+routed top and tile and their views as they are. Figures below are from the
+current layouts, signed off in tile-signoff-6 and top-signoff-2, unless a row
+names another source.
 
 Hand-off views
 --------------
 
-==========================  ===================================================
-View                        Made by
-==========================  ===================================================
-GDS                         ``make final-top`` (the tile's GDS merged in)
-LEF abstract                ``make views-top``
-Liberty, slow and fast      ``make views-top``, one session for each corner
-netlist with scan           ``make final-top``
-parasitics (SPEF)           ``make final-top``
-constraints                 ``constraints/puw_top_func.sdc`` and
-                            ``constraints/puw_top_shift.sdc``
-==========================  ===================================================
+==========================  ================================  ===================================  ================
+View                        File                              Made by                              Corner
+==========================  ================================  ===================================  ================
+GDS, tiles merged           ``puw_top.gds``                   ``make final-top``                   none
+LEF abstract                ``puw_top.lef``                   ``make views-top``                   none
+Liberty                     ``puw_top_slow.lib``              ``make views-top``                   SS, 0.63 V, 100 C
+Liberty                     ``puw_top_typical.lib``           ``make handoff``                     TT, 0.70 V, 25 C
+Liberty                     ``puw_top_fast.lib``              ``make views-top``                   FF, 0.77 V, 0 C
+netlist of the top          ``puw_top.v``                     ``make final-top``                   none
+netlist of the tile         ``puw_tile.v``                    ``make final-tile``                  none
+scan chain list             ``puw_top_chains.tsv``            ``make handoff``                     none
+parasitics                  ``puw_top_slow.spef``,            ``make final-top``                   one extraction
+                            ``puw_top_fast.spef``
+constraints, one a mode     ``puw_top_func.sdc``,             ``make handoff``                     slow, typical,
+                            ``puw_top_shift.sdc``                                                  fast
+pins                        ``puw_top_pins.tsv``              ``make handoff``                     none
+read-back of the SDC        ``readback/``                     ``make handoff``                     slow, fast
+==========================  ================================  ===================================  ================
 
-The Liberty views are written from constraints without the driving-cell lines,
-so a port's arcs do not include the outside driver.
+``make handoff`` checks the GDS before it copies it: the top must hold twelve
+instances of ``puw_tile``, and that cell must hold the same shapes and
+instances as the tile's own GDS. Each Liberty view comes from its own timing
+session on the routed top, with the tile's view of the same corner as the
+macro and the functional constraints without their driving cells, so a port's
+arcs do not include the outside driver. The typical model is made by the same
+script as the other two. The model generator leaves out exceptions given with
+``-through`` or ``-to``, so the bounds between the two clocks are not in the
+models, and a model may be tighter than the block on those paths.
 
-Clocks and modes
-----------------
+The netlists are the routed ones, scan included. ``puw_top.v`` holds the top
+module with the twelve tiles as instances of ``puw_tile``, and ``puw_tile.v``
+holds the tile. Read both for simulation. For timing, read ``puw_top.v`` with
+the tile's Liberty view as the macro, as the read-back below does.
 
-=============  ==========  ===========================================
-Clock          Period      Notes
-=============  ==========  ===========================================
-``clk``        891 ps      functional mode, 10 ns in scan shift
-``ring_clk``   10 ns       asynchronous to ``clk``
-=============  ==========  ===========================================
-
-Both clocks enter on the west edge. Port budgets count from the mean arrival
-of each clock at the block's port registers, so the integrator balances the
-block's clock pin against its neighbours as it would a register. In
-functional mode ``scan_en`` must be low. In scan shift mode both clocks run
-at 100 MHz and ``scan_en`` is high.
-
-Port budgets
-------------
-
-=====================  ================  ======================================
-Ports                  Budget            Notes
-=====================  ================  ======================================
-``cand_*``             360 ps outside    the regionizer is adjacent
-``out_*``              445 ps outside    10 fF load, the finders sit farther
-``ring_*``             4 ns each way     against ``ring_clk``
-``rst_n``              asynchronous      bounded at 891 ps to the synchronizer
-``ring_rst_n``         asynchronous      bounded at 891 ps to the synchronizer
-``scan_*``             40% of the clock  in functional mode, 4 ns in shift
-=====================  ================  ======================================
-
-Every port is characterized with a BUFx4 driver and a 5 fF load, except the
-outputs above.
+The kit has one set of extraction rules, so there is one extraction. Both SPEF
+files are byte-for-byte copies of the parasitics that the router extracted from
+the finished top with the kit's rules. They have two names only so that a flow
+that expects a file for each corner finds one. The corners differ in their
+cell libraries alone. Sign-off extracted the same layout again with the same
+rules and reports one wire capacitance, 27.02 pF, at SS, TT and FF
+(top-signoff-2). The SPEF covers the top's own wires. The tiles' parasitics
+are inside their Liberty views and are not handed off.
 
 Pins
 ----
 
-The candidate inputs are on the south edge, lane t under tile t. The outputs
-are on the north edge, lane t above tile t. Clocks, resets, the ring and the
-scan ports are on the west edge.
+Every signal pin lies on the west, south or north edge. The east edge has
+none. The west pins are on M4 and the south and north pins on M5.
+``puw_top_pins.tsv`` lists each of the 1,939 pins with its edge, its order
+along the edge (west to east on the south and north edges, south to north on
+the west edge), its layer and its position. ``make handoff`` writes it from
+the routed top's DEF.
+
+West edge, M4, from south to north (y of the pin centres):
+
+========================  ==========  ======  =======================
+Pins                      Interface   Dir     y (um)
+========================  ==========  ======  =======================
+``clk``                   clock       in      11.340
+``scan_en``               scan        in      11.436
+``scan_in[47:0]``         scan        in      11.916 to 16.428
+``scan_out[47:0]``        scan        out     16.524 to 21.036
+``scan_in[50:48]``        scan        in      51.948 to 59.052
+``rst_n``                 reset       in      146.796
+``ring_in_frame``         ring        in      223.788
+``ring_clk``              clock       in      226.476
+``scan_in[51]``           scan        in      227.436
+``ring_rst_n``            reset       in      230.028
+``ring_out_data[7:0]``    ring        out     231.852 to 240.396
+``scan_out[48]``          scan        out     241.068
+``ring_in_data[7:0]``     ring        in      244.140 to 244.908
+``scan_out[51]``          scan        out     245.388
+``ring_out_frame``        ring        out     245.580
+``scan_out[50:49]``       scan        out     247.884 to 247.980
+========================  ==========  ======  =======================
+
+The lane buses are split by lane. Lane t (bits 48t+47:48t of the data words,
+bits 2t+1:2t of ``cand_region`` and bit t of the others) sits under and above
+tile t, and its pins are mixed in order within the lane's window, next to the
+registers that take them. The south windows repeat every 40.608 um, the
+pitch of the tiles.
+
+====  ===============================  ===============================
+Lane  South, ``cand_*`` (x, um)        North, ``out_*`` (x, um)
+====  ===============================  ===============================
+0     22.092 to 60.012                 26.604 to 56.076
+1     62.700 to 100.620                68.364 to 98.124
+2     103.308 to 141.228               106.476 to 140.076
+3     143.916 to 181.836               148.332 to 180.012
+4     184.524 to 222.444               189.324 to 222.348
+5     225.132 to 263.052               228.780 to 260.652
+6     265.740 to 303.660               269.196 to 302.700
+7     306.348 to 344.268               307.020 to 340.716
+8     346.956 to 384.876               352.812 to 382.764
+9     387.564 to 425.484               390.924 to 422.796
+10    428.172 to 466.092               432.972 to 464.268
+11    468.780 to 506.700               473.388 to 503.052
+====  ===============================  ===============================
+
+The supply pins ``VDD`` and ``VSS`` are described under Power.
+
+Clocks
+------
+
+Both clocks are propagated. The netlist holds the routed trees and the SPEF
+their wires, and the hand-off SDC says so.
+
+==============  =============  ==========  ================  ============================
+Clock           Period, func   Period,     Enters            Registers of the top
+                               shift
+==============  =============  ==========  ================  ============================
+``clk``         891 ps         10 ns       west, y 11.340    2,709, and the twelve tiles
+``ring_clk``    10 ns          10 ns       west, y 226.476   286, in the west block
+==============  =============  ==========  ================  ============================
+
+The two clocks are asynchronous in both modes. The insertion delay below is
+the mean clock arrival over the top's own registers, from the clock pin, with
+the tiles left out as the budgets leave them out. It was measured by
+``make handoff`` on the routed top with its SPEF, in one session for the three
+corners, while it wrote the functional SDC.
+
+==============  =======  =========  =============  ===========
+Clock           Corner   Mean (ps)  Earliest (ps)  Latest (ps)
+==============  =======  =========  =============  ===========
+``clk``         slow     357.9      345.2          378.1
+``clk``         typical  281.7      274.0          291.8
+``clk``         fast     242.4      233.1          251.8
+``ring_clk``    slow     64.7       63.3           66.0
+``ring_clk``    typical  49.6       48.1           50.9
+``ring_clk``    fast     42.1       40.4           43.3
+==============  =======  =========  =============  ===========
+
+Sign-off measured the ``clk`` mean at 363.0, 287.0 and
+247.9 ps and the ``ring_clk`` mean at 63.6, 48.9 and 41.6 ps (SS, TT, FF,
+top-signoff-2), on its own extraction. The registers on port paths lie within
+14.5 ps of the mean (top-signoff-2, limit 45 ps), and the clock skew over the
+top's registers is 26.1 ps.
+
+To the chip, the block behaves like a register whose clock pin sees the mean
+insertion delay of its tree. The integrator balances the block's ``clk`` pin
+against its neighbours so that the block's mean register arrival lines up with
+the registers that face its ports. In practice the block's ``clk`` pin must be
+reached about 358 ps (SS) earlier than a neighbouring register's clock pin, or
+the difference must come out of the port budgets below. ``ring_clk`` needs no
+balancing beyond its 4 ns budgets.
+
+Port budgets
+------------
+
+Every budget counts from the clock's mean arrival over the top's own
+registers, as the Specification sets it (Clocks, clock gating and scan). The
+hand-off SDC states that reference as a reference pin, the register of the top
+nearest the mean at all three corners, so one file serves every corner. Its
+header gives the mean, the spread and the pin's own arrival at each corner.
+
+==============  ==================================================  =====================================
+Clock           Reference pin                                       Pin minus mean (slow, typical, fast)
+==============  ==================================================  =====================================
+``clk``         ``u_lane[4].u_strip.region_q[1]$_DFFE_PP_/CLK``      +0.3, -0.3, 0.0 ps
+``ring_clk``    ``u_ring_node.data_q[88]$_DFF_P_/CLK``               0.0, +0.1, +0.1 ps
+==============  ==================================================  =====================================
+
+A budget is the time outside the block. For example, a candidate input may
+arrive at its pin up to 360 ps after the ``clk`` edge reaches the reference
+pin, which at SS is 718 ps after the edge at the ``clk`` pin.
+
+=================================  ==============  ==================  ==========  ==========
+Ports                              Clock           Functional, max     Shift, max  Min (hold)
+=================================  ==============  ==================  ==========  ==========
+``cand_*``                         ``clk``         360 ps in           4 ns in     0
+``out_*``                          ``clk``         445 ps out          4 ns out    0
+``ring_in_*``                      ``ring_clk``    4 ns in             4 ns in     0
+``ring_out_*``                     ``ring_clk``    4 ns out            4 ns out    0
+``scan_en``, ``scan_in[50:0]``     ``clk``         356.4 ps in (40%)   4 ns in     0
+``scan_out[50:0]``                 ``clk``         356.4 ps out (40%)  4 ns out    0
+``scan_in[51]``, ``scan_out[51]``  ``ring_clk``    4 ns                4 ns        0
+``rst_n``, ``ring_rst_n``          none            891 ps, no hold     891 ps      none
+=================================  ==============  ==================  ==========  ==========
+
+Every input, the clocks included, is characterized with a ``BUFx4_ASAP7_75t_R``
+driver, and every output with a 5 fF load, except ``out_*`` with 10 fF. The
+resets are asynchronous. They carry a ``set_max_delay`` of one compute period
+to their synchronizers and no input delay. Both clocks have a setup
+uncertainty of 27 ps (``clk``, functional) or 300 ps (10 ns clocks) and a hold
+uncertainty of 8 ps or 10 ps. Cells and nets are derated by 5%, early and
+late. In functional mode ``scan_en`` is held at 0 by case analysis, and in
+shift mode at 1.
+
+Hand-off constraints
+--------------------
+
+``puw_top_func.sdc`` and ``puw_top_shift.sdc`` stand alone. They source no
+file and name every clock, uncertainty, derate, driver, load, port delay,
+case analysis and exception, and each exception keeps the project's reason as
+a comment. ``make handoff`` writes them with ``flow/top/handoff_sdc.tcl``, a
+timing session on the routed top that runs the project's constraints command by
+command, keeps their comments in place and writes each command with the values
+and reference pins that it resolved. Every object list that it writes is looked
+up again and must find exactly the objects that the project's constraints
+named.
+
+``make handoff`` then reads each file back in a plain timing session (``sta``)
+with ``puw_top.v``, the tile's Liberty view as the macro and the corner's SPEF.
+A read-back fails on any error, on any warning while the SDC is read (a name
+that matches nothing, for example), on an unconstrained endpoint, and on an
+input without an input delay other than the two resets. Results, from the logs in
+``build/handoff/readback``:
+
+=======  ======  ==========================================  =========  ========  =======
+Mode     Corner  Setup checks                                Setup WNS  Hold WNS  Verdict
+=======  ======  ==========================================  =========  ========  =======
+func     slow    clean                                       +10.8 ps   +36.2 ps  pass
+func     fast    clean                                       +204.3 ps  +8.4 ps   pass
+shift    slow    1,968 unconstrained endpoints               +317.6 ps  +37.3 ps  fail
+shift    fast    1,968 unconstrained endpoints               +590.4 ps  +8.4 ps   fail
+=======  ======  ==========================================  =========  ========  =======
+
+The shift failure comes from the timer's model of the kit's clock gate. With
+``scan_en`` held at 1, the timer disables the ``CLK`` to ``GCLK`` arc of every
+``ICGx1_ASAP7_75t_R`` whose ``SE`` pin is tied through case analysis, so the
+984 data registers behind the strips' 24 lane gates receive no rising ``clk``
+edge.
+Their scan inputs, and the scan inputs that they launch into, are left
+unconstrained. The project's own shift constraints leave the same 1,968
+endpoints unconstrained in ``sta``, and OpenROAD loses the same clock edges,
+so the hand-off file reproduces the project's constraints faithfully. Holding
+the scan flops' ``SE`` pins and the tiles' ``scan_en`` pins at 1, instead of
+the port, read back clean at SS (setup +317.6 ps, hold +34.2 ps). That change belongs in the project's shift constraints and has not
+been made, so ``make handoff`` fails at its read-back until it is.
+
+``make handoff-selftest`` gives each of the hand-off's checks one faulty input,
+and each must fail: the GDS check told to expect eleven tiles, the chain list
+allowed ``clk`` alone, the pin table given a DEF with one pin moved inside the
+die, and the read-back given a functional SDC without the ``out_data`` output
+delays and with a false path from a port that does not exist. All four
+failed.
+
+Sign-off timed the same layout at +7.6 ps setup (SS) and +8.1 ps hold (FF)
+in functional mode on its own extraction (top-signoff-2).
 
 Resets
 ------
 
-Both resets may be asserted at any time and are released synchronously
-inside the block. Each must be held low for at least four ring cycles with
-both clocks running. After the compute reset, the first start is accepted
-four cycles after the first clock edge that sees ``rst_n`` high. The
-Interface document gives the behaviour of each reset alone.
+Both resets are asserted asynchronously and released synchronously inside the
+block (Interface, Resets).
 
-Calibration and the ring
-------------------------
+================  =======================  =====================================================
+Reset             Minimum width            First accepted input after release
+================  =======================  =====================================================
+``rst_n``         4 ``ring_clk`` cycles,   a start in cycle E+4, where E is the first rising
+                  both clocks running      ``clk`` edge that sees ``rst_n`` high
+``ring_rst_n``    4 ``ring_clk`` cycles,   ring bytes from cycle F+2 are forwarded, and a frame
+                  both clocks running      whose byte 0 is in cycle F+3 or later can be
+                                           executed, where F is the first rising ``ring_clk``
+                                           edge that sees ``ring_rst_n`` high
+================  =======================  =====================================================
 
-The block is one node of the register ring, at address 0x50. It forwards the
-ring with a fixed latency of 16 ring cycles. Software loads ``ANNULUS_MIN`` and
-``ANNULUS_MAX`` and the four calibration groups of every tile before data
-taking, and names the group of each region with ``cand_region``. Until it
-does, every weight is zero.
+A start before cycle E+4 is ignored and not counted. After either reset an
+access may be refused for up to about 8 ring cycles after the later release,
+while the two halves of the crossing wait for each other.
+
+Calibration and the register ring
+---------------------------------
+
+The block is one node of the register ring, at address 0x50, and forwards the
+ring with a fixed latency of 16 ring cycles (Interface, Register ring).
+Software loads ``ANNULUS_MIN``, ``ANNULUS_MAX`` and the four calibration
+groups of every tile before data taking (Interface, Register map), and names
+the group of each region with ``cand_region``. Until it does, every weight is
+zero.
 
 Scan
 ----
 
-There are 52 chains. Chains 4t to 4t+3 run through tile t, chains 48 to 50
-through the top's compute registers and chain 51 through the ring registers.
-The scan flops' outputs are inverting, so a chain's output is the complement
-of its input when its length is odd. The chain lengths and polarities are
-written by the scan stitching step next to the netlist.
+There are 52 chains. ``puw_top_chains.tsv`` gives each chain's ports, length,
+output polarity, clock and first and last flop. ``make handoff`` traces them
+from the hand-off netlists, port to port, and takes the clock of each chain
+from its first and last flops back to a clock port. The trace fails on a chain
+that forks or breaks, or whose first and last flops are not on the same one
+of the level's clocks.
+
+==========  =====================  ======  ========  ============  =====
+Chains      Through                Length  Output    Clock         Count
+==========  =====================  ======  ========  ============  =====
+4t to 4t+2  tile t                 1,560   true      ``clk``       36
+4t+3        tile t                 1,559   inverted  ``clk``       12
+48, 49      top compute registers  903     inverted  ``clk``       2
+50          top compute registers  901     inverted  ``clk``       1
+51          ring registers         284     true      ``ring_clk``  1
+==========  =====================  ======  ========  ============  =====
+
+The scan flops' outputs are inverting, so a chain of odd length delivers the
+complement of what was shifted in. In functional mode ``scan_en`` must stay
+low. For shift, ``scan_en`` is raised and both clocks run at 100 MHz. The
+shift constraints give ``scan_en`` and every scan port 4 ns outside the block
+against its chain's clock, and time ``scan_en`` on ``clk`` alone. The bound
+of one compute period between the clocks carries ``scan_en`` into the ring
+half. The flops of the two reset synchronizers, which reset asynchronously,
+are on no chain.
 
 Power
 -----
 
-The block is fed on M9. The top's grid runs on M8 and M9 over the tiles,
-whose own straps end on M6. The static drop limit of 3% is shared out as 1%
-inside each tile and 2% at the top.
+``VDD`` and ``VSS`` are in the LEF as the block's whole grid, with shapes on
+every layer from M1 to M9. The top's mesh runs on M8 and M9 over the tiles,
+whose own straps end on M6, and the block is fed from above at bump sites on
+M9. The IR figure assumes the following grid,
+which ``scripts/bump_sources.py`` derives from the M9 straps of the routed top
+and which the top's sign-off configuration takes as its power sources.
+
+==================  ==============================================================
+Item                Value
+==================  ==============================================================
+bump pitch          45 um square grid for each net
+pad                 16 um square
+VDD bump centres    (22.5 + 45i, 22.5 + 45j) um from the die's lower left corner
+VSS bump centres    (45 + 45i, 45 + 45j) um, half a pitch off the VDD grid
+bumps on the die    55 VDD and 55 VSS
+feed points         75 VDD and 70 VSS, the M9 straps of each bump's net under its pad
+==================  ==============================================================
+
+================  ==========================  ================  ================
+Level             Static IR drop              Limit             Run
+================  ==========================  ================  ================
+tile              0.54% (3.8 mV)              1%                tile-signoff-6
+top               1.77% (12.4 mV)             2%                top-signoff-2
+block             2.31%, the two added        3%
+================  ==========================  ================  ================
+
+The tile's drop was computed from ideal supplies at its M6 pins, and the top's
+from ideal supplies at the feed points above. The integrator's bumps must be
+at least this dense and this close to the straps for the figures to hold. The
+workload draws 226.8 mW at TT for the whole block (top-signoff-2).
+
+What was checked
+----------------
+
+Both levels passed the whole sign-off run: ``SIGNOFF PASS puw_tile``
+(tile-signoff-6) and ``SIGNOFF PASS puw_top`` (top-signoff-2). Checks that were
+not applicable, and the limits of those that ran, as the sign-off command
+reported them:
+
+=======================  ===============  =================================================================
+Check                    Level            Reason or limit
+=======================  ===============  =================================================================
+frozen                   tile, top        Not applicable: the configuration freezes nothing.
+antenna                  tile, top        Not applicable: the kit has no antenna rules.
+rebuilt                  tile, top        Not applicable: no view is listed as rebuilt.
+faults                   tile, top        Not applicable: no fault is listed for the run.
+record                   tile, top        Not applicable: the figures go to the run table uncompared.
+macros                   tile             Not applicable: the tile holds no macro.
+levels, goals            tile             Not applicable: no hardened block inside, no goal.
+lvs                      tile, top        The kit has no LVS deck, so metal and vias were traced to the
+                                          cells' pins and no device was extracted. At the top the tiles
+                                          were traced to their pins and checked inside at the tile's own
+                                          sign-off.
+drc                      tile, top        The deck ran on 36 of 96 windows (tile) and 266 of 1,326 (top).
+                                          Markers in rules that stock blocks break are not judged.
+equiv, rtl               tile, top        Compared with ``scan_en`` at 0, without the scan outputs. The
+                                          tile's comparison rests on random cycles for 340 of 18,800 points.
+crossings                top              Structure only. Gray coding, pulse widths and data stability
+                                          are left to the bench, and the shift mode was not searched.
+=======================  ===============  =================================================================
+
+The project's own checks on the same layouts: the 52 chains shift in a scan
+simulation of the routed netlists, no control output stays unknown after
+reset, SLVT cells are 6.0% of 392,148 cells, the bump feed points match the M9
+straps, and flat timing with every tile's netlist and parasitics passes from
+register to register (SS +9.1 ps, FF +11.7 ps), all on top-signoff-2's
+layout.
+
+Known limits
+------------
+
+- The shift read-back fails in a plain timing session, as described under
+  Hand-off constraints, until the project's shift constraints hold the scan
+  flops rather than the port at 1. The shift SDC's header counts 1,725
+  ``clk`` registers for the same reason (2,709 in functional mode), so its
+  mean arrival is not the block's.
+- The whole block's idle power is not measured. The tile's is 0.4% of full
+  load (own check).
+- Flat timing reads paths from the top's ports at -18.7 ps at SS. A flat
+  session counts the tiles' registers into the mean arrival, which the
+  budgets do not, so these paths are not judged. Sign-off times them with the
+  tiles' views and passes.
+- Hold at FF has 8.1 ps of margin at sign-off and 8.4 ps in the read-back.
+- The two SPEF files are one extraction, as above, and the Liberty models
+  leave out the bounds between the clocks. The models were not compared here
+  with timing of the netlist, and the SDC was not read back at the typical
+  corner.
+- In the GDS, 221 of the 222 standard cells used under ``puw_tile`` hold
+  their shapes twice: in 3,448 of their 3,585 layers every shape appears
+  exactly twice. The tile cell itself matches the tile's own GDS. The copies
+  change no geometry, but they make the file larger and a shape count counts
+  them twice.

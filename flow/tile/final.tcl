@@ -1,9 +1,13 @@
 # Figures of the routed tile
 
-# The stock report reads the extracted parasitics once; we give them to each corner, as
-# sign-off does, or hold at the fast corner reads a few ps off.
-set spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner {WC BC} { read_spef -corner $corner $spef }
+# Timing is read on the timing ECO's extraction of the same database, which is sign-off's,
+# given to each corner. The stock report's own extraction read setup 9 ps worse than
+# sign-off, and with one read for both corners hold at the fast corner a few ps off.
+foreach corner {WC BC} { read_spef -corner $corner $::env(FINAL_TIMING_SPEF) }
+
+# Output delays against a reference pin, as sign-off times them
+source $::env(FINAL_OUTPUT_DELAYS)
+restate_output_delays $::env(REPORTS_DIR)/final_written.sdc
 
 set reports $::env(REPORTS_DIR)
 report_clock_latency -include_internal_latency -digits 1 > $reports/final_latency.rpt

@@ -2,12 +2,21 @@
 
 foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
 read_db $::env(TIMING_DB)
+set corner $::env(TIMING_CORNER)
+set out $::env(TIMING_OUT)
+
+# Parasitics before and after the SDC
+# The port budgets count from the register nearest the mean clock arrival on the extracted
+# tree, and set_load reaches a net only when its parasitics are read again.
+read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(TIMING_SPEF)
-set corner $::env(TIMING_CORNER)
-set out $::env(TIMING_OUT)
+
+# Output delays against a reference pin, as sign-off times them
+source $::env(TIMING_OUTPUT_DELAYS)
+restate_output_delays $out/${corner}_written.sdc
 
 report_checks -path_delay max -group_path_count 20 -format end > $out/${corner}_setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out/${corner}_hold_ends.rpt
