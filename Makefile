@@ -348,7 +348,9 @@ route-top: $(TOP)/route/puw_top.odb
 # them alone and their cells keep their places.
 .PHONY: eco-top
 TOP_ECO_SETUP_MARGIN ?= 0
-TOP_ECO_HOLD_MARGIN ?= 5
+# Hold into the tiles reads up to 13 ps worse in flat timing than with the tile's views
+# (top-route-11), so the top's ECO repairs hold to this margin.
+TOP_ECO_HOLD_MARGIN ?= 15
 TOP_ECO_SETTINGS = ECO_SDC=$(TOP_SDC) \
   ECO_SLOW_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/puw_tile_slow.lib" ECO_FAST_LIBS="$(FAST_LIBS) $(TILE_VIEWS)/puw_tile_fast.lib" \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_LAYERS=M2-M7 \

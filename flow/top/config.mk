@@ -68,10 +68,12 @@ export POST_GLOBAL_ROUTE_TCL = $(PUW_ROOT)/flow/top/global_routed.tcl
 # candidate inputs their setup (top-route-8: -3.3 ps at SS), while sign-off read hold at FF
 # with 15 ps to spare (top-route-5).
 export TOP_GRT_HOLD_MARGIN = 5
-# Setup margin of the tiles' scan outputs on the global routes, in ps. Flat timing with the
+# Setup margin of the tiles' scan ports on the global routes, in ps. Flat timing with the
 # tiles' netlists read the far tiles' scan outputs 30 ps below the top's own timing with the
-# tile's views (top-route-9: scan_out[41] at -0.6 ps flat, +29.3 ps at sign-off).
-export TOP_GRT_SCAN_OUT_MARGIN = 30
+# tile's views (top-route-9: scan_out[41] at -0.6 ps flat, +29.3 ps at sign-off), and the
+# far tiles' scan inputs missed by 17 ps at sign-off when only the outputs had the margin
+# (top-route-11).
+export TOP_GRT_SCAN_MARGIN = 30
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCAN_ROUTING)
 
 # Sign-off views

@@ -17,17 +17,22 @@ estimate_parasitics -global_routing
 set hold_before [worst_slack -min -corner BC]
 global_route -start_incremental
 
-# Scan output setup on the global routes
-# The tiles' scan outputs are repaired here against a deadline earlier by the margin, and
-# the SDC is then read again for the hold repair.
+# Scan port setup on the global routes
+# The tiles' scan inputs and outputs are repaired here against a budget short by the
+# margin, and the SDC is then read again for the hold repair.
+set tile_scan_inputs {}
 set tile_scan_outputs {}
-for {set chain 0} {$chain < 48} {incr chain} { lappend tile_scan_outputs [get_ports "scan_out\[$chain\]"] }
-set scan_out_due [expr {0.40 * [get_property [get_clocks clk] period] + $::env(TOP_GRT_SCAN_OUT_MARGIN)}]
-set_output_delay {*}[at_mean_arrival clk] -max $scan_out_due $tile_scan_outputs
-set scan_out_before [worst_slack -max -corner WC]
+for {set chain 0} {$chain < 48} {incr chain} {
+  lappend tile_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend tile_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set scan_delay [expr {0.40 * [get_property [get_clocks clk] period] + $::env(TOP_GRT_SCAN_MARGIN)}]
+set_input_delay {*}[at_mean_arrival clk] -max $scan_delay $tile_scan_inputs
+set_output_delay {*}[at_mean_arrival clk] -max $scan_delay $tile_scan_outputs
+set scan_before [worst_slack -max -corner WC]
 repair_timing -setup -skip_pin_swap
-utl::report [format "Global route scan output repair at WC: setup WNS %.1f ps before, %.1f ps after, output delay %.1f ps" \
-  $scan_out_before [worst_slack -max -corner WC] $scan_out_due]
+utl::report [format "Global route scan port repair at WC: setup WNS %.1f ps before, %.1f ps after, port delay %.1f ps" \
+  $scan_before [worst_slack -max -corner WC] $scan_delay]
 source $::env(TOP_SCAN_ROUTING)
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
