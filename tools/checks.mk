@@ -151,16 +151,17 @@ check-slvt-top:
 # transition and an X level as low.
 POWER_SCOPE = power_dump_tb/bench/dut/u_tile[$(POWER_TILE)]/u_core
 
-# $(call power_run,TAG,TEST)
+# $(call power_run,TAG,LEVEL,BENCH,TEST,WINDOW,OPTIONS)
+# The VCD is cut to the bench's FIGUREs WINDOW_start_ns and WINDOW_end_ns.
 define power_run
-@cd $(CHECKS)/power_$(1) && $(POPPY) sim -f files.f --top power_dump_tb --seed 1 --threads $(CHECK_THREADS) --x-initial 0 \
-    +define+POWER_TILE=$(POWER_TILE) +test=$(2) +vcd=$(2).vcd > $(2).log 2>&1 \
-  || { reason="the $(2) run failed: $$(grep -m1 -E 'MISMATCH|ERROR|error' $(2).log)"; $(call verdict,../power_$(1).txt,idle_power puw_tile); }
-@cd $(CHECKS)/power_$(1) && $(PYTHON) $(CURDIR)/scripts/vcd_window.py $(2).vcd $(2)_window.vcd --log $(2).log \
-    --start $(2)_start_ns --end $(2)_end_ns > $(2)_window.log 2>&1 \
-  || { reason="$$(tail -1 $(2)_window.log)"; $(call verdict,../power_$(1).txt,idle_power puw_tile); }
-@cat $(CHECKS)/power_$(1)/$(2)_window.log
-@rm -f $(CHECKS)/power_$(1)/$(2).vcd
+@cd $(CHECKS)/power_$(1) && $(POPPY) sim -f files.f --top $(3) --seed 1 --threads $(CHECK_THREADS) --x-initial 0 \
+    $(6) +test=$(4) +vcd=$(4).vcd > $(4).log 2>&1 \
+  || { reason="the $(4) run failed: $$(grep -m1 -E 'MISMATCH|ERROR|error' $(4).log)"; $(call verdict,../power_$(1).txt,idle_power $(2)); }
+@cd $(CHECKS)/power_$(1) && $(PYTHON) $(CURDIR)/scripts/vcd_window.py $(4).vcd $(4)_window.vcd --log $(4).log \
+    --start $(5)_start_ns --end $(5)_end_ns > $(4)_window.log 2>&1 \
+  || { reason="$$(tail -1 $(4)_window.log)"; $(call verdict,../power_$(1).txt,idle_power $(2)); }
+@cat $(CHECKS)/power_$(1)/$(4)_window.log
+@rm -f $(CHECKS)/power_$(1)/$(4).vcd
 endef
 
 define idle_power
@@ -175,8 +176,8 @@ $(call need,$(CHECKS)/power_$(1).txt,idle_power puw_tile,$(2))
 @printf '%s\n' $(addprefix $(CURDIR)/,$(filter-out $(TILE_RTL_FILE),$(CHECK_RTL)) $(ICG_MODEL)) \
   puw_tile.v ../cells/liberty_cells.v extra_cells.v \
   $(addprefix $(CURDIR)/,$(BENCH_FILES) tb/power_dump_tb.sv) > $(CHECKS)/power_$(1)/files.f
-$(call power_run,$(1),workload)
-$(call power_run,$(1),$(POWER_IDLE_TEST))
+$(call power_run,$(1),puw_tile,power_dump_tb,workload,workload,+define+POWER_TILE=$(POWER_TILE))
+$(call power_run,$(1),puw_tile,power_dump_tb,$(POWER_IDLE_TEST),$(POWER_IDLE_TEST),+define+POWER_TILE=$(POWER_TILE))
 @POWER_TOP=puw_tile POWER_SCOPE='$(POWER_SCOPE)' POWER_LIBS="$(TT_LIBS)" POWER_NETLIST=$(CHECKS)/power_$(1)/netlist.v \
   POWER_SDC=constraints/puw_tile_func.sdc POWER_SPEF=$(TILE_CHECK_SPEF) POWER_FULL_VCD=$(CHECKS)/power_$(1)/workload_window.vcd \
   POWER_IDLE_VCD=$(CHECKS)/power_$(1)/$(POWER_IDLE_TEST)_window.vcd POWER_LIMIT_PCT=15 POWER_THREADS=$(CHECK_THREADS) \
@@ -190,10 +191,45 @@ endef
 check-power-tile: $(CHECKS)/cells/liberty_cells.v
 	$(call idle_power,tile,$(TILE_CHECK_NETLIST))
 
-check-power-top:
-	@mkdir -p $(CHECKS)
-	@echo "idle_power puw_top FAIL: the top has no routed netlist yet, and its bench window is still to be chosen" \
-	  | tee $(CHECKS)/power_top.txt; exit 1
+# Idle power of the whole block: the top's routed netlist with every tile as its routed
+# netlist, simulated and analysed flat at the typical corner
+# Both windows are the bench's own. The workload's VCD takes about 3 GB twice over, and the
+# check about half an hour. For a quicker look, POWER_TOP_SKIP=64 POWER_TOP_CYCLES=384 takes
+# 32 regions of the steady state after the pipeline has filled, which gave about 2% more
+# power at full load.
+POWER_TOP_SKIP ?= 0
+POWER_TOP_CYCLES ?= 0
+# Every pin of a cell with a model is dumped, so a part whose coverage falls below this
+# lacks models or is dumped under the wrong scope, and its figure is not to be trusted.
+POWER_MIN_COVERAGE_PCT ?= 95
+POWER_TOP_SPEF ?= $(call top_spef,typical)
+POWER_TILE_SPEF ?= $(call tile_spef,typical)
+power_top_files = $(notdir $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS))
+power_window = $$(sed -n 's/^.*: \([0-9.]*\) to \([0-9.]*\) ns,.*/\1-\2ns/p' $(CHECKS)/power_top/$(1)_window.log)
+
+check-power-top: $(CHECKS)/cells/liberty_cells.v
+	$(call need,$(CHECKS)/power_top.txt,idle_power puw_top,$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS) $(POWER_TOP_SPEF) $(POWER_TILE_SPEF))
+	@rm -rf $(CHECKS)/power_top $(CHECKS)/power_top.txt && mkdir -p $(CHECKS)/power_top
+	@cp $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS) $(CHECKS)/power_top/
+	@cd $(CHECKS)/power_top && $(PYTHON) $(CURDIR)/scripts/cell_aliases.py $(power_top_files) --top puw_top \
+	    --models ../cells/liberty_cells.v $(CURDIR)/$(ICG_MODEL) --output extra_cells.v > cells.log 2>&1 \
+	  || { reason="$$(tail -1 cells.log)"; $(call verdict,../power_top.txt,idle_power puw_top); }
+	@printf '%s\n' $(CURDIR)/$(ICG_MODEL) $(power_top_files) ../cells/liberty_cells.v extra_cells.v \
+	  $(addprefix $(CURDIR)/,$(BENCH_FILES) tb/power_dump_top_tb.sv) > $(CHECKS)/power_top/files.f
+	$(call power_run,top,puw_top,power_dump_top_tb,workload,power,+power_skip=$(POWER_TOP_SKIP) +power_cycles=$(POWER_TOP_CYCLES))
+	$(call power_run,top,puw_top,power_dump_top_tb,$(POWER_IDLE_TEST),power,)
+	@POWER_TOP=puw_top POWER_SCOPE=power_dump_top_tb/bench/dut POWER_LIBS="$(TT_LIBS)" \
+	  POWER_NETLISTS="$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)" POWER_BLOCK_INSTANCES='$(TOP_TILE_INSTANCES)' \
+	  POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_BLOCK_SPEF=$(POWER_TILE_SPEF) POWER_SDC=constraints/puw_top_func.sdc \
+	  POWER_FULL_VCD=$(CHECKS)/power_top/workload_window.vcd POWER_IDLE_VCD=$(CHECKS)/power_top/$(POWER_IDLE_TEST)_window.vcd \
+	  POWER_WINDOWS="full:$(call power_window,workload),idle:$(call power_window,$(POWER_IDLE_TEST))$(if $(filter-out 0,$(POWER_TOP_SKIP) $(POWER_TOP_CYCLES)), full_skip_cycles=$(POWER_TOP_SKIP) full_cycles=$(POWER_TOP_CYCLES))" \
+	  POWER_LIMIT_PCT=15 POWER_MIN_COVERAGE_PCT=$(POWER_MIN_COVERAGE_PCT) POWER_THREADS=$(CHECK_THREADS) \
+	  POWER_REPORT_DIR=$(CHECKS)/power_top POWER_RESULT=$(CHECKS)/power_top.txt \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -no_init -exit scripts/idle_power_top.tcl > $(CHECKS)/power_top/sta.log 2>&1; \
+	  status=$$?; $(call source_note,$(TOP_CHECK_NETLIST),$(CHECKS)/power_top.txt) 2>/dev/null; cat $(CHECKS)/power_top.txt 2>/dev/null; \
+	  test $$status -eq 0 && grep -q ' PASS$$' $(CHECKS)/power_top.txt \
+	  || { reason="$$(grep -h -m1 'idle power:' $(CHECKS)/power_top/sta.log || echo power analysis ended with status $$status)"; \
+	       grep -q ' FAIL$$' $(CHECKS)/power_top.txt 2>/dev/null || $(call verdict,$(CHECKS)/power_top.txt,idle_power puw_top); exit 1; }
 
 # Tile layout figures, once the routed tile exists
 # Utilization counts logic cells over the core rows. The clock tree is timed at each corner
@@ -226,26 +262,58 @@ check-layout-tile:
 	$(call clock_corner,typical)
 	$(call clock_corner,fast)
 
-# Flat timing of the top with the tiles' netlists and parasitics, setup slow and hold fast
-# $(call flat_corner,CORNER,CHECKS)
-define flat_corner
-@FLAT_TOP=puw_top FLAT_CORNER=$(1) FLAT_CHECKS=$(2) FLAT_LIBS="$(call corner_libs,$(call corner_tag,$(1)))" \
-  FLAT_NETLISTS="$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)" FLAT_SDC=constraints/puw_top_func.sdc \
-  FLAT_TOP_SPEF=$(call top_spef,$(1)) FLAT_BLOCK_SPEF=$(call tile_spef,$(1)) \
-  FLAT_BLOCK_INSTANCES='$(TOP_TILE_INSTANCES)' FLAT_THREADS=$(CHECK_THREADS) \
-  FLAT_REPORT=$(CHECKS)/flat_top/paths_$(1).rpt FLAT_RESULT=$(CHECKS)/flat_top_$(1).txt \
-  $(LAYPNR) -threads $(CHECK_THREADS) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_top/$(1).log 2>&1; \
-  status=$$?; grep -h '^flat_timing\|flat timing:' $(CHECKS)/flat_top/$(1).log; \
-  test $$status -eq 0 || { reason="$$(grep -h -m1 -E 'flat timing:|Error' $(CHECKS)/flat_top/$(1).log)"; \
-    grep -q ' FAIL$$' $(CHECKS)/flat_top_$(1).txt 2>/dev/null || $(call verdict,$(CHECKS)/flat_top_$(1).txt,flat_timing puw_top $(1)); exit 1; }
+# Flat timing of the top with the tiles' netlists and parasitics
+# Each mode is timed for setup at the slow corner and for hold at the fast one, one session
+# a run. Every run goes ahead after another has failed, and the target fails at the end.
+FLAT_RUNS ?= func:slow:setup func:fast:hold shift:slow:setup shift:fast:hold
+flat_field = $(word $(2),$(subst :, ,$(1)))
+flat_result = $(CHECKS)/flat_top_$(call flat_field,$(1),1)_$(call flat_field,$(1),2).txt
+
+# Both levels are timed on the ECO stage's OpenRCX extraction, which sign-off's equals net
+# for net, rather than on the router's own, which reads about 12% more capacitance. The
+# stage extracts the database that final is made from, whether it repaired it or passed it
+# on. One extraction serves every corner on this kit.
+TOP_ECO ?= $(dir $(patsubst %/,%,$(TOP_FINAL)))eco
+TILE_ECO ?= $(dir $(patsubst %/,%,$(TILE_FINAL)))eco
+FLAT_TOP_PARASITICS ?= $(TOP_ECO)/puw_top.spef
+FLAT_TILE_PARASITICS ?= $(TILE_ECO)/puw_tile.spef
+
+# laypnr takes a port delay's reference pin at the other arrival from sign-off's timer (early
+# for an output's setup check), so the session restates those delays as the ECO stage does.
+# FLAT_TIMER=sta runs the same case in OpenSTA, which needs no restatement, in about 20
+# minutes a run against 1 for laypnr.
+FLAT_TIMER ?= router
+flat_session = $(if $(filter sta,$(FLAT_TIMER)),$(STA) -threads $(CHECK_THREADS),$(LAYPNR) -threads $(CHECK_THREADS))
+flat_port_delays = $(if $(filter sta,$(FLAT_TIMER)),none,tools/output_delays.tcl)
+
+define flat_newline
+
+
+endef
+
+# $(call flat_run,MODE,CORNER,CHECKS)
+define flat_run
+@FLAT_TOP=puw_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS=$(3) FLAT_LIBS="$(call corner_libs,$(call corner_tag,$(2)))" \
+  FLAT_NETLISTS="$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)" FLAT_SDC=constraints/puw_top_$(1).sdc \
+  FLAT_PORT_SDC=constraints/puw_top_ports.sdc FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS) FLAT_BLOCK_SPEF=$(FLAT_TILE_PARASITICS) \
+  FLAT_BLOCK_INSTANCES='$(TOP_TILE_INSTANCES)' FLAT_THREADS=$(CHECK_THREADS) FLAT_FOLDER=$(CHECKS)/flat_top \
+  FLAT_TIMER=$(FLAT_TIMER) FLAT_PORT_DELAYS=$(flat_port_delays) \
+  FLAT_REPORT=$(CHECKS)/flat_top/paths_$(1)_$(2).rpt FLAT_RESULT=$(CHECKS)/flat_top_$(1)_$(2).txt \
+  $(flat_session) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/flat_top/$(1)_$(2).log 2>&1; \
+  status=$$?; grep -h '^flat_timing\|^flat timing' $(CHECKS)/flat_top/$(1)_$(2).log; \
+  test $$status -eq 0 || grep -q ' FAIL$$' $(CHECKS)/flat_top_$(1)_$(2).txt 2>/dev/null \
+  || echo "flat_timing puw_top mode=$(1) corner=$(2) FAIL: $$(grep -h -m1 -E 'flat timing:|Error' $(CHECKS)/flat_top/$(1)_$(2).log)" \
+    | tee $(CHECKS)/flat_top_$(1)_$(2).txt
 endef
 
 check-flat-top:
-	$(call need,$(CHECKS)/flat_top_slow.txt,flat_timing puw_top,$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS) \
-	  $(foreach corner,slow fast,$(call top_spef,$(corner)) $(call tile_spef,$(corner))))
-	@rm -rf $(CHECKS)/flat_top && mkdir -p $(CHECKS)/flat_top
-	$(call flat_corner,slow,setup)
-	$(call flat_corner,fast,hold)
+	$(call need,$(call flat_result,$(firstword $(FLAT_RUNS))),flat_timing puw_top,$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS) \
+	  $(filter-out none,$(FLAT_TOP_PARASITICS) $(FLAT_TILE_PARASITICS) $(flat_port_delays)))
+	@rm -rf $(CHECKS)/flat_top $(CHECKS)/flat_top_*.txt && mkdir -p $(CHECKS)/flat_top
+	$(foreach run,$(FLAT_RUNS),$(call flat_run,$(call flat_field,$(run),1),$(call flat_field,$(run),2),$(call flat_field,$(run),3))$(flat_newline))
+	@failed=""; for result in $(foreach run,$(FLAT_RUNS),$(call flat_result,$(run))); do \
+	  grep -q ' PASS$$' $$result 2>/dev/null || failed="$$failed $$(basename $$result .txt)"; \
+	done; test -z "$$failed" || { echo "flat_timing puw_top FAIL:$$failed"; exit 1; }
 
 # The checks on faulty inputs: each must fail, or the self-test does
 SELFTEST := $(CHECKS)/selftest
@@ -273,6 +341,43 @@ check-selftest: $(CHECKS)/cells/liberty_cells.v
 	  CHECK_RTL="$(filter-out rtl/puw_ring_node.sv,$(CHECK_RTL)) $(SELFTEST)/rtl/puw_ring_node.sv")
 	$(call must_fail,slvt_all_slvt,check-slvt-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/all_slvt.v)
 	@echo "selftest: 5 faulty inputs, 5 failures PASS" | tee $(CHECKS)/selftest.txt
+
+# The top's own checks on faulty inputs
+# The flat check gets a register path slowed by an inverter chain and runs at the slow
+# corner alone. It must fail on that path, since the unchanged top may fail elsewhere. The
+# bump check runs as check-bumps-top does, whose prerequisite would walk the top's flow, on a
+# configuration written from the routed DEF and then one with a feed point moved.
+.PHONY: check-selftest-top
+SELFTEST_TOP := $(CHECKS)/selftest_top
+SELFTEST_FLOP := u_lane[0].u_strip.chg_data_q[0]$$_DFF_P_
+BUMP_DEF ?= $(TOP_FINAL)/puw_top.def
+bump_check = $(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) --toml $(1) --check
+
+# $(call must_fail_command,NAME,COMMAND)
+define must_fail_command
+@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+  echo "$(1): the check passed a faulty input" | tee -a $(SELFTEST)/result.txt; exit 1; \
+else echo "$(1): failed as it must ($$(grep -h -m1 'FAIL' $(SELFTEST)/$(1).log))" | tee -a $(SELFTEST)/result.txt; fi
+endef
+
+check-selftest-top: SELFTEST := $(SELFTEST_TOP)
+check-selftest-top:
+	$(call need,$(CHECKS)/selftest_top.txt,selftest_top,$(TOP_CHECK_NETLIST) $(BUMP_DEF) signoff/puw_top.toml)
+	@rm -rf $(SELFTEST_TOP) && mkdir -p $(SELFTEST_TOP)
+	@$(PYTHON) scripts/bad_inputs.py $(TOP_CHECK_NETLIST) $(SELFTEST_TOP)/delay_chain.v --delay-chain '$(SELFTEST_FLOP)'
+	$(call must_fail,flat_delay_chain,check-flat-top CHECKS=$(SELFTEST_TOP) TOP_CHECK_NETLIST=$(SELFTEST_TOP)/delay_chain.v \
+	  FLAT_RUNS=func:slow:setup)
+	@grep -q -F '>$(SELFTEST_FLOP)/D)' $(SELFTEST_TOP)/flat_top_func_slow.txt \
+	  && grep -q 'port_setup_wns_ps=-' $(SELFTEST_TOP)/flat_top_func_slow.txt \
+	  || { echo "flat_delay_chain: the check failed, but not on $(SELFTEST_FLOP)" | tee -a $(SELFTEST_TOP)/result.txt; exit 1; }
+	@cp signoff/puw_top.toml $(SELFTEST_TOP)/bumps_good.toml
+	@$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) --toml $(SELFTEST_TOP)/bumps_good.toml > $(SELFTEST_TOP)/bumps_good.log 2>&1 \
+	  && $(call bump_check,$(SELFTEST_TOP)/bumps_good.toml) >> $(SELFTEST_TOP)/bumps_good.log 2>&1 \
+	  || { echo "bumps_moved_feed_point: the check fails the DEF's own bumps ($$(tail -1 $(SELFTEST_TOP)/bumps_good.log))" \
+	       | tee -a $(SELFTEST_TOP)/result.txt; exit 1; }
+	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST_TOP)/bumps_good.toml $(SELFTEST_TOP)/bumps_moved.toml --move-feed-point VDD
+	$(call must_fail_command,bumps_moved_feed_point,$(call bump_check,$(SELFTEST_TOP)/bumps_moved.toml))
+	@echo "selftest_top: 2 faulty inputs, 2 failures PASS" | tee $(CHECKS)/selftest_top.txt
 
 # The busy tile's activity stands in for the idle window. Slow: the gate-level runs take minutes.
 check-selftest-power: $(CHECKS)/cells/liberty_cells.v

@@ -35,7 +35,7 @@ foreach clock [all_clocks] {
 annotate
 
 source [file join [file dirname [info script]] output_delays.tcl]
-utl::report "ECO: [restate_output_delays $out/${round}_written.sdc] output ports restated against their reference's arrival"
+utl::report "ECO: [restate_output_delays $out/${round}_written.sdc] ports restated against their reference's arrival"
 
 proc eco_report {label} {
   foreach {corner side check} {slow max setup fast min hold} {
@@ -75,7 +75,8 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
 # laypnr's repair_routed_timing routes again from a start of its own, and lost the top's
 # scan wires (top-route-4), so we repair with repair_timing on the parasitics, and only the
 # nets whose pins changed or moved are routed again. The scan nets keep their layer ranges
-# and are left untouched, so that their routes stay as they are.
+# and get no new buffers; a buffer on them may be resized, and its nets are then routed again
+# on those layers.
 set block [ord::get_db_block]
 set_dont_use $::env(ECO_DONT_USE)
 set held {}

@@ -90,8 +90,8 @@ $(HANDOFF)/puw_top_pins.tsv: $(HANDOFF_TOP_FINAL)/puw_top.def scripts/pin_table.
 	$(PYTHON) scripts/pin_table.py $< --pins $@ --summary $(HANDOFF_WORK)/pins_summary.tsv
 
 # Read-back of each mode's SDC at the slow and fast corners in a plain timing session
-# Any error, any warning while the SDC is read, a name that matches nothing (STA-036x) or an
-# unconstrained endpoint fails the read-back.
+# Any error, any warning while the SDC is read, a name that matches nothing (STA-036x), an
+# unconstrained endpoint or a register clock pin that misses an edge fails the read-back.
 # $(call handoff_readback,MODE,CORNER,SDC,FOLDER)
 define handoff_readback
 READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_LIBS="$(HANDOFF_CORNER_LIBS_$(2))" \
@@ -137,10 +137,13 @@ else echo "$(1): failed as it must ($$(grep -h -m1 -E 'FAIL|scan chains:|pin tab
   | tee -a $(HANDOFF_SELFTEST)/result.txt; fi
 endef
 
-handoff-selftest: $(HANDOFF)/puw_top.v $(HANDOFF)/puw_tile.v $(HANDOFF)/puw_top_func.sdc $(HANDOFF)/puw_top_slow.spef
-	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/readback
+handoff-selftest: $(HANDOFF)/puw_top.v $(HANDOFF)/puw_tile.v $(HANDOFF)/puw_top_func.sdc $(HANDOFF)/puw_top_shift.sdc \
+  $(HANDOFF)/puw_top_slow.spef
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/readback $(HANDOFF_SELFTEST)/readback_shift
 	grep -v '^set_output_delay .*out_data' $(HANDOFF)/puw_top_func.sdc > $(HANDOFF_SELFTEST)/func.sdc
 	echo 'set_false_path -from [get_ports cand_missing]' >> $(HANDOFF_SELFTEST)/func.sdc
+	grep -v '^set_case_analysis 1 \[get_pins' $(HANDOFF)/puw_top_shift.sdc > $(HANDOFF_SELFTEST)/shift.sdc
+	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(HANDOFF_SELFTEST)/shift.sdc
 	sed '0,/+ PLACED ( \([0-9]*\) 42 ) N/s//+ PLACED ( \1 100000 ) N/' $(HANDOFF_TOP_FINAL)/puw_top.def > $(HANDOFF_SELFTEST)/pin_inside.def
 	$(call handoff_must_fail,gds_instances,$(PYTHON) scripts/check_gds_merge.py $(HANDOFF_TOP_FINAL)/puw_top.gds --top puw_top \
 	  --block puw_tile --instances 11 --block-gds $(HANDOFF_TILE_FINAL)/puw_tile.gds)
@@ -152,4 +155,9 @@ handoff-selftest: $(HANDOFF)/puw_top.v $(HANDOFF)/puw_tile.v $(HANDOFF)/puw_top_
 	$(call handoff_readback,func,slow,$(HANDOFF_SELFTEST)/func.sdc,$(HANDOFF_SELFTEST)/readback); \
 	if [ $$failed -eq 0 ]; then echo "readback_func: the check passed a faulty input" | tee -a $(HANDOFF_SELFTEST)/result.txt; exit 1; \
 	else echo "readback_func: failed as it must ($$(cat $(HANDOFF_SELFTEST)/readback/summary.txt))" | tee -a $(HANDOFF_SELFTEST)/result.txt; fi
-	@echo "handoff selftest: 4 faulty inputs, 4 failures PASS" | tee -a $(HANDOFF_SELFTEST)/result.txt
+	@failed=0; \
+	$(call handoff_readback,shift,slow,$(HANDOFF_SELFTEST)/shift.sdc,$(HANDOFF_SELFTEST)/readback_shift); \
+	if [ $$failed -eq 0 ] || ! grep -q 'Register clock pins without both edges' $(HANDOFF_SELFTEST)/readback_shift/shift_slow.log; then \
+	  echo "readback_shift: the clock edge check passed a faulty input" | tee -a $(HANDOFF_SELFTEST)/result.txt; exit 1; \
+	else echo "readback_shift: failed as it must ($$(cat $(HANDOFF_SELFTEST)/readback_shift/summary.txt))" | tee -a $(HANDOFF_SELFTEST)/result.txt; fi
+	@echo "handoff selftest: 5 faulty inputs, 5 failures PASS" | tee -a $(HANDOFF_SELFTEST)/result.txt
