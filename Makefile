@@ -200,8 +200,8 @@ $(TILE)/final/puw_tile.png: $(TILE)/final/puw_tile.def flow/tile/picture.tcl
 final-tile: $(TILE)/final/puw_tile.def $(TILE)/final/puw_tile.png
 
 # Views for the top
-# One session a corner, as the top reads them, from the routed database and its extracted
-# parasitics. The SDC loses its set_driving_cell lines, since the timing model would add the
+# One session a corner, as the top reads them, from the routed database and the ECO stage's
+# extraction, which is sign-off's (the router's own read 12% more capacitance). The SDC loses its set_driving_cell lines, since the timing model would add the
 # clock port's driver into every arc.
 TILE_VIEW_FOLDER := $(TILE)/views
 TILE_VIEW_OUTPUTS := $(addprefix $(TILE_VIEW_FOLDER)/,puw_tile.lef puw_tile_slow.lib puw_tile_typical.lib puw_tile_fast.lib)
@@ -209,11 +209,11 @@ $(TILE_VIEW_OUTPUTS): THREADS = 8
 TILE_VIEW_SDC := $(TILE_VIEW_FOLDER)/puw_tile_views.sdc
 TILE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 TILE_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
-TILE_VIEW_SETTINGS = VIEW_DB=$(TILE)/final/puw_tile.odb VIEW_SPEF=$(TILE)/final/puw_tile.spef \
+TILE_VIEW_SETTINGS = VIEW_DB=$(TILE)/final/puw_tile.odb VIEW_SPEF=$(TILE)/eco/puw_tile.spef \
   VIEW_SDC=$(TILE_VIEW_SDC) VIEW_OUT=$(TILE_VIEW_FOLDER)
 
 $(TILE)/views.stamp: $(TILE)/final/puw_tile.def FORCE
-	$(call stamp,$< $(TILE)/final/puw_tile.spef flow/tile/views.tcl $(TILE_SDC) $(TILE_SDC_PARTS) $(TILE_TOOL_FILES),)
+	$(call stamp,$< $(TILE)/eco/puw_tile.spef flow/tile/views.tcl $(TILE_SDC) $(TILE_SDC_PARTS) $(TILE_TOOL_FILES),)
 
 $(TILE_VIEW_OUTPUTS) &: $(TILE)/views.stamp
 	rm -rf $(TILE_VIEW_FOLDER) && mkdir -p $(TILE_VIEW_FOLDER)
@@ -344,10 +344,12 @@ $(TOP)/route/puw_top.odb: $(TOP)/route.stamp
 route-top: $(TOP)/route/puw_top.odb
 
 # Top timing ECO on the routed database
-# As the tile's. The scan nets of the tiles' chains keep their routes: the repair leaves
-# them alone and their cells keep their places.
+# As the tile's. The scan nets of the tiles' chains get no new cells and keep their
+# places and layers; a resized buffer on them is routed again on M6 and M7.
 .PHONY: eco-top
-TOP_ECO_SETUP_MARGIN ?= 0
+# The far tiles' scan ports end within a few ps of their budget, and a repair on the routes'
+# estimates gave back up to 6 ps once routed (top-route-13), so the top repairs setup to 3 ps.
+TOP_ECO_SETUP_MARGIN ?= 3
 # Hold into the tiles reads up to 13 ps worse in flat timing than with the tile's views
 # (top-route-11), so the top's ECO repairs hold to this margin.
 TOP_ECO_HOLD_MARGIN ?= 15

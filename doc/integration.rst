@@ -217,41 +217,54 @@ and reference pins that it resolved. Every object list that it writes is looked
 up again and must find exactly the objects that the project's constraints
 named.
 
+The shift file holds ``scan_en`` at 1 in a different place from the project's
+shift constraints, which hold the port. OpenSTA passes no rising clock edge
+through an ``ICGx1_ASAP7_75t_R`` whose test enable (``SE``) is held at 1, so
+with the port held, the 984 registers behind the strips' 24 lane gates get no
+rising ``clk`` edge in a plain timing session, and their scan inputs and the
+scan inputs that they launch into (1,968 endpoints) are left unconstrained.
+Sign-off's own timer times them. The hand-off file therefore holds the pins
+where ``scan_en``'s buffer tree ends: the ``SE`` pins of the 2,991 scan flops
+and the ``scan_en`` pins of the twelve tiles. The generator finds them by
+tracing the net through its buffers on the routed netlist, and it stops if the
+tree reaches anything other than a register, a tile or a clock gate. The 24
+gates' ``SE`` pins are left free, so their clock passes, and they are timed
+from ``scan_en`` like any other input of the gate. Holding the same net at the
+flops and the tiles times the same shift paths as holding the port, and a
+comment in the file says so. Because every register is clocked, the shift
+file's header counts the same 2,709 ``clk`` registers and mean arrival as the
+functional one.
+
 ``make handoff`` then reads each file back in a plain timing session (``sta``)
 with ``puw_top.v``, the tile's Liberty view as the macro and the corner's SPEF.
 A read-back fails on any error, on any warning while the SDC is read (a name
-that matches nothing, for example), on an unconstrained endpoint, and on an
-input without an input delay other than the two resets. Results, from the logs in
-``build/handoff/readback``:
+that matches nothing, for example), on an unconstrained endpoint, on an input
+without an input delay other than the two resets, and on a register whose
+clock pin misses the rising or the falling edge of its clock. Results, from
+the logs in ``build/handoff/readback``:
 
-=======  ======  ==========================================  =========  ========  =======
-Mode     Corner  Setup checks                                Setup WNS  Hold WNS  Verdict
-=======  ======  ==========================================  =========  ========  =======
-func     slow    clean                                       +10.8 ps   +36.2 ps  pass
-func     fast    clean                                       +204.3 ps  +8.4 ps   pass
-shift    slow    1,968 unconstrained endpoints               +317.6 ps  +37.3 ps  fail
-shift    fast    1,968 unconstrained endpoints               +590.4 ps  +8.4 ps   fail
-=======  ======  ==========================================  =========  ========  =======
+=======  ======  ============  ===================  =========  ========  =======
+Mode     Corner  Setup checks  Registers clocked    Setup WNS  Hold WNS  Verdict
+=======  ======  ============  ===================  =========  ========  =======
+func     slow    clean         3,007 of 3,007       +10.8 ps   +36.2 ps  pass
+func     fast    clean         3,007 of 3,007       +204.3 ps  +8.4 ps   pass
+shift    slow    clean         3,007 of 3,007       +317.6 ps  +34.2 ps  pass
+shift    fast    clean         3,007 of 3,007       +590.4 ps  +8.4 ps   pass
+=======  ======  ============  ===================  =========  ========  =======
 
-The shift failure comes from the timer's model of the kit's clock gate. With
-``scan_en`` held at 1, the timer disables the ``CLK`` to ``GCLK`` arc of every
-``ICGx1_ASAP7_75t_R`` whose ``SE`` pin is tied through case analysis, so the
-984 data registers behind the strips' 24 lane gates receive no rising ``clk``
-edge.
-Their scan inputs, and the scan inputs that they launch into, are left
-unconstrained. The project's own shift constraints leave the same 1,968
-endpoints unconstrained in ``sta``, and OpenROAD loses the same clock edges,
-so the hand-off file reproduces the project's constraints faithfully. Holding
-the scan flops' ``SE`` pins and the tiles' ``scan_en`` pins at 1, instead of
-the port, read back clean at SS (setup +317.6 ps, hold +34.2 ps). That change belongs in the project's shift constraints and has not
-been made, so ``make handoff`` fails at its read-back until it is.
+The registers are those that the timer lists: the 2,991 scan flops, the four
+flops of the reset synchronizers and the twelve tiles. The same read-back of
+the shift file with ``scan_en`` held at the port instead found 2,023 of 3,007
+registers clocked and 1,968 unconstrained endpoints (``make
+handoff-selftest``).
 
 ``make handoff-selftest`` gives each of the hand-off's checks one faulty input,
 and each must fail: the GDS check told to expect eleven tiles, the chain list
 allowed ``clk`` alone, the pin table given a DEF with one pin moved inside the
-die, and the read-back given a functional SDC without the ``out_data`` output
-delays and with a false path from a port that does not exist. All four
-failed.
+die, the read-back given a functional SDC without the ``out_data`` output
+delays and with a false path from a port that does not exist, and the
+read-back given the shift SDC with ``scan_en`` held at the port again, which
+must fail on the registers behind the clock gates. All five failed.
 
 Sign-off timed the same layout at +7.6 ps setup (SS) and +8.1 ps hold (FF)
 in functional mode on its own extraction (top-signoff-2).
@@ -390,11 +403,12 @@ layout.
 Known limits
 ------------
 
-- The shift read-back fails in a plain timing session, as described under
-  Hand-off constraints, until the project's shift constraints hold the scan
-  flops rather than the port at 1. The shift SDC's header counts 1,725
-  ``clk`` registers for the same reason (2,709 in functional mode), so its
-  mean arrival is not the block's.
+- The shift SDC holds ``scan_en`` at the scan flops and the tiles rather than
+  at the port (Hand-off constraints). The lane gates' ``SE`` pins are
+  therefore timed from ``scan_en`` in the read-back, while sign-off holds
+  them constant, and an integrator who holds the port instead loses the clock
+  of 984 registers in OpenSTA. The flops' pins are named one by one, on a
+  line of about 140 kB.
 - The whole block's idle power is not measured. The tile's is 0.4% of full
   load (own check).
 - Flat timing reads paths from the top's ports at -18.7 ps at SS. A flat

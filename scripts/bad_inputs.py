@@ -1,10 +1,11 @@
-"""Faulty copies of a netlist, on which the project's checks must fail."""
+"""Faulty copies of a netlist or configuration, on which the project's checks must fail."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
+FEED_POINT = re.compile(r'\["(\w+)",\s*(-?[\d.]+),\s*(-?[\d.]+)\]')
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 
 
@@ -27,18 +28,47 @@ def pin_net(match, pin):
     return found.group(1)
 
 
+def delay_chain(text, match, stages):
+    """Feed the flop's D through a chain of inverters, an even number so the logic holds."""
+    source = pin_net(match, "D")
+    nets = [f"selftest_delay_{index}" for index in range(stages)]
+    cells = [f" INVx1_ASAP7_75t_R selftest_delay_{index}_inv (.A({net_in}), .Y({net_out}));\n"
+             for index, (net_in, net_out) in enumerate(zip([source] + nets[:-1], nets))]
+    header_end = text.index(";", text.rfind("module ", 0, match.start())) + 2
+    text = reconnect(text, match, "D", nets[-1])
+    end = text.index("endmodule", match.start())
+    text = text[:end] + "".join(cells) + text[end:]
+    return text[:header_end] + "".join(f" wire {net};\n" for net in nets) + text[header_end:]
+
+
+def move_feed_point(text, net, shift):
+    start = text.find(f"sources.{net} = [")
+    if start < 0:
+        raise ValueError(f"no sources.{net} list")
+    point = FEED_POINT.search(text, start)
+    if not point:
+        raise ValueError(f"sources.{net} is empty")
+    moved = f'["{point.group(1)}", {float(point.group(2)) + shift:.2f}, {point.group(3)}]'
+    note = f"the {net} feed point at ({point.group(2)}, {point.group(3)}) moved by {shift:g} um"
+    return text[:point.start()] + moved + text[point.end():], note
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
+    parser.add_argument("source", help="netlist, or the sign-off configuration for --move-feed-point")
     parser.add_argument("output")
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--cut-chain", type=int, metavar="N", help="tie the scan input of the Nth scan flop low")
     fault.add_argument("--stuck-capture", type=int, metavar="N", help="tie the scan enable of the Nth scan flop low")
     fault.add_argument("--lost-reset", metavar="NAME", help="feed the flop named NAME its own output")
     fault.add_argument("--all-slvt", action="store_true", help="make every cell SLVT")
+    fault.add_argument("--delay-chain", metavar="NAME", help="put an inverter chain in front of the D pin of the flop NAME")
+    fault.add_argument("--move-feed-point", metavar="NET", help="move the first feed point of NET along x")
+    parser.add_argument("--stages", type=int, default=64, help="inverters in the delay chain, an even number")
+    parser.add_argument("--shift", type=float, default=1.0, help="how far the feed point moves, um")
     arguments = parser.parse_args()
 
-    text = Path(arguments.netlist).read_text()
+    text = Path(arguments.source).read_text()
     try:
         if arguments.cut_chain is not None or arguments.stuck_capture is not None:
             flops = instances(text, r"SDF")
@@ -56,6 +86,16 @@ def main():
             output = "QN" if ".QN" in match.group(3) else "Q"
             text = reconnect(text, match, "D", pin_net(match, output))
             note = f"{match.group(2)} holds its own output"
+        elif arguments.delay_chain:
+            found = [m for m in instances(text, r"(SDF|DFF)") if arguments.delay_chain in m.group(2)]
+            if len(found) != 1:
+                raise ValueError(f"{len(found)} flops named like {arguments.delay_chain}")
+            if arguments.stages < 2 or arguments.stages % 2:
+                raise ValueError(f"{arguments.stages} stages: the chain needs an even number")
+            text = delay_chain(text, found[0], arguments.stages)
+            note = f"D of {found[0].group(2)} behind {arguments.stages} inverters"
+        elif arguments.move_feed_point:
+            text, note = move_feed_point(text, arguments.move_feed_point, arguments.shift)
         else:
             text, count = re.subn(r"_ASAP7_75t_(R|L)\b", "_ASAP7_75t_SL", text)
             note = f"{count} cells made SLVT"

@@ -35,7 +35,7 @@ proc window_power {vcd scope} {
   if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
     fail "no Total line in the power report of $vcd"
   }
-  return [dict create total $total leakage $leakage coverage [expr {100.0 * $from_vcd / ($from_vcd + $missing)}]]
+  return [dict create total $total leakage $leakage read_pins $annotated coverage [expr {100.0 * $from_vcd / ($from_vcd + $missing)}]]
 }
 
 set top [setting POWER_TOP]
@@ -56,9 +56,13 @@ if {$spef ne "none"} {
   read_spef $spef
 }
 
-# Both windows annotate the same pins, so the second read replaces every value of the first.
+# The second read replaces the values of the first only where it has the pins, and the
+# annotation summary still counts the others, so both windows must annotate as many pins.
 set full [window_power [setting POWER_FULL_VCD] $scope]
 set idle [window_power [setting POWER_IDLE_VCD] $scope]
+if {[dict get $idle read_pins] != [dict get $full read_pins]} {
+  fail "the idle window annotates [dict get $idle read_pins] pins, the full window [dict get $full read_pins]"
+}
 
 foreach {name figures} [list full $full idle $idle] {
   if {[dict get $figures coverage] < $coverage_min} {

@@ -74,6 +74,14 @@ export TOP_GRT_HOLD_MARGIN = 5
 # far tiles' scan inputs missed by 17 ps at sign-off when only the outputs had the margin
 # (top-route-11).
 export TOP_GRT_SCAN_MARGIN = 30
+# Repeaters of the tiles' scan wires on the global routes: one BUFx16f every 120 um at most
+# in place of the buffer chains of placement and repair (top-route-13: from -43 to +172 ps
+# at the global routes on scan_in[46] into tile 11).
+export TOP_SCAN_REPEATER_STEP = 120
+export TOP_SCAN_REPEATER_CELL = BUFx16f_ASAP7_75t_SL
+# Hold margin of the tiles' scan inputs on the global routes, in ps, which the routed ECO
+# can no longer pad.
+export TOP_GRT_SCAN_HOLD_MARGIN = 50
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCAN_ROUTING)
 
 # Sign-off views

@@ -17,6 +17,12 @@ estimate_parasitics -global_routing
 set hold_before [worst_slack -min -corner BC]
 global_route -start_incremental
 
+# Scan wires: repeaters in place of the buffer chains
+source $::env(TOP_SCAN_ROUTING)
+source $::env(PUW_ROOT)/flow/top/scan_repeaters.tcl
+source $::env(TOP_SCAN_ROUTING)
+estimate_parasitics -global_routing
+
 # Scan port setup on the global routes
 # The tiles' scan inputs and outputs are repaired here against a budget short by the
 # margin, and the SDC is then read again for the hold repair.
@@ -37,6 +43,12 @@ source $::env(TOP_SCAN_ROUTING)
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# The routed ECO leaves the scan nets without new buffers, so their hold is repaired here
+# with the tiles' scan inputs taken to arrive early by a margin, as at the clock tree.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(TOP_GRT_SCAN_HOLD_MARGIN)}] $tile_scan_inputs
+repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

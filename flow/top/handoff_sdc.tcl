@@ -44,6 +44,78 @@ foreach command $sdc_commands {
   } $command]
 }
 
+# Case analysis at 1 on a port
+# OpenSTA passes no rising edge through the kit's clock gate once its test enable is held at 1,
+# so such a value is moved from the port to the other sinks of its buffer tree, which times the
+# same paths, and the gates' enables are left free. The written comment names the sinks, so
+# any other kind of sink stops the script.
+proc handoff::port_sinks {port} {
+  set registers {}
+  foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+  set nets [get_nets -quiet [get_full_name $port]]
+  if {[llength $nets] != 1} { error "no net of the name of port [get_full_name $port]" }
+  set held {}
+  set gates {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [get_nets -of_objects $output]
+        }
+      } elseif {[get_property $cell is_clock_gate]} {
+        lappend gates $pin
+      } elseif {[get_property $cell is_macro] || [dict exists $registers [get_full_name $cell]]} {
+        lappend held $pin
+      } else {
+        error "[get_full_name $port] reaches [get_full_name $pin] ([get_property $cell ref_name]),\
+          which is neither a register, a macro nor a clock gate"
+      }
+    }
+  }
+  return [list $held $gates]
+}
+
+rename ::set_case_analysis ::handoff::case_on_objects
+proc ::set_case_analysis args {
+  lassign $args value objects
+  set types [lsort -unique [lmap object $objects { handoff::object_type $object }]]
+  if {$::handoff::quiet || [llength $args] != 2 || $value ne "1" || $types ne "Port"} {
+    return [uplevel 1 [list ::handoff::case_on_objects {*}$args]]
+  }
+  set registers {}
+  set macros {}
+  set gates {}
+  foreach port $objects {
+    lassign [handoff::port_sinks $port] held found
+    foreach pin $held {
+      if {[get_property [get_cells -of_objects $pin] is_macro]} { lappend macros $pin } else { lappend registers $pin }
+    }
+    lappend gates {*}$found
+  }
+  if {![llength $gates]} {
+    return [uplevel 1 [list ::handoff::case_on_objects $value $objects]]
+  }
+
+  set names {}
+  foreach group {registers macros gates} {
+    dict set names $group [join [lsort -unique [lmap pin [set $group] { get_property $pin lib_pin_name }]] ", "]
+  }
+  set ports [join [lmap port $objects { get_full_name $port }] ", "]
+  set gate_cells [join [lsort -unique [lmap pin $gates { get_property [get_cells -of_objects $pin] ref_name }]] ", "]
+  set text "$ports is held at 1 where its buffer tree ends rather than at the port: the\
+    [dict get $names registers] pins of [llength $registers] scan flops and the [dict get $names macros] pins of\
+    [llength $macros] tiles. The tree's [llength $gates] clock gates ($gate_cells, pin [dict get $names gates])\
+    stay free, because OpenSTA passes no rising clock edge through the gate once its test enable is\
+    held at 1, and the registers behind the gates would lose their clock. Holding the same net at the flops\
+    and the tiles times the same shift paths."
+  foreach line [regexp -all -inline {\S.{0,90}(?=\s|$)} $text] { handoff::emit "# $line" }
+  foreach pins [list $macros $registers] {
+    if {[llength $pins]} { ::handoff::case_on_objects $value $pins }
+  }
+}
+
 proc handoff::emit {line} {
   variable lines
   if {$line eq "" && ([llength $lines] == 0 || [lindex $lines end] eq "")} return

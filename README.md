@@ -78,6 +78,8 @@ Make `build/` a link to a folder outside the checkout (for example under
 | `make views-tile`, `make views-top` | LEF and Liberty of a level, one session a corner |
 | `make checks-final-tile`, `make checks-top` | the project's own checks on the routed levels |
 | `make eco-top` | the routed ECO stage, by hand; not in the chain to GDS (Tools notes, Routed ECO) |
+| `make handoff` | the integrator's views of the routed top in `build/handoff`, with each mode's SDC read back at SS and FF; never rebuilds a level |
+| `make handoff-selftest` | gives each of the hand-off's checks one faulty input, which it must fail |
 
 `make signoff` ends with a failure while the top's idle power stays unmeasured
 (its check says so; see signoff/pending).
