@@ -467,7 +467,8 @@ early-tile: $(TILE)/place/puw_tile.def
 early-top: $(TOP)/synth/puw_top.v
 	$(SIGNOFF) run signoff/puw_top.toml --early $< --out $(BUILD)/signoff/early_top
 
-# SIGNOFF_FLAGS takes --release and --record for a run that is to be recorded.
+# SIGNOFF_FLAGS takes --release for the release bars, or --record to renew runs/signoff.csv;
+# the command refuses the two together, so a release compares with a record made before it.
 SIGNOFF_FLAGS ?=
 signoff-tile: final-tile views-tile
 	$(MAKE) --no-print-directory run-signoff-tile

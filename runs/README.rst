@@ -31,6 +31,13 @@ top-route-9         top    GDS, own     -0.3      -0.3    +8.6    n/a       0   
 tile-signoff-6      tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         tile_signoff_6.rst
 top-signoff-1       top    sign-off     +1.7      0       +14.4   n/a       0    2,651         top_signoff_2.rst
 top-signoff-2       top    sign-off     +7.6      0       +8.1    n/a       0    2,497         top_signoff_2.rst
+eco-1               both   ECO          +9.1      0       +8.1    n/a       0    n/a           eco_stage.rst
+checks-1            top    own checks   -0.6      n/a     +11.7   n/a       n/a  n/a           own_checks.rst
+top-route-10        top    sign-off     +41.3     0       +8.1    3         0    n/a           top_route_reset_fix.rst
+top-route-11        top    sign-off     -17.0     -42     -6.2    n/a       0    n/a           top_route_reset_fix.rst
+top-route-12        top    ECO          -1.0      -1      +15.1   8         0    n/a           top_route_reset_fix.rst
+top-route-13        top    sign-off     -10.5     -15     +13.0   8         0    n/a           top_route_reset_fix.rst
+top-route-14        top    sign-off     +13.5     0       +13.1   4         0    n/a           top_route_reset_fix.rst
 ==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The sign-off runs of the current tile and top are recorded in

@@ -152,3 +152,42 @@ Open
   below zero.
 - Sign-off was not run on the repaired tile, nor on any repair beyond the
   top's 15 ps hold margin.
+
+Rounds and the reference of each corner (eco-2)
+------------------------------------------------
+
+On the top after the reset fix (top-route-12 and top-route-13) one ECO round
+was not enough: a repair found on the routes' estimates gave back part of its
+gain once routed again (+1.1 ps in the repair, -4.7 ps once routed, +1.4 ps
+after a second round). The stage now runs up to three rounds, each on a new
+OpenRCX extraction of the database that the round before left, and fails
+only if the last still misses. The top's setup margin is 3 ps.
+
+On that layout the stage read the far tiles' scan inputs 20 ps better than
+sign-off. With both corners loaded, the SDC chose as its reference the
+register nearest the mean at both corners at once, which stood 18 ps earlier
+than the register that sign-off chooses at SS alone. Each port delay against
+a reference pin, input or output, is now restated against the register
+nearest the mean clock arrival of the corner that judges it (SS for ``-max``,
+FF for ``-min``), as the sign-off command's SDC helper measures it. The stage
+then read -12.75 ps on ``scan_in[46]`` into tile 11, against sign-off's
+-10.5 ps.
+
+A held scan net may now be routed again when the repair resizes a buffer on
+it, as long as it keeps its pins and gains at most 2 um of wire a pin off M6
+and M7 (``check_held_wires.py --layers``); the check fails when that allowance
+is taken away, as it did on the first try (20 nets). The scan nets still get
+no new cell.
+
+On top-route-14 the stage repaired twice and closed in the third round:
+
+::
+
+  ECO round 1 before: setup WNS slow 30.7 ps, hold WNS fast 8.2 ps
+  ECO round 2 before: setup WNS slow 12.5 ps, hold WNS fast 14.8 ps
+  ECO round 3 before: setup WNS slow 12.5 ps, hold WNS fast 15.0 ps
+  ECO round 3: setup and hold meet their margins (3 and 15 ps), nothing repaired
+  Held wires: 526 of 528 nets unchanged, 2 routed again on M6,M7
+
+Sign-off then read setup +13.5 ps at SS and hold +13.1 ps at FF: 1.0 ps and
+1.9 ps from the stage's own figures.
