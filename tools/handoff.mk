@@ -10,6 +10,8 @@ HANDOFF_TOP_FINAL := $(CURDIR)/$(TOP)/final
 HANDOFF_TOP_VIEWS := $(CURDIR)/$(TOP)/views
 HANDOFF_TILE_FINAL := $(CURDIR)/$(TILE)/final
 HANDOFF_TILE_VIEWS := $(CURDIR)/$(TILE)/views
+# The routed ECO stage's OpenRCX extraction of the finished top, which is sign-off's.
+HANDOFF_TOP_SPEF := $(CURDIR)/$(TOP)/eco/puw_top.spef
 HANDOFF_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 HANDOFF_CORNER_LIBS_slow = $(SLOW_LIBS) $(HANDOFF_TILE_VIEWS)/puw_tile_slow.lib
 HANDOFF_CORNER_LIBS_typical = $(HANDOFF_TYPICAL_LIBS) $(HANDOFF_TILE_VIEWS)/puw_tile_typical.lib
@@ -39,13 +41,13 @@ $(HANDOFF)/puw_top_slow.lib $(HANDOFF)/puw_top_fast.lib: $(HANDOFF)/%: $(HANDOFF
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/puw_top_typical.lib: $(HANDOFF_TOP_FINAL)/puw_top.odb $(HANDOFF_TOP_FINAL)/puw_top.spef \
+$(HANDOFF)/puw_top_typical.lib: $(HANDOFF_TOP_FINAL)/puw_top.odb $(HANDOFF_TOP_SPEF) \
   $(HANDOFF_TILE_VIEWS)/puw_tile_typical.lib flow/top/views.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
 	@mkdir -p $(HANDOFF_WORK)/typical
 	sed '/set_driving_cell/d' constraints/puw_environment.sdc > $(HANDOFF_WORK)/typical/environment.sdc
 	sed 's|constraints/puw_environment.sdc|$(HANDOFF_WORK)/typical/environment.sdc|' $(TOP_SDC) > $(HANDOFF_WORK)/typical/puw_top_views.sdc
 	$(call pnr_script,flow/top/views.tcl,$(HANDOFF_WORK)/typical/typical.log,VIEW_DB=$(HANDOFF_TOP_FINAL)/puw_top.odb \
-	  VIEW_SPEF=$(HANDOFF_TOP_FINAL)/puw_top.spef VIEW_SDC=$(HANDOFF_WORK)/typical/puw_top_views.sdc \
+	  VIEW_SPEF=$(HANDOFF_TOP_SPEF) VIEW_SDC=$(HANDOFF_WORK)/typical/puw_top_views.sdc \
 	  VIEW_OUT=$(HANDOFF_WORK)/typical VIEW_CORNER=typical VIEW_LIBS="$(HANDOFF_CORNER_LIBS_typical)")
 	@grep -h -E 'Top view' $(HANDOFF_WORK)/typical/typical.log
 	cp $(HANDOFF_WORK)/typical/puw_top_typical.lib $@
@@ -64,19 +66,19 @@ $(HANDOFF)/puw_top_chains.tsv: $(HANDOFF)/puw_top.v $(HANDOFF)/puw_tile.v script
 	  --clocks clk ring_clk --output $@
 
 # Parasitics
-# The kit has one set of extraction rules, so both corner files are the router's one extraction
+# The kit has one set of extraction rules, so both corner files are the one OpenRCX extraction
 # of the routed top; they differ from each other in name only.
-$(HANDOFF)/puw_top_slow.spef $(HANDOFF)/puw_top_fast.spef: $(HANDOFF_TOP_FINAL)/puw_top.spef
+$(HANDOFF)/puw_top_slow.spef $(HANDOFF)/puw_top_fast.spef: $(HANDOFF_TOP_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Constraints, one stand-alone file a mode
-$(HANDOFF)/puw_top_%.sdc: $(HANDOFF_TOP_FINAL)/puw_top.v $(HANDOFF_TOP_FINAL)/puw_top.spef flow/top/handoff_sdc.tcl \
+$(HANDOFF)/puw_top_%.sdc: $(HANDOFF_TOP_FINAL)/puw_top.v $(HANDOFF_TOP_SPEF) flow/top/handoff_sdc.tcl \
   constraints/puw_top_%.sdc $(TOP_SDC_PARTS) $(HANDOFF_TILE_VIEWS)/puw_tile.lef \
   $(HANDOFF_TILE_VIEWS)/puw_tile_slow.lib $(HANDOFF_TILE_VIEWS)/puw_tile_typical.lib $(HANDOFF_TILE_VIEWS)/puw_tile_fast.lib
 	@mkdir -p $(HANDOFF_WORK)
 	SDC_PROJECT=constraints/puw_top_$*.sdc SDC_MODE=$* SDC_NETLIST=$(HANDOFF_TOP_FINAL)/puw_top.v \
-	  SDC_SPEF=$(HANDOFF_TOP_FINAL)/puw_top.spef SDC_OUT=$@.next SDC_CLOCKS=$(HANDOFF_WORK)/clocks_$*.tsv \
+	  SDC_SPEF=$(HANDOFF_TOP_SPEF) SDC_OUT=$@.next SDC_CLOCKS=$(HANDOFF_WORK)/clocks_$*.tsv \
 	  SDC_LIBS_slow="$(HANDOFF_CORNER_LIBS_slow)" SDC_LIBS_typical="$(HANDOFF_CORNER_LIBS_typical)" \
 	  SDC_LIBS_fast="$(HANDOFF_CORNER_LIBS_fast)" SDC_LEFS="$(KIT_LEFS) $(HANDOFF_TILE_VIEWS)/puw_tile.lef" \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/top/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
