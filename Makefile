@@ -417,7 +417,7 @@ timing-top: $(TOP)/final/timing.done
 # corner, from the functional constraints without their set_driving_cell lines.
 TOP_VIEW_FOLDER := $(TOP)/views
 TOP_VIEW_OUTPUTS := $(addprefix $(TOP_VIEW_FOLDER)/,puw_top.lef puw_top_slow.lib puw_top_fast.lib)
-TOP_VIEW_SETTINGS = VIEW_DB=$(TOP)/final/puw_top.odb VIEW_SPEF=$(TOP)/final/puw_top.spef \
+TOP_VIEW_SETTINGS = VIEW_DB=$(TOP)/final/puw_top.odb VIEW_SPEF=$(TOP)/eco/puw_top.spef \
   VIEW_SDC=$(TOP_VIEW_FOLDER)/puw_top_views.sdc VIEW_OUT=$(TOP_VIEW_FOLDER)
 .PHONY: views-top
 $(TOP_VIEW_OUTPUTS) &: $(TOP)/final/puw_top.gds flow/top/views.tcl
