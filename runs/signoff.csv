@@ -23,16 +23,16 @@ puw_top,bench_latency_cycles,32
 puw_top,bench_region_interval_cycles,12
 puw_top,bench_workload_end_ns,43417
 puw_top,bench_workload_start_ns,42518
-puw_top,cell_area_um2,2497.12
+puw_top,cell_area_um2,2742.51
 puw_top,core_area_um2,127461
 puw_top,die_area_um2,129103
 puw_top,excepted_endpoints,512
 puw_top,exceptions,8
-puw_top,hold_slack_ns,0.008067
+puw_top,hold_slack_ns,0.013068
 puw_top,max_delays_ns,0.891
 puw_top,period_ns,0.891
-puw_top,power_mw,226.759
-puw_top,setup_slack_ns,0.007588
-puw_top,synth_cells,7174
+puw_top,power_mw,227.864
+puw_top,setup_slack_ns,0.0135
+puw_top,synth_cells,7770
 puw_top,timed_endpoints,16874
-puw_top,wire_length_um,172687
+puw_top,wire_length_um,188772
