@@ -10,8 +10,10 @@ budgets, the resets, scan and power, and what was checked.
 ``make handoff`` writes every hand-off file into ``build/handoff`` from the
 signed-off layouts of both levels. It never rebuilds a level: it reads the
 routed top and tile and their views as they are. Figures below are from the
-current layouts, signed off in tile-signoff-6 and top-signoff-2, unless a row
-names another source.
+release layouts, built by one ``make signoff`` from a clean clone of commit
+``bd4d0bc`` and signed off with the release bars in tile-signoff-8 and
+top-signoff-4, and from ``make handoff`` on those layouts (handoff-release),
+unless a row names another source.
 
 Hand-off views
 --------------
@@ -27,7 +29,7 @@ Liberty                     ``puw_top_fast.lib``              ``make views-top``
 netlist of the top          ``puw_top.v``                     ``make final-top``                   none
 netlist of the tile         ``puw_tile.v``                    ``make final-tile``                  none
 scan chain list             ``puw_top_chains.tsv``            ``make handoff``                     none
-parasitics                  ``puw_top_slow.spef``,            ``make final-top``                   one extraction
+parasitics                  ``puw_top_slow.spef``,            ``make final-top`` (ECO stage)       one extraction
                             ``puw_top_fast.spef``
 constraints, one a mode     ``puw_top_func.sdc``,             ``make handoff``                     slow, typical,
                             ``puw_top_shift.sdc``                                                  fast
@@ -51,12 +53,13 @@ holds the tile. Read both for simulation. For timing, read ``puw_top.v`` with
 the tile's Liberty view as the macro, as the read-back below does.
 
 The kit has one set of extraction rules, so there is one extraction. Both SPEF
-files are byte-for-byte copies of the parasitics that the router extracted from
-the finished top with the kit's rules. They have two names only so that a flow
+files are byte-for-byte copies of the parasitics that OpenRCX extracted from
+the finished top with the kit's rules, in the routed ECO stage, the same
+extractor and rules as sign-off's. They have two names only so that a flow
 that expects a file for each corner finds one. The corners differ in their
-cell libraries alone. Sign-off extracted the same layout again with the same
-rules and reports one wire capacitance, 27.02 pF, at SS, TT and FF
-(top-signoff-2). The SPEF covers the top's own wires. The tiles' parasitics
+cell libraries alone. Sign-off extracted the same layout again and reports one
+wire capacitance, 29.43 pF, at SS, TT and FF (top-signoff-4). The SPEF
+covers the top's own wires. The tiles' parasitics
 are inside their Liberty views and are not handed off.
 
 Pins
@@ -78,18 +81,20 @@ Pins                      Interface   Dir     y (um)
 ``scan_en``               scan        in      11.436
 ``scan_in[47:0]``         scan        in      11.916 to 16.428
 ``scan_out[47:0]``        scan        out     16.524 to 21.036
-``scan_in[50:48]``        scan        in      51.948 to 59.052
-``rst_n``                 reset       in      146.796
-``ring_in_frame``         ring        in      223.788
-``ring_clk``              clock       in      226.476
-``scan_in[51]``           scan        in      227.436
-``ring_rst_n``            reset       in      230.028
-``ring_out_data[7:0]``    ring        out     231.852 to 240.396
-``scan_out[48]``          scan        out     241.068
-``ring_in_data[7:0]``     ring        in      244.140 to 244.908
-``scan_out[51]``          scan        out     245.388
-``ring_out_frame``        ring        out     245.580
-``scan_out[50:49]``       scan        out     247.884 to 247.980
+``scan_in[50:48]``        scan        in      51.948 to 58.092
+``rst_n``                 reset       in      149.772
+``ring_clk``              clock       in      220.332
+``scan_out[51]``          scan        out     223.500
+``ring_out_data[7:0]``    ring        out     223.596 to 232.524,
+                                              bit 6 at 238.188
+``scan_out[48]``          scan        out     235.212
+``ring_in_data[7:1]``     ring        in      242.988 to 243.564
+``ring_rst_n``            reset       in      244.716
+``scan_in[51]``           scan        in      245.484
+``ring_in_frame``         ring        in      246.348
+``ring_out_frame``        ring        out     246.636
+``ring_in_data[0]``       ring        in      247.404
+``scan_out[50:49]``       scan        out     248.076 to 248.460
 ========================  ==========  ======  =======================
 
 The lane buses are split by lane. Lane t (bits 48t+47:48t of the data words,
@@ -101,18 +106,18 @@ pitch of the tiles.
 ====  ===============================  ===============================
 Lane  South, ``cand_*`` (x, um)        North, ``out_*`` (x, um)
 ====  ===============================  ===============================
-0     22.092 to 60.012                 26.604 to 56.076
-1     62.700 to 100.620                68.364 to 98.124
-2     103.308 to 141.228               106.476 to 140.076
-3     143.916 to 181.836               148.332 to 180.012
-4     184.524 to 222.444               189.324 to 222.348
-5     225.132 to 263.052               228.780 to 260.652
-6     265.740 to 303.660               269.196 to 302.700
-7     306.348 to 344.268               307.020 to 340.716
-8     346.956 to 384.876               352.812 to 382.764
-9     387.564 to 425.484               390.924 to 422.796
-10    428.172 to 466.092               432.972 to 464.268
-11    468.780 to 506.700               473.388 to 503.052
+0     22.092 to 60.012                 24.588 to 58.380
+1     62.700 to 100.620                69.036 to 98.028
+2     103.308 to 141.228               109.452 to 137.676
+3     143.916 to 181.836               148.908 to 180.972
+4     184.524 to 222.444               188.556 to 222.444
+5     225.132 to 263.052               230.220 to 261.996
+6     265.740 to 303.660               269.772 to 301.452
+7     306.348 to 344.268               311.244 to 343.116
+8     346.956 to 384.876               350.796 to 382.188
+9     387.564 to 425.484               392.748 to 424.236
+10    428.172 to 466.092               431.916 to 463.596
+11    468.780 to 506.700               473.772 to 503.148
 ====  ===============================  ===============================
 
 The supply pins ``VDD`` and ``VSS`` are described under Power.
@@ -140,25 +145,25 @@ corners, while it wrote the functional SDC.
 ==============  =======  =========  =============  ===========
 Clock           Corner   Mean (ps)  Earliest (ps)  Latest (ps)
 ==============  =======  =========  =============  ===========
-``clk``         slow     357.9      345.2          378.1
-``clk``         typical  281.7      274.0          291.8
-``clk``         fast     242.4      233.1          251.8
-``ring_clk``    slow     64.7       63.3           66.0
-``ring_clk``    typical  49.6       48.1           50.9
-``ring_clk``    fast     42.1       40.4           43.3
+``clk``         slow     384.1      367.4          403.1
+``clk``         typical  306.5      293.3          320.1
+``clk``         fast     266.7      253.6          282.2
+``ring_clk``    slow     66.2       63.8           67.3
+``ring_clk``    typical  50.5       48.1           51.9
+``ring_clk``    fast     42.7       40.1           44.2
 ==============  =======  =========  =============  ===========
 
-Sign-off measured the ``clk`` mean at 363.0, 287.0 and
-247.9 ps and the ``ring_clk`` mean at 63.6, 48.9 and 41.6 ps (SS, TT, FF,
-top-signoff-2), on its own extraction. The registers on port paths lie within
-14.5 ps of the mean (top-signoff-2, limit 45 ps), and the clock skew over the
-top's registers is 26.1 ps.
+Sign-off measured the ``clk`` mean at 384.1, 306.5 and
+266.7 ps and the ``ring_clk`` mean at 66.2, 50.5 and 42.7 ps (SS, TT, FF,
+top-signoff-4), on its own extraction. The registers on port paths lie within
+19.0 ps of the mean (top-signoff-4, limit 45 ps), and the clock skew over the
+top's registers is 35.7 ps.
 
 To the chip, the block behaves like a register whose clock pin sees the mean
 insertion delay of its tree. The integrator balances the block's ``clk`` pin
 against its neighbours so that the block's mean register arrival lines up with
 the registers that face its ports. In practice the block's ``clk`` pin must be
-reached about 358 ps (SS) earlier than a neighbouring register's clock pin, or
+reached about 384 ps (SS) earlier than a neighbouring register's clock pin, or
 the difference must come out of the port budgets below. ``ring_clk`` needs no
 balancing beyond its 4 ns budgets.
 
@@ -174,13 +179,13 @@ header gives the mean, the spread and the pin's own arrival at each corner.
 ==============  ==================================================  =====================================
 Clock           Reference pin                                       Pin minus mean (slow, typical, fast)
 ==============  ==================================================  =====================================
-``clk``         ``u_lane[4].u_strip.region_q[1]$_DFFE_PP_/CLK``      +0.3, -0.3, 0.0 ps
-``ring_clk``    ``u_ring_node.data_q[88]$_DFF_P_/CLK``               0.0, +0.1, +0.1 ps
+``clk``         ``u_lane[4].u_collector.data_q[37]$_DFF_P_/CLK``     -2.8, +0.8, +2.8 ps
+``ring_clk``    ``u_ring_node.read_data_q[11]$_DFFE_PP_/CLK``        0.0, 0.0, 0.0 ps
 ==============  ==================================================  =====================================
 
 A budget is the time outside the block. For example, a candidate input may
 arrive at its pin up to 360 ps after the ``clk`` edge reaches the reference
-pin, which at SS is 718 ps after the edge at the ``clk`` pin.
+pin, which at SS is 741 ps after the edge at the ``clk`` pin.
 
 =================================  ==============  ==================  ==========  ==========
 Ports                              Clock           Functional, max     Shift, max  Min (hold)
@@ -246,10 +251,10 @@ the logs in ``build/handoff/readback``:
 =======  ======  ============  ===================  =========  ========  =======
 Mode     Corner  Setup checks  Registers clocked    Setup WNS  Hold WNS  Verdict
 =======  ======  ============  ===================  =========  ========  =======
-func     slow    clean         3,007 of 3,007       +10.8 ps   +36.2 ps  pass
-func     fast    clean         3,007 of 3,007       +204.3 ps  +8.4 ps   pass
-shift    slow    clean         3,007 of 3,007       +317.6 ps  +34.2 ps  pass
-shift    fast    clean         3,007 of 3,007       +590.4 ps  +8.4 ps   pass
+func     slow    clean         3,007 of 3,007       +17.9 ps   +37.5 ps  pass
+func     fast    clean         3,007 of 3,007       +231.0 ps  +15.0 ps  pass
+shift    slow    clean         3,007 of 3,007       +255.7 ps  +35.5 ps  pass
+shift    fast    clean         3,007 of 3,007       +543.3 ps  +13.1 ps  pass
 =======  ======  ============  ===================  =========  ========  =======
 
 The registers are those that the timer lists: the 2,991 scan flops, the four
@@ -266,8 +271,9 @@ delays and with a false path from a port that does not exist, and the
 read-back given the shift SDC with ``scan_en`` held at the port again, which
 must fail on the registers behind the clock gates. All five failed.
 
-Sign-off timed the same layout at +7.6 ps setup (SS) and +8.1 ps hold (FF)
-in functional mode on its own extraction (top-signoff-2).
+Sign-off timed the same layout at +13.5 ps setup (SS) and +15.0 ps hold (FF)
+in functional mode, and +255.7 ps and +13.1 ps in shift mode, on its own
+extraction (top-signoff-4).
 
 Resets
 ------
@@ -353,23 +359,25 @@ feed points         75 VDD and 70 VSS, the M9 straps of each bump's net under it
 ================  ==========================  ================  ================
 Level             Static IR drop              Limit             Run
 ================  ==========================  ================  ================
-tile              0.54% (3.8 mV)              1%                tile-signoff-6
-top               1.77% (12.4 mV)             2%                top-signoff-2
-block             2.31%, the two added        3%
+tile              0.54% (3.8 mV)              1%                tile-signoff-8
+top               1.78% (12.4 mV)             2%                top-signoff-4
+block             2.32%, the two added        3%
 ================  ==========================  ================  ================
 
 The tile's drop was computed from ideal supplies at its M6 pins, and the top's
 from ideal supplies at the feed points above. The integrator's bumps must be
 at least this dense and this close to the straps for the figures to hold. The
-workload draws 226.8 mW at TT for the whole block (top-signoff-2).
+workload draws 227.9 mW at TT for the whole block (top-signoff-4). In idle
+(no valid input, a quiet ring, region starts still framed) the block draws
+6.00 mW of 230.6 mW, 2.6% (own check, in the same run).
 
 What was checked
 ----------------
 
-Both levels passed the whole sign-off run: ``SIGNOFF PASS puw_tile``
-(tile-signoff-6) and ``SIGNOFF PASS puw_top`` (top-signoff-2). Checks that were
-not applicable, and the limits of those that ran, as the sign-off command
-reported them:
+Both levels passed the whole sign-off run with the release bars:
+``SIGNOFF PASS puw_tile`` (tile-signoff-8) and ``SIGNOFF PASS puw_top``
+(top-signoff-4). Checks that were not applicable, and the limits of those that
+ran, as the sign-off command reported them:
 
 =======================  ===============  =================================================================
 Check                    Level            Reason or limit
@@ -378,9 +386,10 @@ frozen                   tile, top        Not applicable: the configuration free
 antenna                  tile, top        Not applicable: the kit has no antenna rules.
 rebuilt                  tile, top        Not applicable: no view is listed as rebuilt.
 faults                   tile, top        Not applicable: no fault is listed for the run.
-record                   tile, top        Not applicable: the figures go to the run table uncompared.
-macros                   tile             Not applicable: the tile holds no macro.
-levels, goals            tile             Not applicable: no hardened block inside, no goal.
+lock                     tile, top        Not applicable in the release clone, where the specification's
+                                          lock was not at hand; passed in the working checkout on the
+                                          same commit.
+macros, levels           tile             Not applicable: the tile holds no macro and no hardened block.
 lvs                      tile, top        The kit has no LVS deck, so metal and vias were traced to the
                                           cells' pins and no device was extracted. At the top the tiles
                                           were traced to their pins and checked inside at the tile's own
@@ -393,12 +402,13 @@ crossings                top              Structure only. Gray coding, pulse wid
                                           are left to the bench, and the shift mode was not searched.
 =======================  ===============  =================================================================
 
-The project's own checks on the same layouts: the 52 chains shift in a scan
-simulation of the routed netlists, no control output stays unknown after
-reset, SLVT cells are 6.0% of 392,148 cells, the bump feed points match the M9
-straps, and flat timing with every tile's netlist and parasitics passes from
-register to register (SS +9.1 ps, FF +11.7 ps), all on top-signoff-2's
-layout.
+The project's own checks on the same layouts, in the same run: the 52 chains
+shift in a scan simulation of the routed netlists, no control output stays
+unknown after reset, SLVT cells are 5.8% of 394,699 cells, the bump feed
+points match the M9 straps, the block's idle power is 2.6% of full load, and
+flat timing with every tile's netlist and parasitics passes on register and
+port paths (functional SS setup +18.0 ps on registers and +12.5 ps on ports,
+FF hold +11.5 ps and +15.0 ps; shift SS setup +255.7 ps, FF hold +9.5 ps).
 
 Known limits
 ------------
@@ -409,19 +419,16 @@ Known limits
   them constant, and an integrator who holds the port instead loses the clock
   of 984 registers in OpenSTA. The flops' pins are named one by one, on a
   line of about 140 kB.
-- The whole block's idle power is not measured. The tile's is 0.4% of full
-  load (own check).
-- Flat timing reads paths from the top's ports at -18.7 ps at SS. A flat
-  session counts the tiles' registers into the mean arrival, which the
-  budgets do not, so these paths are not judged. Sign-off times them with the
-  tiles' views and passes.
-- Hold at FF has 8.1 ps of margin at sign-off and 8.4 ps in the read-back.
+- Hold at FF has 15.0 ps (functional) and 13.1 ps (shift) of margin at sign-off and 15.0 ps (functional)
+  and 13.1 ps (shift) in the read-back; a flat session with every tile's
+  netlist reads 11.5 ps on register paths and 9.5 ps in shift.
 - The two SPEF files are one extraction, as above, and the Liberty models
   leave out the bounds between the clocks. The models were not compared here
   with timing of the netlist, and the SDC was not read back at the typical
   corner.
-- In the GDS, 221 of the 222 standard cells used under ``puw_tile`` hold
-  their shapes twice: in 3,448 of their 3,585 layers every shape appears
+- In the hand-off GDS of top-signoff-2, 221 of the 222 standard cells used
+  under ``puw_tile`` held their shapes twice (not counted again on the release
+  GDS, which is merged by the same script): in 3,448 of their 3,585 layers every shape appears
   exactly twice. The tile cell itself matches the tile's own GDS. The copies
   change no geometry, but they make the file larger and a shape count counts
   them twice.

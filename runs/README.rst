@@ -38,8 +38,20 @@ top-route-11        top    sign-off     -17.0     -42     -6.2    n/a       0   
 top-route-12        top    ECO          -1.0      -1      +15.1   8         0    n/a           top_route_reset_fix.rst
 top-route-13        top    sign-off     -10.5     -15     +13.0   8         0    n/a           top_route_reset_fix.rst
 top-route-14        top    sign-off     +13.5     0       +13.1   4         0    n/a           top_route_reset_fix.rst
+tile-signoff-7      tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         signoff_release.rst
+top-signoff-3       top    sign-off     +13.5     0       +13.1   n/a       0    2,743         signoff_release.rst
+tile-signoff-8      tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         signoff_release.rst
+top-signoff-4       top    sign-off     +13.5     0       +13.1   n/a       0    2,743         signoff_release.rst
+handoff-release     top    hand-off     +17.9     n/a     +13.1   n/a       n/a  n/a           signoff_release.rst
+ci-release          both   CI           n/a       n/a     n/a     n/a       n/a  n/a           signoff_release.rst
 ==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
-The sign-off runs of the current tile and top are recorded in
-tile_signoff_6.rst and top_signoff_2.rst. ``signoff.csv`` holds the figures
-of the tile's last sign-off run with ``--record``.
+The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
+with the release bars from a clean clone of commit ``bd4d0bc``, both levels
+``SIGNOFF PASS``. tile-signoff-7 and top-signoff-3 were the same target on
+commit ``3beb827``; the tile passed and the top's run was cut off in its DRC
+deck by the machine's shutdown, without a verdict. Their record is
+signoff_release.rst, with the hand-off's read-back (handoff-release) and CI on
+the release commit (ci-release). ``signoff.csv`` holds the figures that the
+sign-off command compares each run with: the tile's from tile-signoff-6, the
+top's renewed with ``--record`` on the layout of top-route-14.

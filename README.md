@@ -12,53 +12,67 @@ node and the calibration bus.
 
 ![Layout of puw_top](doc/images/puw_top.png)
 
+The picture is generated: `make final-top` writes it from the routed top
+(`flow/top/picture.tcl`, into `build/top/final/puw_top.png`), and this copy is
+from the release run (top-signoff-4); `doc/images/puw_tile.png` is the tile's,
+from `make final-tile` in the same run.
+
 ## Status
 
-- **RTL freeze** at commit `3346e2f`. Since then an RTL change needs a reason
-  from a report, a review or a failing test; none has been made.
-- **puw_tile**: signed off: `SIGNOFF PASS puw_tile` on the current tile
-  (tile-signoff-6, [runs/tile_signoff_6.rst](runs/tile_signoff_6.rst)).
-- **puw_top**: signed off: `SIGNOFF PASS puw_top` on the current top with the
-  tiles' views and GDS (top-signoff-2, [runs/top_signoff_2.rst](runs/top_signoff_2.rst)).
-  Flat timing across the hierarchy (own) passes from register to register.
-- Open items stand in [signoff/pending](signoff/pending), each with its figure
-  and reason.
+- **Release 1.0.** Both levels are signed off from one `make signoff` in a
+  clean clone of commit `bd4d0bc` (build/ linked to an empty folder), with
+  `SIGNOFF_FLAGS=--release`: `SIGNOFF PASS puw_tile` (tile-signoff-8) and
+  `SIGNOFF PASS puw_top` (top-signoff-4), and every own check passed. The
+  record is [runs/signoff_release.rst](runs/signoff_release.rst). Later
+  commits change only documents, records and the layout pictures.
+- **RTL** was frozen at commit `3346e2f`. One change followed, for three reset
+  cases that directed bench trials showed failing (Design review, as-built
+  architecture); the tile's RTL is unchanged.
+- Closed: every target in the table below. Open: nothing;
+  [signoff/pending](signoff/pending) is empty. The hand-off's known limits
+  (Integration notes, Known limits) are limits of the views, not misses.
+- The hand-off views come from `make handoff` on the signed-off layouts
+  (handoff-release in the same clone: the stand-alone SDC of each mode read
+  back at SS and FF with 3,007 of 3,007 registers clocked and no
+  unconstrained endpoint; [Integration notes](doc/integration.rst)).
 
 Figures below name the run that made them; the runs are listed in
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-Sign-off figures are from the whole `signoff run` of each level
-(tile-signoff-6, top-signoff-2); "own" marks the project's own scripts
-(`make checks-final-tile`, `make checks-top`), run on the same layouts.
+Sign-off figures are from the release runs of each level (tile-signoff-8,
+top-signoff-4), commit `bd4d0bc`; "own" marks the project's own scripts, run in the same
+`make signoff` on the same layouts.
 
 | Target (specification) | Tile (`puw_tile`) | Top (`puw_top`) |
 |---|---|---|
-| Compute clock 891 ps, setup at SS with OCV | +18.5 ps | +7.6 ps |
-| Hold at FF (func / shift) | +10.2 / +8.2 ps | +8.1 / +8.1 ps |
+| Compute clock 891 ps, setup at SS with OCV | +18.5 ps | +13.5 ps |
+| Hold at FF (func / shift) | +10.2 / +8.2 ps | +15.0 / +13.1 ps |
 | Scan shift at 100 MHz | met (shift mode, sign-off) | met (shift mode, sign-off) |
-| Port registers within 45 ps of the mean arrival | 28 ps (sign-off), 33 ps at SS (own) | 14.5 ps (sign-off) |
-| Clock slew at TT at most 60 ps | 52.4 ps | 29.1 ps |
-| Static IR drop, 3% shared 1% tile / 2% top | 0.54% | 1.77% |
-| Tile utilization 58% | 57.6% (sign-off), 56.9% logic only (own) | n/a |
-| Outline 2:1 rectangle | 38.070 x 230.310 um | 508.140 x 254.070 um (129,103 um2) |
+| Port registers within 45 ps of the mean arrival | 27.7 ps (sign-off), 32.6 ps at SS (own) | 19.0 ps (sign-off) |
+| Clock slew at TT at most 60 ps | 52.4 ps | 30.1 ps |
+| Static IR drop, 3% shared 1% tile / 2% top | 0.54% | 1.78% |
+| Tile utilization 58% | 57.6% (sign-off) | n/a |
+| Outline 2:1 rectangle, fixed at RTL freeze | 38.070 x 230.310 um (8,768 um2) | 508.140 x 254.070 um (129,103 um2) |
 | Top channels at most 12 um | n/a | 2.538 um |
-| Routing layers: tile M1-M5, top M1-M7, M8-M9 power | M2-M5 (sign-off routing) | M2-M7, power on M8-M9 |
-| SLVT at most 28% of cells (own) | 6.0% | 6.0% of 392,148 cells, tiles included |
-| Idle power at most 15% of full load, TT (own) | 0.4% | not measured (pending) |
+| Routing layers: tile M1-M5, top M1-M7, M8-M9 power | M2-M5 | M2-M7, power on M8-M9 |
+| SLVT at most 28% of cells (own) | 6.0% | 5.8% of 394,699 cells, tiles included |
+| Idle power at most 15% of full load, TT (own) | 0.4% (tile alone) | block 2.6%: 6.00 of 230.6 mW (top's own cells 5.10 of 13.20 mW, tiles 0.90 of 217.4 mW) |
 | Region interval 12 cycles, latency at most 38 | 12, 32 cycles (bench) | 12, 32 cycles (bench) |
-| Slice placement within 1 um of site (own, CI) | 3,112 registers, 0.000 um | n/a |
-| About 348,000 cells | 31,086 placed a tile | 354,292 logic cells in all levels (sign-off); 392,148 cells in the flat netlist with tree and hold buffers (own); 19,116 placed in the top |
+| Slice placement within 1 um of site (own) | 3,112 registers, 0.000 um after detailed placement and on the routed tile | n/a |
+| About 348,000 cells | 31,086 placed a tile | 354,888 logic cells in all levels (sign-off); 394,699 cells in the flat netlist with tree and hold buffers (own); 21,667 placed in the top |
 | DRC, LVS, antennas | 0 violations | 0 violations |
 | Coverage, mutants | 100% lines and branches, 93% mutants | 100% lines and branches, 93% mutants |
 | Scan chains (own shift simulation) | 4 chains of 1,559 to 1,560 | 52 chains pass |
-| Flat timing across the hierarchy (own) | n/a | registers: SS +9.1 ps, FF +11.7 ps; port paths not judged (pending) |
+| Flat timing across the hierarchy (own) | n/a | SS setup +18.0 (registers) / +12.5 ps (ports); FF hold +11.5 / +15.0 ps; shift passes |
 | Reset, four-state (own) | pass | pass |
+| Routed timing of the flow against sign-off | within 0.5 ps | within 1.0 ps (ECO stage against sign-off, top-signoff-4) |
 
 The outline for the limits: the tile at 58% utilization measures 38.070 by
 230.310 um (8,768 um2), which gives a top die of 508.140 by 254.070 um, a 2:1
-rectangle of 129,103 um2 (Specification, Floorplan).
+rectangle of 129,103 um2 (Specification, Floorplan). Both are die-area goals
+of the sign-off configuration and pass.
 
 ## Building
 
@@ -72,17 +86,14 @@ Make `build/` a link to a folder outside the checkout (for example under
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite: model tests, sign-off's function checks on both levels, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
-| `make signoff` | rebuilds both levels from RTL to GDS and runs the sign-off command and the project's own checks on each |
+| `make signoff` | rebuilds both levels from RTL to GDS and runs the sign-off command and the project's own checks on each; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make final-tile`, `make final-top` | one level to GDS |
 | `make views-tile`, `make views-top` | LEF and Liberty of a level, one session a corner |
 | `make checks-final-tile`, `make checks-top` | the project's own checks on the routed levels |
-| `make eco-top` | the routed ECO stage, by hand; not in the chain to GDS (Tools notes, Routed ECO) |
+| `make eco-tile`, `make eco-top` | the routed ECO stage of a level, between route and final in the chain to GDS |
 | `make handoff` | the integrator's views of the routed top in `build/handoff`, with each mode's SDC read back at SS and FF; never rebuilds a level |
 | `make handoff-selftest` | gives each of the hand-off's checks one faulty input, which it must fail |
-
-`make signoff` ends with a failure while the top's idle power stays unmeasured
-(its check says so; see signoff/pending).
 
 `.ci/run` installs what CI needs and runs `make test`.
 
