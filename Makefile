@@ -515,3 +515,4 @@ signoff:
 include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
+include eco/eco1.mk
