@@ -41,3 +41,149 @@ $(ECO1)/top/synth/puw_top.v: $(ECO1)/top/synth.stamp
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO1)/tile/synth/puw_tile.v $(ECO1)/top/synth/puw_top.v
+
+# Tile ECO
+# The start is the tile that the 1.0 sign-off judged, build/tile/final/puw_tile.odb. The clamp's
+# nets are found on its netlist by simulation; the edit adds the new cells into fill near
+# the cells they connect to, routes only the nets whose pins changed, and then passes the
+# rounds of the routed ECO stage, the finish and the views as 1.0's tile did.
+ECO1_TILE := $(ECO1)/tile
+ECO1_TILE_RESULTS := $(ECO1_TILE)/orfs/results/asap7/puw_tile/base
+ECO1_TILE_LOGS := $(ECO1_TILE)/orfs/logs/asap7/puw_tile/base
+ECO1_TILE_REPORTS := $(ECO1_TILE)/orfs/reports/asap7/puw_tile/base
+ECO1_EDIT_SETTINGS = ECO1_DB=$(TILE)/final/puw_tile.odb ECO1_NETS=$(ECO1_TILE)/clamp_nets.txt \
+  ECO1_FILL_CELLS="$(LAYOUT_FILL_CELLS)" ECO1_LAYERS=M2-M5 ECO1_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO1_OUT=$(ECO1_TILE)/edit
+
+$(ECO1_TILE)/clamp_nets.txt: $(TILE)/final/puw_tile.v eco/eco1_find_nets.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/eco1_find_nets.py $< --libs $(SLOW_LIBS) --output $@ > /dev/null
+	@grep -v '^#' $@
+
+$(ECO1_TILE)/edit.stamp: $(TILE)/final/puw_tile.odb $(ECO1_TILE)/clamp_nets.txt FORCE
+	$(call stamp,$^ eco/tile_eco1.tcl eco/eco1.mk,$(ECO1_EDIT_SETTINGS))
+
+$(ECO1_TILE)/edit/puw_tile.odb: $(ECO1_TILE)/edit.stamp
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call eco_laypnr,eco/tile_eco1.tcl,$(@D)/edit.log,$(ECO1_EDIT_SETTINGS))
+	@grep -h '^ECO 1' $(@D)/edit.log
+	@test -f $(@D)/route_drc.rpt && ! grep -q 'violation' $(@D)/route_drc.rpt \
+	  || { echo "$(@D)/route_drc.rpt: the router left violations"; exit 1; }
+
+# Rounds of the routed ECO stage, with 1.0's margins
+$(ECO1_TILE)/eco.stamp: $(ECO1_TILE)/edit/puw_tile.odb FORCE
+	$(call stamp,$< tools/eco.tcl tools/output_delays.tcl tools/eco_extract.tcl tools/eco.mk flow/top/write_def.tcl \
+	  $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES),$(TILE_ECO_SETTINGS))
+
+$(ECO1_TILE)/eco/puw_tile.odb: $(ECO1_TILE)/eco.stamp
+	$(call eco_round,$(ECO1_TILE)/edit/puw_tile.odb,$(KIT_LEFS),$(@D),puw_tile,$(TILE_ECO_SETTINGS))
+	@test "$$(cat $(@D)/verdict)" = closed \
+	  || { echo "$(@D)/verdict: the ECO tile needed a timing repair, which would replace its fill"; exit 1; }
+
+# Finish, as 1.0's final stage
+$(ECO1_TILE)/final.stamp: $(ECO1_TILE)/eco/puw_tile.odb FORCE
+	$(call stamp,$< flow/tile/final.tcl tools/output_delays.tcl $(TILE_CONFIG) $(TILE_TOOL_FILES) $(TOOL_FILES),)
+
+$(ECO1_TILE)/final/puw_tile.def: export FINAL_TIMING_SPEF = $(abspath $(ECO1_TILE)/eco/puw_tile.spef)
+$(ECO1_TILE)/final/puw_tile.def: export FINAL_OUTPUT_DELAYS = $(CURDIR)/tools/output_delays.tcl
+$(ECO1_TILE)/final/puw_tile.def: $(ECO1_TILE)/final.stamp
+	rm -rf $(ECO1_TILE)/orfs && mkdir -p $(ECO1_TILE_RESULTS)
+	cp $(ECO1_TILE)/eco/puw_tile.odb $(ECO1_TILE_RESULTS)/5_route.odb
+	cp $(TILE)/route/5_route.sdc $(ECO1_TILE_RESULTS)/
+	$(call layout_steps,$(TILE_CONFIG),$(ECO1_TILE)/orfs,do-finish do-gds,puw_tile,flow_final)
+	@grep -h -E 'Routed timing|Routed cells|Design area' $(ECO1_TILE_LOGS)/6_report.log
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(ECO1_TILE_RESULTS)/6_final.gds $(@D)/puw_tile.gds
+	cp $(ECO1_TILE_RESULTS)/6_final.v $(@D)/puw_tile.v
+	cp $(ECO1_TILE_RESULTS)/6_final.odb $(@D)/puw_tile.odb
+	cp $(ECO1_TILE_RESULTS)/6_final.spef $(@D)/puw_tile.spef
+	cp $(ECO1_TILE_RESULTS)/6_final.sdc $(@D)/puw_tile.sdc
+	cp $(ECO1_TILE_REPORTS)/final_*.rpt $(@D)/
+	cp $(ECO1_TILE_RESULTS)/6_final.def $@
+
+# The place stage's files that the own checks read, which the ECO leaves as they are
+$(ECO1_TILE)/place/slice_sites.tsv: $(TILE)/place/puw_tile.def
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TILE)/place/slice_sites.tsv $(TILE)/place/puw_tile.def $(TILE)/place/puw_tile.v $(@D)/
+
+.PHONY: eco1-edit-tile eco1-final-tile
+eco1-edit-tile: $(ECO1_TILE)/edit/puw_tile.odb
+eco1-final-tile: $(ECO1_TILE)/final/puw_tile.def $(ECO1_TILE)/place/slice_sites.tsv
+
+# Views of the ECO tile for the top, as 1.0's
+ECO1_TILE_VIEWS := $(ECO1_TILE)/views
+ECO1_TILE_VIEW_OUTPUTS := $(addprefix $(ECO1_TILE_VIEWS)/,puw_tile.lef puw_tile_slow.lib puw_tile_typical.lib puw_tile_fast.lib)
+$(ECO1_TILE_VIEW_OUTPUTS): THREADS = 8
+ECO1_TILE_VIEW_SETTINGS = VIEW_DB=$(ECO1_TILE)/final/puw_tile.odb VIEW_SPEF=$(ECO1_TILE)/eco/puw_tile.spef \
+  VIEW_SDC=$(ECO1_TILE_VIEWS)/puw_tile_views.sdc VIEW_OUT=$(ECO1_TILE_VIEWS)
+
+$(ECO1_TILE)/views.stamp: $(ECO1_TILE)/final/puw_tile.def FORCE
+	$(call stamp,$< $(ECO1_TILE)/eco/puw_tile.spef flow/tile/views.tcl $(TILE_SDC) $(TILE_SDC_PARTS) $(TILE_TOOL_FILES),)
+
+$(ECO1_TILE_VIEW_OUTPUTS) &: $(ECO1_TILE)/views.stamp
+	rm -rf $(ECO1_TILE_VIEWS) && mkdir -p $(ECO1_TILE_VIEWS)
+	sed '/set_driving_cell/d' constraints/puw_environment.sdc > $(ECO1_TILE_VIEWS)/environment.sdc
+	sed 's|constraints/puw_environment.sdc|$(ECO1_TILE_VIEWS)/environment.sdc|' $(TILE_SDC) > $(ECO1_TILE_VIEWS)/puw_tile_views.sdc
+	$(call layout_run,flow/tile/views.tcl,$(ECO1_TILE_VIEWS)/slow.log,$(ECO1_TILE_VIEW_SETTINGS) VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)")
+	$(call layout_run,flow/tile/views.tcl,$(ECO1_TILE_VIEWS)/typical.log,$(ECO1_TILE_VIEW_SETTINGS) VIEW_CORNER=typical VIEW_LIBS="$(TILE_TYPICAL_LIBS)")
+	$(call layout_run,flow/tile/views.tcl,$(ECO1_TILE_VIEWS)/fast.log,$(ECO1_TILE_VIEW_SETTINGS) VIEW_CORNER=fast VIEW_LIBS="$(TILE_FAST_LIBS)")
+	cp $(ECO1_TILE)/final/puw_tile.gds $(ECO1_TILE_VIEWS)/
+	@grep -h -E 'Tile view' $(ECO1_TILE_VIEWS)/*.log
+
+.PHONY: eco1-views-tile eco1-tile
+eco1-views-tile: $(ECO1_TILE_VIEW_OUTPUTS)
+eco1-tile: eco1-final-tile eco1-views-tile
+
+# Top with the ECO tile
+# The top keeps 1.0's netlist, placement, tree and wires, so its final database, DEF,
+# netlist and parasitics are 1.0's. Only the GDS is merged again, with the ECO tile's.
+ECO1_TOP := $(ECO1)/top
+ECO1_TOP_RESULTS := $(ECO1_TOP)/orfs/results/asap7/puw_top/base
+ECO1_TOP_LOGS := $(ECO1_TOP)/orfs/logs/asap7/puw_top/base
+
+$(ECO1_TOP)/final.stamp: $(TOP)/final/puw_top.gds $(ECO1_TILE_VIEW_OUTPUTS) FORCE
+	$(call stamp,$(addprefix $(TOP)/final/puw_top.,def v odb spef sdc) $(TOP_RESULTS)/6_final.odb $(ECO1_TILE)/final/puw_tile.gds \
+	  $(ECO1_TILE_VIEW_OUTPUTS) tools/top.mk $(TOOL_FILES),$(shell sha256sum $(TOP_CONFIG)))
+
+$(ECO1_TOP)/final/puw_top.gds: export TILE_VIEWS = $(abspath $(ECO1_TILE_VIEWS))
+$(ECO1_TOP)/final/puw_top.gds: $(ECO1_TOP)/final.stamp
+	rm -rf $(ECO1_TOP)/orfs && mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP_LOGS)
+	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_1_fill.odb 6_1_fill.sdc) $(ECO1_TOP_RESULTS)/
+	$(call top_steps,$(TOP_CONFIG),$(ECO1_TOP)/orfs,do-gds,puw_top,flow_gds)
+	grep -q "puw_tile" $(ECO1_TOP_LOGS)/6_1_merge.log && ! grep -q "LEF Cell 'puw_tile' ignored" $(ECO1_TOP_LOGS)/6_1_merge.log \
+	  || { echo "$(ECO1_TOP_LOGS)/6_1_merge.log: the tile's GDS is not merged"; exit 1; }
+	rm -rf $(@D) $(ECO1_TOP)/eco && mkdir -p $(@D) $(ECO1_TOP)/eco
+	cp $(addprefix $(TOP)/final/puw_top.,def v odb spef sdc) $(@D)/
+	cp $(TOP)/eco/puw_top.spef $(ECO1_TOP)/eco/
+	cp $(ECO1_TOP_RESULTS)/6_final.gds $@
+
+# Top timing at each corner with the ECO tile's views, one corner a session
+ECO1_TOP_TIMING_SETTINGS = TIMING_DB=$(ECO1_TOP)/final/puw_top.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(ECO1_TOP)/eco/puw_top.spef \
+  TIMING_OUTPUT_DELAYS=tools/output_delays.tcl
+$(ECO1_TOP)/final/timing.done: $(ECO1_TOP)/final/puw_top.gds flow/top/timing.tcl tools/output_delays.tcl
+	$(call pnr_script,flow/top/timing.tcl,$(@D)/timing_slow.log,TIMING_CORNER=slow TIMING_OUT=$(@D) \
+	  TIMING_LIBS="$(SLOW_LIBS) $(ECO1_TILE_VIEWS)/puw_tile_slow.lib" $(ECO1_TOP_TIMING_SETTINGS))
+	$(call pnr_script,flow/top/timing.tcl,$(@D)/timing_fast.log,TIMING_CORNER=fast TIMING_OUT=$(@D) \
+	  TIMING_LIBS="$(FAST_LIBS) $(ECO1_TILE_VIEWS)/puw_tile_fast.lib" $(ECO1_TOP_TIMING_SETTINGS))
+	grep -h -E 'Routed timing|Port registers' $(@D)/timing_*.log
+	touch $@
+
+# Hand-off views of the top with the ECO tile's
+ECO1_TOP_VIEWS := $(ECO1_TOP)/views
+ECO1_TOP_VIEW_OUTPUTS := $(addprefix $(ECO1_TOP_VIEWS)/,puw_top.lef puw_top_slow.lib puw_top_fast.lib)
+ECO1_TOP_VIEW_SETTINGS = VIEW_DB=$(ECO1_TOP)/final/puw_top.odb VIEW_SPEF=$(ECO1_TOP)/eco/puw_top.spef \
+  VIEW_SDC=$(ECO1_TOP_VIEWS)/puw_top_views.sdc VIEW_OUT=$(ECO1_TOP_VIEWS)
+$(ECO1_TOP_VIEW_OUTPUTS) &: $(ECO1_TOP)/final/puw_top.gds flow/top/views.tcl
+	rm -rf $(ECO1_TOP_VIEWS) && mkdir -p $(ECO1_TOP_VIEWS)
+	sed '/set_driving_cell/d' constraints/puw_environment.sdc > $(ECO1_TOP_VIEWS)/environment.sdc
+	sed 's|constraints/puw_environment.sdc|$(ECO1_TOP_VIEWS)/environment.sdc|' $(TOP_SDC) > $(ECO1_TOP_VIEWS)/puw_top_views.sdc
+	$(call pnr_script,flow/top/views.tcl,$(ECO1_TOP_VIEWS)/slow.log,$(ECO1_TOP_VIEW_SETTINGS) VIEW_CORNER=slow \
+	  VIEW_LIBS="$(SLOW_LIBS) $(ECO1_TILE_VIEWS)/puw_tile_slow.lib")
+	$(call pnr_script,flow/top/views.tcl,$(ECO1_TOP_VIEWS)/fast.log,$(ECO1_TOP_VIEW_SETTINGS) VIEW_CORNER=fast \
+	  VIEW_LIBS="$(FAST_LIBS) $(ECO1_TILE_VIEWS)/puw_tile_fast.lib")
+	@grep -h -E 'Top view' $(ECO1_TOP_VIEWS)/*.log
+
+.PHONY: eco1-final-top eco1-timing-top eco1-views-top eco1-top
+eco1-final-top: $(ECO1_TOP)/final/puw_top.gds
+eco1-timing-top: $(ECO1_TOP)/final/timing.done
+eco1-views-top: $(ECO1_TOP_VIEW_OUTPUTS)
+eco1-top: eco1-final-top eco1-views-top

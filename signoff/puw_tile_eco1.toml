@@ -76,12 +76,13 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # The start is the tile that the 1.0 sign-off judged: the final stage's database, after
-# the routed ECO stage. Only the cells that the change adds, and the fill that makes room
-# for them, may differ.
+# the routed ECO stage (DEF MD5 510f857a42f9cda8418e169634152aa5 from a clean build of
+# release 1.0). The new full-weight register is the one sink that the clock tree gains.
 [frozen]
 start = "build/tile/final/puw_tile.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the full-weight register and the output select to the routed tile"
+except = ["u_weight.weight_full_q$_SDFF_PP0_"]
+reason = "ECO 1 adds the full-weight register, clocked from its nearest leaf of the tree, and the output select to the routed tile"
 
 [[goal]]
 figure = "cells_added"
