@@ -133,7 +133,7 @@ Clock           Period, func   Period,     Enters            Registers of the to
                                shift
 ==============  =============  ==========  ================  ============================
 ``clk``         891 ps         10 ns       west, y 11.340    2,709, and the twelve tiles
-``ring_clk``    10 ns          10 ns       west, y 226.476   286, in the west block
+``ring_clk``    10 ns          10 ns       west, y 220.332   286, in the west block
 ==============  =============  ==========  ================  ============================
 
 The two clocks are asynchronous in both modes. The insertion delay below is
