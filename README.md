@@ -12,10 +12,12 @@ node and the calibration bus.
 
 ![Layout of puw_top](doc/images/puw_top.png)
 
-The picture is generated: `make final-top` writes it from the routed top
-(`flow/top/picture.tcl`, into `build/top/final/puw_top.png`), and this copy is
-from the release run (top-signoff-4); `doc/images/puw_tile.png` is the tile's,
-from `make final-tile` in the same run.
+The picture is generated. `make final-top` writes it at full size from the
+routed top (`flow/top/picture.tcl`, into `build/top/final/puw_top.png`), and
+`make final-tile` writes the tile's into `build/tile/final/puw_tile.png`. The
+copy shown here was made from the top's picture of the release run
+(top-signoff-4) with ImageMagick, at 900 pixels wide and 32 colours:
+`magick build/top/final/puw_top.png -resize 900x -dither None -colors 32 -strip PNG8:doc/images/puw_top.png`.
 
 ## Status
 
