@@ -139,10 +139,11 @@ The weight of neutral n is then formed as follows:
 3. ``P = min(pT_n >> 2, 255)``, the neutral's pT in GeV, held to 255.
 4. With ``a``, ``b`` (signed) and ``zL``, ``zP`` (unsigned) from ``SET[g][k]``:
    ``W = a*(L - zL) + b*(P - zP)``.
-5. ``w = clamp(W >> 4, 0, 255)``, where the shift is arithmetic (it rounds
+5. ``w = clamp(W >> 4, 0, 256)``, where the shift is arithmetic (it rounds
    toward minus infinity).
 6. The weighted pT is ``(pT_n * w) >> 8`` (truncated), and the output word is
-   the neutral's word with bits 13:0 replaced by it.
+   the neutral's word with bits 13:0 replaced by it. A weight of 256 returns
+   ``pT_n`` exactly.
 
 After reset every calibration register is zero, so every pair is outside the
 annulus and every weight is zero. An invalid neutral gives an empty output
@@ -155,6 +156,18 @@ eta 30, phi -20 give dEta = -20, dPhi = 20, dR2 = 800, p = 9, m = 2,
 MANT = 170, y = 64*170*256 >> 9 = 5440, L = 8*12 + 2 = 98 (5440 is
 1010101000000 in binary), A = 10, k = 0, P = 10,
 W = 16*34 + 8*8 = 608, w = 38, weighted pT = 40*38 >> 8 = 5.
+
+A weight at the ceiling, in the same region with ``SET[0][0] = a 16, b 28,
+zL 64, zP 128``: a neutral with pT 1023 (255.75 GeV) and the same position and
+charged candidate gives L = 98 as before, P = 255, W = 16*34 + 28*127 = 4,100,
+W >> 4 = 256, w = 256 and weighted pT = 1023*256 >> 8 = 1023.
+
+Release 1.0 held the weight to 255 (``w = clamp(W >> 4, 0, 255)``). Every
+weight from 0 to 255 gives the same output in both releases, so only a neutral
+whose ``W >> 4`` is 256 or more comes out differently. Release 1.0 returned
+such a neutral ``ceil(pT_n / 256)`` counts low, which is one count (0.25 GeV)
+at every pT from 0.25 to 64 GeV and about 0.4% (0.39 to 0.78%) above 64 GeV.
+In the example above it gave 1023*255 >> 8 = 1019.
 
 Register ring
 -------------
