@@ -202,3 +202,77 @@ earlier. It now writes it in none of the 24 trials.
 Before the change, the output trials showed an unframed valid slot in
 cycle R+4 in 21 of its 24 resets. It now shows none, and ``compute_reset``
 holds the new cut cycles.
+
+Review of ECO 1
+---------------
+
+ECO 1 gives the weight a ceiling of 256 instead of 255 (Interface,
+Weighting). In every tile it adds one register beside the weight register and
+a select in front of the output register, and at the top only the tile inside
+each instance changes. The plan for the ECO was read against the 1.0 layouts
+and run records before any ECO layout was made, and five cases were found in
+which the plan as it then stood would fail. None of the checks in the last
+column has yet run on an ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The plan started both levels from the 1.0 routed database. At the top
+       that is the route stage's output, which the routed ECO stage then
+       repaired: it routed 2,261 nets again in round 1 and 24 in round 2 and
+       added hold buffers (Release 1.0, Correlation of the flow with
+       sign-off). Against that start the ECO top differs by the 1.0
+       repair alone, so its kept netlist and its goals of no added cell and
+       no net routed again fail before the tile is touched.
+     - high
+     - Each level, and the tile's ECO script, starts from the released
+       database that the 1.0 sign-off judged, the final stage's output after
+       the routed ECO stage, and names it with its SHA-256.
+     - sign-off's frozen check on the ECO configurations of both levels
+   * - The plan asked for bench checks on the internal clock gate enables
+       and for new directed runs. The testbench sees the design only at its
+       ports, and the gate-level runs have no such internal names. The bench
+       already has the twelve runs that the sign-off command allows
+       (Verification, Runs).
+     - high
+     - The ECO's directed cases are added to existing runs, within their run
+       time. Port-level sequences are tried first on a mutant that only
+       changes a clock gate. If it still survives, it is listed with a written
+       argument that names the idle power check that would see it
+       (Verification, Known gaps).
+     - sign-off's design, bench and gate-level simulation checks on the ECO
+       configurations, and Verification
+   * - The ECO configurations have no rows in the sign-off record, so their
+       record check cannot run, and the sign-off command does not take
+       ``--record`` together with ``--release``. The one release run would
+       therefore fail at both ECO levels.
+     - low
+     - Both ECO levels are run with ``--record`` on their final layouts, and
+       the rows are committed before the release run.
+     - the record check in the release run
+   * - The routed ECO stage times the functional mode only, with ``scan_en``
+       held at 0. The new flop's scan links and the load that it adds to the
+       scan-enable tree are first timed at sign-off, where shift hold at FF is
+       already the tile's worst hold (+8.2 ps, tile-signoff-8) and where the
+       scan-enable tree has been over its slew limit before (the root clock
+       gate's ``SE`` at 321.4 ps against 320 ps, tile-signoff-3).
+     - low
+     - The new ``SE`` pin is connected to a driver with drive to spare.
+       Shift-mode hold at FF and the slew of every touched net are checked on
+       the ECO database before sign-off.
+     - sign-off's shift-mode slack and electrical checks on the ECO tile
+   * - The plan took the tile's latest path to end at the output register.
+       Sign-off's worst tile path is in stage 3 (``u_weight.slope_pt_q`` to
+       ``u_weight.product_pt_q``, +18.5 ps at SS, tile-signoff-8), and the
+       slack of the paths into ``weight_q`` and ``out_data`` was not
+       recorded, so the new logic had no known budget.
+     - low
+     - The paths into ``weight_q`` and ``out_data`` are read on the 1.0
+       database first, the new logic's budget is stated from them, and the
+       logic is kept out of stage 3.
+     - the run record of ECO 1, with these paths before and after
