@@ -3,10 +3,11 @@ Specification
 
 Ergene-PUW is the linearized pileup weighting block of the trigger correlator.
 It sits between the regionizer and the jet and tau finders and gives every
-neutral candidate of a region a weight between 0 and 255/256, computed from
-the vertex-matched charged candidates around it. The neutral leaves with its
-pT scaled by that weight. We harden it on ASAP7 at 1.122 GHz, 28 times the
-40.079 MHz bunch crossing, as twelve copies of one region tile and a top.
+neutral candidate of a region a weight between 0 and 1 in steps of 1/256
+(release 1.0 stopped at 255/256), computed from the vertex-matched charged
+candidates around it. The neutral leaves with its pT scaled by that weight.
+We harden it on ASAP7 at 1.122 GHz, 28 times the 40.079 MHz bunch crossing,
+as twelve copies of one region tile and a top.
 
 What is seen at the ports and registers, the arithmetic included, is given in
 the Interface document. This document is the plan behind it: the

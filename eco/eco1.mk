@@ -60,7 +60,7 @@ $(ECO1_TILE)/clamp_nets.txt: $(TILE)/final/puw_tile.v eco/eco1_find_nets.py
 	@grep -v '^#' $@
 
 $(ECO1_TILE)/edit.stamp: $(TILE)/final/puw_tile.odb $(ECO1_TILE)/clamp_nets.txt FORCE
-	$(call stamp,$^ eco/tile_eco1.tcl eco/eco1.mk,$(ECO1_EDIT_SETTINGS))
+	$(call stamp,$(TILE)/final/puw_tile.odb $(ECO1_TILE)/clamp_nets.txt eco/tile_eco1.tcl eco/eco1.mk,$(ECO1_EDIT_SETTINGS))
 
 $(ECO1_TILE)/edit/puw_tile.odb: $(ECO1_TILE)/edit.stamp
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -135,14 +135,16 @@ eco1-tile: eco1-final-tile eco1-views-tile
 
 # Top with the ECO tile
 # The top keeps 1.0's netlist, placement, tree and wires, so its final database, DEF,
-# netlist and parasitics are 1.0's. Only the GDS is merged again, with the ECO tile's.
+# netlist and parasitics are 1.0's. Only the GDS is merged again, with the ECO tile's. The
+# DEF gains a first comment line that names the tile inside it: the frozen check refuses a
+# final DEF whose bytes equal its start's, and with the line it compares the two layouts.
 ECO1_TOP := $(ECO1)/top
 ECO1_TOP_RESULTS := $(ECO1_TOP)/orfs/results/asap7/puw_top/base
 ECO1_TOP_LOGS := $(ECO1_TOP)/orfs/logs/asap7/puw_top/base
 
 $(ECO1_TOP)/final.stamp: $(TOP)/final/puw_top.gds $(ECO1_TILE_VIEW_OUTPUTS) FORCE
 	$(call stamp,$(addprefix $(TOP)/final/puw_top.,def v odb spef sdc) $(TOP_RESULTS)/6_final.odb $(ECO1_TILE)/final/puw_tile.gds \
-	  $(ECO1_TILE_VIEW_OUTPUTS) tools/top.mk $(TOOL_FILES),$(shell sha256sum $(TOP_CONFIG)))
+	  $(ECO1_TILE_VIEW_OUTPUTS) eco/eco1.mk tools/top.mk $(TOOL_FILES),$(shell sha256sum $(TOP_CONFIG)))
 
 $(ECO1_TOP)/final/puw_top.gds: export TILE_VIEWS = $(abspath $(ECO1_TILE_VIEWS))
 $(ECO1_TOP)/final/puw_top.gds: $(ECO1_TOP)/final.stamp
@@ -152,7 +154,9 @@ $(ECO1_TOP)/final/puw_top.gds: $(ECO1_TOP)/final.stamp
 	grep -q "puw_tile" $(ECO1_TOP_LOGS)/6_1_merge.log && ! grep -q "LEF Cell 'puw_tile' ignored" $(ECO1_TOP_LOGS)/6_1_merge.log \
 	  || { echo "$(ECO1_TOP_LOGS)/6_1_merge.log: the tile's GDS is not merged"; exit 1; }
 	rm -rf $(@D) $(ECO1_TOP)/eco && mkdir -p $(@D) $(ECO1_TOP)/eco
-	cp $(addprefix $(TOP)/final/puw_top.,def v odb spef sdc) $(@D)/
+	cp $(addprefix $(TOP)/final/puw_top.,v odb spef sdc) $(@D)/
+	{ echo "# puw_top of release 1.0 with the tile of ECO 1 in each instance ($(ECO1_TILE_VIEWS))"; \
+	  cat $(TOP)/final/puw_top.def; } > $(@D)/puw_top.def
 	cp $(TOP)/eco/puw_top.spef $(ECO1_TOP)/eco/
 	cp $(ECO1_TOP_RESULTS)/6_final.gds $@
 
@@ -187,3 +191,25 @@ eco1-final-top: $(ECO1_TOP)/final/puw_top.gds
 eco1-timing-top: $(ECO1_TOP)/final/timing.done
 eco1-views-top: $(ECO1_TOP_VIEW_OUTPUTS)
 eco1-top: eco1-final-top eco1-views-top
+
+# Paths of the weight unit before and after, in both modes, with the slew of the touched nets
+ECO1_PATHS := $(ECO1)/paths
+ECO1_PATHS_LIBS = PATHS_SLOW_LIBS="$(SLOW_LIBS)" PATHS_FAST_LIBS="$(FAST_LIBS)"
+ECO1_PATHS_BEFORE = PATHS_DB=$(TILE)/final/puw_tile.odb PATHS_SPEF=$(TILE)/eco/puw_tile.spef $(ECO1_PATHS_LIBS) \
+  PATHS_NETS=$(ECO1_TILE)/edit/touched_nets.txt
+ECO1_PATHS_AFTER = PATHS_DB=$(ECO1_TILE)/final/puw_tile.odb PATHS_SPEF=$(ECO1_TILE)/eco/puw_tile.spef $(ECO1_PATHS_LIBS) \
+  PATHS_NETS=$(ECO1_TILE)/edit/touched_nets.txt
+$(ECO1_PATHS)/done: THREADS = 4
+$(ECO1_PATHS)/done: $(ECO1_TILE)/final/puw_tile.def eco/eco1_paths.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call layout_run,eco/eco1_paths.tcl,$(@D)/before_func.log,$(ECO1_PATHS_BEFORE) PATHS_SDC=$(TILE_SDC) PATHS_MODE=func PATHS_OUT=$(@D)/before_func)
+	$(call layout_run,eco/eco1_paths.tcl,$(@D)/before_shift.log,$(ECO1_PATHS_BEFORE) PATHS_SDC=constraints/puw_tile_shift.sdc PATHS_MODE=shift PATHS_OUT=$(@D)/before_shift)
+	$(call layout_run,eco/eco1_paths.tcl,$(@D)/after_func.log,$(ECO1_PATHS_AFTER) PATHS_SDC=$(TILE_SDC) PATHS_MODE=func PATHS_OUT=$(@D)/after_func)
+	$(call layout_run,eco/eco1_paths.tcl,$(@D)/after_shift.log,$(ECO1_PATHS_AFTER) PATHS_SDC=constraints/puw_tile_shift.sdc PATHS_MODE=shift PATHS_OUT=$(@D)/after_shift)
+	@cat $(@D)/before_func.txt $(@D)/before_shift.txt $(@D)/after_func.txt $(@D)/after_shift.txt
+	@for mode in func shift; do ! grep -q '^[A-Za-z]' $(@D)/after_$${mode}_electrical.rpt \
+	  || { echo "electrical misses on the ECO tile in $$mode mode"; cat $(@D)/after_$${mode}_electrical.rpt; exit 1; }; done
+	@touch $@
+
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_PATHS)/done

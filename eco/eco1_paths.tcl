@@ -54,3 +54,25 @@ foreach {label pattern} [list \
   }
 }
 close $stream
+
+# Slew on the nets that the ECO touched, and every electrical miss of the level
+if {[info exists ::env(PATHS_NETS)] && [file exists $::env(PATHS_NETS)]} {
+  set stream [open $::env(PATHS_NETS)]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  set report [open $::env(PATHS_OUT)_slews.txt w]
+  puts $report [format "%-40s %5s %14s" net pins "worst slew ps"]
+  foreach name $names {
+    set net [get_nets -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {$net eq ""} { puts $report [format "%-40s %5s %14s" $name - "not found"]; continue }
+    set pins [get_pins -quiet -of_objects $net]
+    set worst 0.0
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    puts $report [format "%-40s %5d %14.1f" $name [llength $pins] $worst]
+  }
+  close $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(PATHS_OUT)_electrical.rpt
