@@ -25,9 +25,15 @@ TOP_BLOCK_NETLISTS ?= $(TILE_FINAL)/puw_tile.v
 TOP_TILE_INSTANCES := $(foreach t,0 1 2 3 4 5 6 7 8 9 10 11,u_tile\[$(t)\].u_core)
 POWER_TILE ?= 0
 POWER_IDLE_TEST ?= idle
-CHECK_RTL := $(sort $(wildcard rtl/*.sv))
-TILE_RTL_FILE := rtl/puw_tile.sv
-BENCH_FILES = $(shell cat tb/bench.f)
+
+# RTL and benches
+# CHECK_SOURCE is a folder, relative to the project, that holds rtl/ and tb/ as the project
+# does, such as a patched copy of them (CHECK_SOURCE=build/eco1/src).
+CHECK_SOURCE ?= .
+in_source = $(patsubst ./%,%,$(addprefix $(CHECK_SOURCE)/,$(1)))
+CHECK_RTL := $(sort $(wildcard $(call in_source,rtl/*.sv)))
+TILE_RTL_FILE := $(call in_source,rtl/puw_tile.sv)
+BENCH_FILES = $(call in_source,$(shell cat $(call in_source,tb/bench.f)))
 
 # Kit views
 KIT_MODEL_DIR := $(ASAP7)/verilog/stdcell
@@ -40,7 +46,7 @@ corner_libs = $(foreach vt,$(VT_TAGS),\
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 TT_LIBS := $(call corner_libs,TT)
-ICG_MODEL := tb/cells/ICGx1_ASAP7_75t_R.sv
+ICG_MODEL := $(call in_source,tb/cells/ICGx1_ASAP7_75t_R.sv)
 
 # $(call verdict,RESULT,LINE): record a failure that happened before the check could judge
 verdict = { echo "$(2) FAIL: $$reason" | tee $(1); exit 1; }
@@ -75,7 +81,7 @@ $(call need,$(CHECKS)/scan_shift_$(1).txt,scan_shift $(2),$(3))
 @cd $(CHECKS)/scan_$(1) && $(PYTHON) $(CURDIR)/scripts/cell_aliases.py $(notdir $(3)) --top $(2) \
     --models ../cells/liberty_cells.v $(CURDIR)/$(ICG_MODEL) --output extra_cells.v > cells.log 2>&1 \
   || { reason="$$(tail -1 cells.log)"; $(call verdict,../scan_shift_$(1).txt,scan_shift $(2)); }
-@cd $(CHECKS)/scan_$(1) && $(POPPY) sim -I. $(CURDIR)/tb/scan_shift_tb.sv $(notdir $(3)) ../cells/liberty_cells.v \
+@cd $(CHECKS)/scan_$(1) && $(POPPY) sim -I. $(CURDIR)/$(call in_source,tb/scan_shift_tb.sv) $(notdir $(3)) ../cells/liberty_cells.v \
     $(CURDIR)/$(ICG_MODEL) extra_cells.v --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS) > sim.log 2>&1; \
   status=$$?; grep '^scan_shift ' sim.log | tail -1 > ../scan_shift_$(1).txt; \
   $(call source_note,$(firstword $(3)),../scan_shift_$(1).txt); \
@@ -112,21 +118,21 @@ endef
 
 check-reset-rtl:
 	@rm -rf $(CHECKS)/reset_rtl && mkdir -p $(CHECKS)/reset_rtl
-	$(call reset_run,rtl,puw_top,reset_top_tb,$(addprefix $(CURDIR)/,tb/reset_top_tb.sv $(CHECK_RTL) $(ICG_MODEL)),rtl)
+	$(call reset_run,rtl,puw_top,reset_top_tb,$(addprefix $(CURDIR)/,$(call in_source,tb/reset_top_tb.sv) $(CHECK_RTL) $(ICG_MODEL)),$(call in_source,rtl))
 
 check-reset-tile:
 	$(call need,$(CHECKS)/reset_tile.txt,reset_tile puw_tile,$(TILE_CHECK_NETLIST))
 	@rm -rf $(CHECKS)/reset_tile && mkdir -p $(CHECKS)/reset_tile
 	@cp $(TILE_CHECK_NETLIST) $(CHECKS)/reset_tile/puw_tile.v
 	$(call kit_cells,tile,puw_tile,puw_tile,puw_tile.v,)
-	$(call reset_run,tile,puw_tile,reset_tile_tb,$(CURDIR)/tb/reset_tile_tb.sv puw_tile.v extra_cells.v $(KIT_MODELS) -nospecify,$(TILE_CHECK_NETLIST))
+	$(call reset_run,tile,puw_tile,reset_tile_tb,$(CURDIR)/$(call in_source,tb/reset_tile_tb.sv) puw_tile.v extra_cells.v $(KIT_MODELS) -nospecify,$(TILE_CHECK_NETLIST))
 
 check-reset-top:
 	$(call need,$(CHECKS)/reset_top.txt,reset_top puw_top,$(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS))
 	@rm -rf $(CHECKS)/reset_top && mkdir -p $(CHECKS)/reset_top
 	@cp $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS) $(CHECKS)/reset_top/
 	$(call kit_cells,top,puw_top,puw_top,$(notdir $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)),)
-	$(call reset_run,top,puw_top,reset_top_tb,$(CURDIR)/tb/reset_top_tb.sv $(notdir $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)) extra_cells.v $(KIT_MODELS) -nospecify,$(TOP_CHECK_NETLIST))
+	$(call reset_run,top,puw_top,reset_top_tb,$(CURDIR)/$(call in_source,tb/reset_top_tb.sv) $(notdir $(TOP_CHECK_NETLIST) $(TOP_BLOCK_NETLISTS)) extra_cells.v $(KIT_MODELS) -nospecify,$(TOP_CHECK_NETLIST))
 
 # SLVT share
 check-slvt-tile:
@@ -175,7 +181,7 @@ $(call need,$(CHECKS)/power_$(1).txt,idle_power puw_tile,$(2))
   || { reason="$$(tail -1 cells.log)"; $(call verdict,../power_$(1).txt,idle_power puw_tile); }
 @printf '%s\n' $(addprefix $(CURDIR)/,$(filter-out $(TILE_RTL_FILE),$(CHECK_RTL)) $(ICG_MODEL)) \
   puw_tile.v ../cells/liberty_cells.v extra_cells.v \
-  $(addprefix $(CURDIR)/,$(BENCH_FILES) tb/power_dump_tb.sv) > $(CHECKS)/power_$(1)/files.f
+  $(addprefix $(CURDIR)/,$(BENCH_FILES) $(call in_source,tb/power_dump_tb.sv)) > $(CHECKS)/power_$(1)/files.f
 $(call power_run,$(1),puw_tile,power_dump_tb,workload,workload,+define+POWER_TILE=$(POWER_TILE))
 $(call power_run,$(1),puw_tile,power_dump_tb,$(POWER_IDLE_TEST),$(POWER_IDLE_TEST),+define+POWER_TILE=$(POWER_TILE))
 @POWER_TOP=puw_tile POWER_SCOPE='$(POWER_SCOPE)' POWER_LIBS="$(TT_LIBS)" POWER_NETLIST=$(CHECKS)/power_$(1)/netlist.v \
@@ -215,7 +221,7 @@ check-power-top: $(CHECKS)/cells/liberty_cells.v
 	    --models ../cells/liberty_cells.v $(CURDIR)/$(ICG_MODEL) --output extra_cells.v > cells.log 2>&1 \
 	  || { reason="$$(tail -1 cells.log)"; $(call verdict,../power_top.txt,idle_power puw_top); }
 	@printf '%s\n' $(CURDIR)/$(ICG_MODEL) $(power_top_files) ../cells/liberty_cells.v extra_cells.v \
-	  $(addprefix $(CURDIR)/,$(BENCH_FILES) tb/power_dump_top_tb.sv) > $(CHECKS)/power_top/files.f
+	  $(addprefix $(CURDIR)/,$(BENCH_FILES) $(call in_source,tb/power_dump_top_tb.sv)) > $(CHECKS)/power_top/files.f
 	$(call power_run,top,puw_top,power_dump_top_tb,workload,power,+power_skip=$(POWER_TOP_SKIP) +power_cycles=$(POWER_TOP_CYCLES))
 	$(call power_run,top,puw_top,power_dump_top_tb,$(POWER_IDLE_TEST),power,)
 	@POWER_TOP=puw_top POWER_SCOPE=power_dump_top_tb/bench/dut POWER_LIBS="$(TT_LIBS)" \
@@ -315,6 +321,15 @@ check-flat-top:
 	  grep -q ' PASS$$' $$result 2>/dev/null || failed="$$failed $$(basename $$result .txt)"; \
 	done; test -z "$$failed" || { echo "flat_timing puw_top FAIL:$$failed"; exit 1; }
 
+# Bump sources of a built top against its sign-off configuration
+# The same comparison as check-bumps-top, without its prerequisite, which would walk the
+# top's flow, and with BUMP_DEF and BUMP_TOML naming the layout and the configuration.
+.PHONY: check-bumps-final-top
+check-bumps-final-top:
+	@mkdir -p $(CHECKS)
+	$(call need,$(CHECKS)/bumps_top.txt,bump sources puw_top,$(BUMP_DEF) $(BUMP_TOML))
+	@$(call bump_check,$(BUMP_TOML)) > $(CHECKS)/bumps_top.txt 2>&1; status=$$?; cat $(CHECKS)/bumps_top.txt; exit $$status
+
 # The checks on faulty inputs: each must fail, or the self-test does
 SELFTEST := $(CHECKS)/selftest
 
@@ -333,12 +348,12 @@ check-selftest: $(CHECKS)/cells/liberty_cells.v
 	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST)/good.v $(SELFTEST)/stuck_capture.v --stuck-capture 700
 	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST)/good.v $(SELFTEST)/lost_reset.v --lost-reset u_cal.cal_rsp_valid
 	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST)/good.v $(SELFTEST)/all_slvt.v --all-slvt
-	@sed 's/if (!rst_n)/if (1'"'"'b0)/' rtl/puw_ring_node.sv > $(SELFTEST)/rtl/puw_ring_node.sv
+	@sed 's/if (!rst_n)/if (1'"'"'b0)/' $(call in_source,rtl/puw_ring_node.sv) > $(SELFTEST)/rtl/puw_ring_node.sv
 	$(call must_fail,scan_cut_chain,check-scan-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/cut_chain.v)
 	$(call must_fail,scan_stuck_capture,check-scan-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/stuck_capture.v)
 	$(call must_fail,reset_lost_reset,check-reset-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/lost_reset.v)
 	$(call must_fail,reset_rtl_ring_node,check-reset-rtl CHECKS=$(SELFTEST) \
-	  CHECK_RTL="$(filter-out rtl/puw_ring_node.sv,$(CHECK_RTL)) $(SELFTEST)/rtl/puw_ring_node.sv")
+	  CHECK_RTL="$(filter-out $(call in_source,rtl/puw_ring_node.sv),$(CHECK_RTL)) $(SELFTEST)/rtl/puw_ring_node.sv")
 	$(call must_fail,slvt_all_slvt,check-slvt-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/all_slvt.v)
 	@echo "selftest: 5 faulty inputs, 5 failures PASS" | tee $(CHECKS)/selftest.txt
 
@@ -351,6 +366,7 @@ check-selftest: $(CHECKS)/cells/liberty_cells.v
 SELFTEST_TOP := $(CHECKS)/selftest_top
 SELFTEST_FLOP := u_lane[0].u_strip.chg_data_q[0]$$_DFF_P_
 BUMP_DEF ?= $(TOP_FINAL)/puw_top.def
+BUMP_TOML ?= signoff/puw_top.toml
 bump_check = $(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) --toml $(1) --check
 
 # $(call must_fail_command,NAME,COMMAND)
@@ -362,7 +378,7 @@ endef
 
 check-selftest-top: SELFTEST := $(SELFTEST_TOP)
 check-selftest-top:
-	$(call need,$(CHECKS)/selftest_top.txt,selftest_top,$(TOP_CHECK_NETLIST) $(BUMP_DEF) signoff/puw_top.toml)
+	$(call need,$(CHECKS)/selftest_top.txt,selftest_top,$(TOP_CHECK_NETLIST) $(BUMP_DEF) $(BUMP_TOML))
 	@rm -rf $(SELFTEST_TOP) && mkdir -p $(SELFTEST_TOP)
 	@$(PYTHON) scripts/bad_inputs.py $(TOP_CHECK_NETLIST) $(SELFTEST_TOP)/delay_chain.v --delay-chain '$(SELFTEST_FLOP)'
 	$(call must_fail,flat_delay_chain,check-flat-top CHECKS=$(SELFTEST_TOP) TOP_CHECK_NETLIST=$(SELFTEST_TOP)/delay_chain.v \
@@ -370,7 +386,7 @@ check-selftest-top:
 	@grep -q -F '>$(SELFTEST_FLOP)/D)' $(SELFTEST_TOP)/flat_top_func_slow.txt \
 	  && grep -q 'port_setup_wns_ps=-' $(SELFTEST_TOP)/flat_top_func_slow.txt \
 	  || { echo "flat_delay_chain: the check failed, but not on $(SELFTEST_FLOP)" | tee -a $(SELFTEST_TOP)/result.txt; exit 1; }
-	@cp signoff/puw_top.toml $(SELFTEST_TOP)/bumps_good.toml
+	@cp $(BUMP_TOML) $(SELFTEST_TOP)/bumps_good.toml
 	@$(PYTHON) scripts/bump_sources.py --def $(BUMP_DEF) --toml $(SELFTEST_TOP)/bumps_good.toml > $(SELFTEST_TOP)/bumps_good.log 2>&1 \
 	  && $(call bump_check,$(SELFTEST_TOP)/bumps_good.toml) >> $(SELFTEST_TOP)/bumps_good.log 2>&1 \
 	  || { echo "bumps_moved_feed_point: the check fails the DEF's own bumps ($$(tail -1 $(SELFTEST_TOP)/bumps_good.log))" \
