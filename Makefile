@@ -443,17 +443,30 @@ check-bumps-top: $(TOP)/final/puw_top.gds
 	$(PYTHON) scripts/bump_sources.py --def $(TOP)/final/puw_top.def --toml signoff/puw_top.toml --check
 
 # Project targets
-# test is what CI runs: the model, sign-off's function checks on both levels, the tile's
-# flow through placement with its floorplan checks and equivalence, and the early constraint
-# checks of both levels. signoff rebuilds both levels to GDS and runs the sign-off command and
-# our own checks on each, and fails at the end if any of them failed.
+# test is what CI runs: the model, sign-off's function checks on both levels of 1.0 and of
+# the ECO, the tile's flow through placement with its floorplan checks and equivalence, and
+# the early constraint checks of both levels. signoff rebuilds both levels to GDS and runs the
+# sign-off command and our own checks on each level of the release, and fails at the end if
+# any of them failed.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: test signoff function-top function-tile early-tile early-top signoff-tile signoff-top \
+.PHONY: test signoff signoff-1.0 function-top function-tile early-tile early-top signoff-tile signoff-top \
   checks-final-tile checks-top
 
-test: model-test function-top function-tile ci-tile early-tile early-top
+# Release
+# RELEASE picks the levels that signoff and handoff judge: 1.1 is ECO 1 on the released
+# layouts, whose build folder holds them as build/ holds 1.0's, and 1.0 the release as
+# signed off.
+RELEASE ?= 1.1
+RELEASE_BUILD_1.0 := $(BUILD)
+RELEASE_BUILD_1.1 := $(BUILD)/eco1
+RELEASE_BUILD := $(RELEASE_BUILD_$(RELEASE))
+ifeq ($(RELEASE_BUILD),)
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
+test: model-test function-top function-tile function-eco1-tile function-eco1-top ci-tile early-tile early-top
 
 function-top:
 	$(SIGNOFF) run signoff/puw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_top
@@ -499,20 +512,36 @@ run-checks-top:
 
 # The tile's flow comes first. Its sign-off and own checks then run beside the top's flow,
 # and the top's sign-off beside the top's own checks. Every part runs even after another
-# has failed, each into its log in build/parts, and the target fails at the end.
+# has failed, each into its log in build/parts, and the target fails at the end. Release 1.1
+# rebuilds 1.0 in the same flows, ahead of the ECO stage of each level, and judges the ECO.
+SIGNOFF_TILE_FLOW_1.0 := views-tile final-tile
+SIGNOFF_TILE_JUDGES_1.0 := run-signoff-tile run-checks-final-tile
+SIGNOFF_TOP_FLOW_1.0 := views-top final-top check-bumps-top
+SIGNOFF_TOP_JUDGES_1.0 := run-signoff-top run-checks-top
+SIGNOFF_TILE_FLOW_1.1 := $(SIGNOFF_TILE_FLOW_1.0) eco1-synth eco1-tile
+SIGNOFF_TILE_JUDGES_1.1 := run-signoff-eco1-tile run-checks-eco1-tile
+SIGNOFF_TOP_FLOW_1.1 := views-top final-top eco1-top check-bumps-eco1-top
+SIGNOFF_TOP_JUDGES_1.1 := run-signoff-eco1-top run-checks-eco1-top
+
 PARTS := $(BUILD)/parts
 part = { $(MAKE) --no-print-directory $(1) > $(PARTS)/$(1).log 2>&1 && echo "passed $(1)" || echo "FAILED $(1)"; } | tee -a $(PARTS)/result.txt
+in_turn = $(foreach target,$(1),$(call part,$(target)) ;)
+side_by_side = $(foreach target,$(1),$(call part,$(target)) &)
 signoff:
 	@rm -rf $(PARTS) && mkdir -p $(PARTS)
-	@$(call part,views-tile) ; $(call part,final-tile)
-	@$(call part,run-signoff-tile) & $(call part,run-checks-final-tile) & \
-	  { $(call part,views-top) ; $(call part,final-top) ; $(call part,check-bumps-top) ; } & wait
-	@$(call part,run-signoff-top) & $(call part,run-checks-top) & wait
+	@echo "release $(RELEASE)" > $(PARTS)/release.txt
+	@$(call in_turn,$(SIGNOFF_TILE_FLOW_$(RELEASE)))
+	@$(call side_by_side,$(SIGNOFF_TILE_JUDGES_$(RELEASE))) { $(call in_turn,$(SIGNOFF_TOP_FLOW_$(RELEASE))) } & wait
+	@$(call side_by_side,$(SIGNOFF_TOP_JUDGES_$(RELEASE))) wait
 	@grep -h -E '^(SIGNOFF|FAIL|.* (PASS|FAIL)$$)' $(PARTS)/*.log | grep -v '^ *pass' | tail -40
 	@! grep -q '^FAILED' $(PARTS)/result.txt && echo "all parts passed" || { grep '^FAILED' $(PARTS)/result.txt; exit 1; }
+
+signoff-1.0:
+	$(MAKE) --no-print-directory signoff RELEASE=1.0
 
 # Bench, model and own checks
 include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
 include eco/eco1.mk
+include eco/eco1_checks.mk
