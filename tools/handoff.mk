@@ -1,17 +1,20 @@
 # Hand-off views of puw_top for the chip integrator
 
-HANDOFF := $(BUILD)/handoff
+# The release's levels lie under RELEASE_BUILD as 1.0's lie under build/, and its hand-off
+# goes beside them: 1.1 into build/eco1/handoff, 1.0 into build/handoff.
+HANDOFF_LEVELS := $(RELEASE_BUILD)
+HANDOFF := $(HANDOFF_LEVELS)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-.PHONY: handoff
+.PHONY: handoff handoff-1.0
 
 # The signed-off databases are named by their absolute paths, so that make compares their
 # dates but never rebuilds a level from here.
-HANDOFF_TOP_FINAL := $(CURDIR)/$(TOP)/final
-HANDOFF_TOP_VIEWS := $(CURDIR)/$(TOP)/views
-HANDOFF_TILE_FINAL := $(CURDIR)/$(TILE)/final
-HANDOFF_TILE_VIEWS := $(CURDIR)/$(TILE)/views
+HANDOFF_TOP_FINAL := $(CURDIR)/$(HANDOFF_LEVELS)/top/final
+HANDOFF_TOP_VIEWS := $(CURDIR)/$(HANDOFF_LEVELS)/top/views
+HANDOFF_TILE_FINAL := $(CURDIR)/$(HANDOFF_LEVELS)/tile/final
+HANDOFF_TILE_VIEWS := $(CURDIR)/$(HANDOFF_LEVELS)/tile/views
 # The routed ECO stage's OpenRCX extraction of the finished top, which is sign-off's.
-HANDOFF_TOP_SPEF := $(CURDIR)/$(TOP)/eco/puw_top.spef
+HANDOFF_TOP_SPEF := $(CURDIR)/$(HANDOFF_LEVELS)/top/eco/puw_top.spef
 HANDOFF_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 HANDOFF_CORNER_LIBS_slow = $(SLOW_LIBS) $(HANDOFF_TILE_VIEWS)/puw_tile_slow.lib
 HANDOFF_CORNER_LIBS_typical = $(HANDOFF_TYPICAL_LIBS) $(HANDOFF_TILE_VIEWS)/puw_tile_typical.lib
@@ -122,9 +125,38 @@ $(HANDOFF)/readback.txt: $(HANDOFF)/puw_top_func.sdc $(HANDOFF)/puw_top_shift.sd
 	cat $(HANDOFF)/readback/summary.txt; \
 	test $$failed -eq 0 && cp $(HANDOFF)/readback/summary.txt $@
 
-handoff: $(HANDOFF_FILES) $(HANDOFF)/readback.txt
+handoff: $(HANDOFF_FILES) $(HANDOFF)/readback.txt $(if $(filter 1.0,$(RELEASE)),,handoff-compare)
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 	@ls -l $(HANDOFF_FILES) $(HANDOFF)/readback.txt
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff RELEASE=1.0
+
+# Pins of a later release against 1.0's
+# An ECO must leave the top's abstract and pins as released, so a later release's LEF and pin
+# table must equal, line for line, those of the 1.0 hand-off, whose two files are made here
+# from the 1.0 layouts if they are missing or older.
+HANDOFF_BASE := $(BUILD)/handoff
+HANDOFF_COMPARED := puw_top.lef puw_top_pins.tsv
+.PHONY: handoff-compare
+
+ifeq ($(RELEASE),1.0)
+handoff-compare:
+	@echo "handoff-compare: release 1.0 is the reference, so RELEASE=1.0 has nothing to compare FAIL"; exit 1
+else
+handoff-compare: $(addprefix $(HANDOFF)/,$(HANDOFF_COMPARED))
+	$(MAKE) --no-print-directory RELEASE=1.0 $(addprefix $(HANDOFF_BASE)/,$(HANDOFF_COMPARED))
+	@rm -rf $(HANDOFF)/compare && mkdir -p $(HANDOFF)/compare
+	@failed=0; for file in $(HANDOFF_COMPARED); do \
+	  if diff $(HANDOFF_BASE)/$$file $(HANDOFF)/$$file > $(HANDOFF)/compare/$$file.diff; then \
+	    echo "compare $$file release=$(RELEASE) against=1.0 lines=$$(wc -l < $(HANDOFF)/$$file) equal PASS"; \
+	  else \
+	    echo "compare $$file release=$(RELEASE) against=1.0 lines_differing=$$(grep -c '^[<>]' $(HANDOFF)/compare/$$file.diff) FAIL (see $(HANDOFF)/compare/$$file.diff)"; \
+	    failed=1; \
+	  fi >> $(HANDOFF)/compare/summary.txt; \
+	done; cat $(HANDOFF)/compare/summary.txt; \
+	for diff in $(HANDOFF)/compare/*.diff; do test ! -s $$diff || head -20 $$diff; done; test $$failed -eq 0
+endif
 
 # The hand-off's checks on faulty inputs: each must fail, or the self-test does
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
