@@ -518,9 +518,9 @@ SIGNOFF_TILE_FLOW_1.0 := views-tile final-tile
 SIGNOFF_TILE_JUDGES_1.0 := run-signoff-tile run-checks-final-tile
 SIGNOFF_TOP_FLOW_1.0 := views-top final-top check-bumps-top
 SIGNOFF_TOP_JUDGES_1.0 := run-signoff-top run-checks-top
-SIGNOFF_TILE_FLOW_1.1 := $(SIGNOFF_TILE_FLOW_1.0) eco1-synth eco1-tile
+SIGNOFF_TILE_FLOW_1.1 := $(SIGNOFF_TILE_FLOW_1.0) eco1-synth eco1-tile eco1-paths
 SIGNOFF_TILE_JUDGES_1.1 := run-signoff-eco1-tile run-checks-eco1-tile
-SIGNOFF_TOP_FLOW_1.1 := views-top final-top eco1-top check-bumps-eco1-top
+SIGNOFF_TOP_FLOW_1.1 := views-top final-top eco1-check-base eco1-top check-bumps-eco1-top
 SIGNOFF_TOP_JUDGES_1.1 := run-signoff-eco1-top run-checks-eco1-top
 
 PARTS := $(BUILD)/parts

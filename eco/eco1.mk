@@ -213,3 +213,12 @@ $(ECO1_PATHS)/done: $(ECO1_TILE)/final/puw_tile.def eco/eco1_paths.tcl
 
 .PHONY: eco1-paths
 eco1-paths: $(ECO1_PATHS)/done
+
+# The 1.0 layouts that the ECO starts from must be the released ones. These are the MD5
+# sums of the final DEFs of release 1.0 (tile-signoff-8, top-signoff-4), which a clean build
+# of the frozen sources reproduces.
+.PHONY: eco1-check-base
+eco1-check-base:
+	@mkdir -p $(ECO1)/checks
+	@sed 's|  build/|  $(BUILD)/|' eco/eco1_base.md5 | md5sum -c - > $(ECO1)/checks/base.txt 2>&1; status=$$?; \
+	  cat $(ECO1)/checks/base.txt; test $$status -eq 0 && echo "base_layouts PASS" || { echo "base_layouts FAIL: the 1.0 layouts are not the released ones"; exit 1; }

@@ -1,0 +1,2 @@
+510f857a42f9cda8418e169634152aa5  build/tile/final/puw_tile.def
+41e25cda4cea489784b6a8183737fc74  build/top/final/puw_top.def
