@@ -17,6 +17,17 @@ puw_tile,setup_slack_ns,0.018523
 puw_tile,synth_cells,28932
 puw_tile,timed_endpoints,25132
 puw_tile,wire_length_um,222562
+puw_tile-eco1,cell_area_um2,4824.64
+puw_tile-eco1,core_area_um2,8479.22
+puw_tile-eco1,die_area_um2,8767.9
+puw_tile-eco1,excepted_endpoints,0
+puw_tile-eco1,exceptions,2
+puw_tile-eco1,hold_slack_ns,0.008138
+puw_tile-eco1,period_ns,0.891
+puw_tile-eco1,setup_slack_ns,0.007549
+puw_tile-eco1,synth_cells,28436
+puw_tile-eco1,timed_endpoints,25136
+puw_tile-eco1,wire_length_um,223040
 puw_top,bench_idle_end_ns,805
 puw_top,bench_idle_start_ns,252
 puw_top,bench_latency_cycles,32
