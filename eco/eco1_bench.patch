@@ -1,6 +1,6 @@
 diff -ruN a/tb/puw_ref_pkg.sv b/tb/puw_ref_pkg.sv
 --- a/tb/puw_ref_pkg.sv	2026-12-23 05:54:14.394119429 +0000
-+++ b/tb/puw_ref_pkg.sv	2026-12-23 05:56:36.625368616 +0000
++++ b/tb/puw_ref_pkg.sv	2026-12-23 06:49:50.991422159 +0000
 @@ -12,6 +12,12 @@
  
    localparam longint SUM_MAX = (64'd1 << 28) - 1;
@@ -106,7 +106,7 @@ diff -ruN a/tb/puw_ref_pkg.sv b/tb/puw_ref_pkg.sv
      /* verilator no_inline_task */
 diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
 --- a/tb/puw_tb.sv	2026-12-23 05:54:14.394183271 +0000
-+++ b/tb/puw_tb.sv	2026-12-23 05:58:20.858013237 +0000
++++ b/tb/puw_tb.sv	2026-12-23 06:50:26.433565508 +0000
 @@ -16,6 +16,8 @@
    localparam int GEN_RANDOM = 1;
    localparam int GEN_EMPTY  = 2;
@@ -183,7 +183,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
      // A row sum may mix the old and new annulus bound pair by pair, which
      // lands between the two results.
      if (mixed_annulus && got[47:14] === neutral[47:14] && !$isunknown(got[13:0])
-@@ -298,6 +321,122 @@
+@@ -298,6 +321,109 @@
      return 1'b0;
    endfunction
  
@@ -290,23 +290,10 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
 +             whole_full, whole_top, cross_window, cross_old, cross_new);
 +  endfunction
 +
-+  // The directed cases of the gaps run
-+  function automatic void expect_ceiling_directed();
-+    foreach (RAW_POINTS[i]) expect_count($sformatf("neutrals with W >> 4 = %0d", RAW_POINTS[i]), raw_seen[i], 1);
-+    foreach (SUM_POINTS[i]) expect_count($sformatf("neutrals with W = %0d", SUM_POINTS[i]), sum_seen[i], 1);
-+    foreach (PT_POINTS[i]) begin
-+      expect_count($sformatf("neutrals with pT %0d at w = 256", PT_POINTS[i]), pt_full_seen[i], 1);
-+      expect_count($sformatf("neutrals with pT %0d at w = 255", PT_POINTS[i]), pt_top_seen[i], 1);
-+    end
-+    expect_count("whole regions at w = 256", whole_full, 1);
-+    expect_count("whole regions at w = 255", whole_top, 1);
-+    expect_count("neutrals at w = 256 unlike 1.0's output", full_differs, 20);
-+  endfunction
-+
    // Stimulus reach, per lane: leading one and mantissa of counted pairs,
    // slot pairs counted at a short distance, and group and bin of neutrals
    // weighted with a nonzero slope
-@@ -374,6 +513,8 @@
+@@ -374,6 +500,8 @@
      logic        exp_start, exp_valid;
      logic        got_start, got_valid;
      word_t       got_data, shown;
@@ -315,7 +302,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
  
      got_start = out_start[t];
      got_valid = out_valid[t];
-@@ -412,9 +553,11 @@
+@@ -412,9 +540,11 @@
      end else if (!exp_valid && got_data !== '0) begin
        report_error($sformatf("cycle %0d lane %0d: out_data %h while out_valid is low", cycle, t, got_data));
      end else if (exp_valid) begin
@@ -328,7 +315,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
        if (got_data[13:0] != 0) checked_nonzero++;
        if (!ok) report_error($sformatf("cycle %0d lane %0d region start %0d slot %0d group %0d: out_data %h, expected %h",
                                        cycle, t, region_start[t][r % REGIONS], s,
-@@ -477,6 +620,15 @@
+@@ -477,6 +607,15 @@
    logic [11:0] force_chg;
    logic [1:0]  force_group;
  
@@ -344,7 +331,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
    logic [63:0] file_writes [0:511];
    logic [63:0] file_regions [0:8191];
    int          file_region_total;
-@@ -601,6 +753,17 @@
+@@ -601,6 +740,17 @@
          end
          gen_file_next[t]++;
        end
@@ -362,7 +349,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
      end else begin
        kind = gen_dense ? KIND_FULL : rand_below(12);
        if (kind > KIND_CLUSTER) kind = kind < 9 ? KIND_CLUSTER : KIND_LIGHT;
-@@ -1055,9 +1218,13 @@
+@@ -1055,9 +1205,13 @@
      int          file_count [LANES];
      cal_t        cal;
      words_t      charged;
@@ -377,7 +364,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
      $readmemh("tests/cases/random_writes.hex", file_writes);
      $readmemh("tests/cases/random_regions.hex", file_regions);
      total = int'(file_writes[0]);
-@@ -1075,13 +1242,34 @@
+@@ -1075,13 +1229,34 @@
        for (int s = 0; s < SLOTS; s++) charged[s] = file_regions[base + 13 + s][47:0];
        for (int s = 0; s < SLOTS; s++) begin
          expected = file_regions[base + 25 + s][47:0];
@@ -413,29 +400,11 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
      for (int t = 0; t < LANES; t++) gen_file_next[t] = 0;
      for (int t = 0; t < LANES; t++) begin
        file_count[t] = 0;
-@@ -1100,6 +1288,7 @@
-       ring_write(16'(t << 12 | 'h001), 9000);
-       ring_write(16'(t << 12 | 'h107), set_word(16, 4, 100, 0));
-     end
-+    ceiling_setup();
-     ring_drain();
-     lanes(12'h001, GEN_RANDOM, 6, 13);
-     lanes(12'h002, GEN_RANDOM, 5, 20);
-@@ -1107,11 +1296,114 @@
-     lanes(12'h008, GEN_RANDOM, 8, 0);
-     lanes(12'h010, GEN_RANDOM, 4, SLOTS);
-     lanes(12'h020, GEN_RANDOM, 1, SLOTS, 1, cycle + 90);
-+    lanes(12'h040, GEN_DIRECT, direct_total[6], SLOTS);
-+    lanes(12'h080, GEN_DIRECT, direct_total[7], SLOTS);
-+    lanes(12'h200, GEN_DIRECT, direct_total[9], 64);
-     lanes_drain();
-     wait_cycles(40);
+@@ -1112,6 +1287,128 @@
      lanes(12'h010, GEN_RANDOM, 2, 20);
      lanes_drain();
      expect_count("weighted neutrals", checked_valid, 100);
-+    expect_ceiling_directed();
-+    if (checked_lane[9] != 3)
-+      report_error($sformatf("lane 9: %0d weighted neutrals of lone-slot regions, 3 expected", checked_lane[9]));
++    ceiling_directed();
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
@@ -486,57 +455,103 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
 +    for (int s = 0; s < SLOTS; s++) chg[s] = random_word(KIND_EXTREME);
 +  endfunction
 +
-+  // Tile 6: W around the ceiling, one slot for each point, in group 0 with
-+  // its bins at |eta| 100, 200 and 300:
++  // The directed cases on every tile, each tile asleep before them. Group 0
++  // has its bins at |eta| 100, 200 and 300, and W around the ceiling, one
++  // slot for each point:
 +  //   bin 0: a -16, b 16, zL 10, zP 0       W >> 4 = 10 + P (253 to 257)
 +  //   bin 1: a -1, b 16, zL 15, zP 0        W = 15 + 16P (4079, 4095)
 +  //   bin 2: a -1, b 16, zL 16, zP 0        W = 16 + 16P (4080, 4096)
 +  //   bin 3: a -128, b -128, zL 255, zP 255 W = 65280 at P = 0, the largest
-+  // Tile 7: one region of twelve valid neutrals, among them pT 1, 3, 4, 255,
-+  // 256, 1023 and 16383, in group 0 (W 4096, w 256), group 1 (W 4080, w 255),
-+  // group 2 (W 4097, w 256) and group 3 (w 0), back to back.
-+  // Tile 9: regions with a single valid slot (5, 11, 0) 64 cycles apart, so
-+  // that the tile sleeps before each and after its one slot.
-+  task automatic ceiling_setup();
++  // Groups 1 to 3 use bin 3 alone (edges 0): W 4096 (w 256), W 4080 (w 255)
++  // and W 4097 (w 256). One region of twelve valid neutrals, among them pT 1,
++  // 3, 4, 255, 256, 1023 and 16383, goes through groups 1, 2 and 3 back to
++  // back behind the sweep region. Then three regions, 64 cycles apart, with
++  // a single valid slot (5, 11, 0), so that the tile sleeps before each and
++  // after its one slot.
++  task automatic ceiling_directed();
 +    localparam int SWEEP_BIN [SLOTS] = '{0, 0, 0, 0, 1, 2, 3, 3, 1, 2, 3, 0};
 +    localparam int WHOLE_PT [11] = '{1, 3, 4, 255, 256, 1023, 16383, 0, 2, 8191, 16382};
 +    words_t neu, chg;
-+    int     low, pt [SLOTS];
++    int     low, pt [SLOTS], lone_before [LANES];
 +
-+    ring_write(16'h6101, 100);
-+    ring_write(16'h6102, 200);
-+    ring_write(16'h6103, 300);
-+    ring_write(16'h6104, set_word(-16, 16, 10, 0));
-+    ring_write(16'h6105, set_word(-1, 16, 15, 0));
-+    ring_write(16'h6106, set_word(-1, 16, 16, 0));
-+    ring_write(16'h6107, set_word(-128, -128, 255, 255));
-+    ring_write(16'h7107, set_full());
-+    ring_write(16'h7117, set_top());
-+    ring_write(16'h7127, set_word(-17, 0, 241, 0));
-+    ring_write(16'h9107, set_full());
++    for (int t = 0; t < LANES; t++) begin
++      ring_write(16'(t << 12 | 'h001), 0);
++      ring_write(16'(t << 12 | 'h101), 100);
++      ring_write(16'(t << 12 | 'h102), 200);
++      ring_write(16'(t << 12 | 'h103), 300);
++      ring_write(16'(t << 12 | 'h104), set_word(-16, 16, 10, 0));
++      ring_write(16'(t << 12 | 'h105), set_word(-1, 16, 15, 0));
++      ring_write(16'(t << 12 | 'h106), set_word(-1, 16, 16, 0));
++      ring_write(16'(t << 12 | 'h107), set_word(-128, -128, 255, 255));
++      ring_write(16'(t << 12 | 'h117), set_full());
++      ring_write(16'(t << 12 | 'h127), set_top());
++      ring_write(16'(t << 12 | 'h137), set_word(-17, 0, 241, 0));
 +
-+    for (int copy = 0; copy < 2; copy++) begin
 +      low = rand_below(4);
 +      pt = '{4 * 244 + low, 4 * 245 + low, 4 * 246 + low, 4 * 247 + low, 1023, 1023, 3, 1,
 +             4 * 254 + low, 4 * 254 + low, 16383, 4 * 243 + low};
 +      for (int s = 0; s < SLOTS; s++) neu[s] = make_word(pt[s], eta_in_bin(SWEEP_BIN[s]), rand_below(1024) - 512);
 +      random_charged(chg);
-+      add_direct(6, 0, '1, '1, neu, chg);
++      add_direct(t, 0, '1, '1, neu, chg);
++
++      for (int s = 0; s < SLOTS; s++)
++        neu[s] = make_word(s < 11 ? WHOLE_PT[s] : rand_below(16384), rand_below(1024) - 512, rand_below(1024) - 512);
++      random_charged(chg);
++      for (int g = 1; g < 4; g++) add_direct(t, g, '1, '1, neu, chg);
++
++      for (int s = 0; s < SLOTS; s++) neu[s] = make_word(1 + rand_below(16383), rand_below(181) - 90, rand_below(181) - 90);
++      add_direct(t, 1, 12'h020, 12'h000, neu, chg);
++      add_direct(t, 1, 12'h800, 12'h800, neu, chg);
++      add_direct(t, 1, 12'h001, 12'h000, neu, chg);
 +    end
++    ring_drain();
 +
-+    for (int s = 0; s < SLOTS; s++)
-+      neu[s] = make_word(s < 11 ? WHOLE_PT[s] : rand_below(16384), rand_below(1024) - 512, rand_below(1024) - 512);
-+    random_charged(chg);
-+    for (int g = 0; g < 4; g++) add_direct(7, g, '1, '1, neu, chg);
++    lanes('1, GEN_DIRECT, 4, SLOTS);
++    lanes_drain();
++    for (int t = 0; t < LANES; t++) lone_before[t] = checked_lane[t];
++    lanes('1, GEN_DIRECT, 3, 64);
++    lanes_drain();
 +
-+    for (int s = 0; s < SLOTS; s++) neu[s] = make_word(1 + rand_below(16383), rand_below(181) - 90, rand_below(181) - 90);
-+    add_direct(9, 0, 12'h020, 12'h000, neu, chg);
-+    add_direct(9, 0, 12'h800, 12'h800, neu, chg);
-+    add_direct(9, 0, 12'h001, 12'h000, neu, chg);
++    foreach (RAW_POINTS[i])
++      expect_count($sformatf("neutrals with W >> 4 = %0d", RAW_POINTS[i]), raw_seen[i], LANES);
++    foreach (SUM_POINTS[i]) expect_count($sformatf("neutrals with W = %0d", SUM_POINTS[i]), sum_seen[i], LANES);
++    foreach (PT_POINTS[i]) begin
++      expect_count($sformatf("neutrals with pT %0d at w = 256", PT_POINTS[i]), pt_full_seen[i], 2 * LANES);
++      expect_count($sformatf("neutrals with pT %0d at w = 255", PT_POINTS[i]), pt_top_seen[i], LANES);
++    end
++    expect_count("whole regions at w = 256", whole_full, 2 * LANES);
++    expect_count("whole regions at w = 255", whole_top, LANES);
++    expect_count("neutrals at w = 256 unlike 1.0's output", full_differs, 20 * LANES);
++    for (int t = 0; t < LANES; t++)
++      if (checked_lane[t] - lone_before[t] != 3)
++        report_error($sformatf("lane %0d: %0d weighted neutrals of single-slot regions, 3 expected", t,
++                               checked_lane[t] - lone_before[t]));
    endtask
  
    // Early starts at every offset inside a region, strays of each kind
-@@ -1306,7 +1598,12 @@
+@@ -1248,6 +1545,21 @@
+ 
+     register_sweep(0, 5);
+ 
++    // The two tiles of each calibration bus stage answer back to back: all
++    // ones from the odd tile, then zeros and an error from the even one, so
++    // that an answer of one tile carried into the next access would show.
++    for (int j = 0; j < LANES / 2; j++) begin
++      ring_write(16'((2 * j + 1) << 12 | 'h137), 32'hFFFF_FFFF);
++      ring_write(16'((2 * j) << 12 | 'h137), 32'h0);
++      ring_read(16'((2 * j + 1) << 12 | 'h137));
++      ring_read(16'((2 * j) << 12 | 'h137));
++      ring_read(16'((2 * j + 1) << 12 | 'h137));
++      ring_read(16'((2 * j) << 12 | 'h0FF));
++      ring_read(16'((2 * j + 1) << 12 | 'h137));
++      ring_read(16'(((2 * j + 2) % LANES) << 12 | 'h000));
++    end
++    ring_drain();
++
+     // One register of each other tile
+     for (int tile = 6; tile < LANES; tile++) ring_write(16'(tile << 12) | 16'(reg_address(tile * 3 % CAL_REGS)), rand32());
+     for (int tile = 6; tile < LANES; tile++) ring_read(16'(tile << 12) | 16'(reg_address(tile * 3 % CAL_REGS)));
+@@ -1306,7 +1618,12 @@
      lanes_drain();
    endtask
  
@@ -550,7 +565,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
    task automatic run_live_calibration();
      ring_write(16'h0001, 5000);
      ring_write(16'h0106, set_word(14, 6, 110, 4));
-@@ -1314,26 +1611,39 @@
+@@ -1314,26 +1631,39 @@
      ring_write(16'h0101, 60);
      ring_write(16'h1001, 4000);
      ring_write(16'h1107, set_word(20, 4, 100, 0));
@@ -591,7 +606,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
    endtask
  
    task automatic run_compute_reset();
-@@ -1703,6 +2013,7 @@
+@@ -1703,6 +2033,7 @@
      checked_valid = 0;
      checked_nonzero = 0;
      checked_window = 0;
@@ -599,7 +614,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
      frames_executed = 0;
      frames_failed = 0;
      for (int i = 0; i < 4; i++) reset_edges[i] = 0;
-@@ -1780,7 +2091,10 @@
+@@ -1780,7 +2111,10 @@
        gen_file_next[t] = 0;
        gen_nv[t] = '0;
        gen_cv[t] = '0;
@@ -610,7 +625,7 @@ diff -ruN a/tb/puw_tb.sv b/tb/puw_tb.sv
      for (int i = 0; i < DEPTH; i++) begin
        ring_hist_frame[i] = 1'b0;
        ring_hist_data[i] = '0;
-@@ -1825,6 +2139,7 @@
+@@ -1825,6 +2159,7 @@
      lanes_drain();
  
      expect_count("regions out", max_latency, 1);
