@@ -47,3 +47,15 @@ puw_top,setup_slack_ns,0.0135
 puw_top,synth_cells,7770
 puw_top,timed_endpoints,16874
 puw_top,wire_length_um,188772
+puw_top-eco1,cell_area_um2,2742.51
+puw_top-eco1,core_area_um2,127461
+puw_top-eco1,die_area_um2,129103
+puw_top-eco1,excepted_endpoints,512
+puw_top-eco1,exceptions,8
+puw_top-eco1,hold_slack_ns,0.013068
+puw_top-eco1,max_delays_ns,0.891
+puw_top-eco1,period_ns,0.891
+puw_top-eco1,setup_slack_ns,0.0135
+puw_top-eco1,synth_cells,7770
+puw_top-eco1,timed_endpoints,16874
+puw_top-eco1,wire_length_um,188772
