@@ -14,6 +14,11 @@ would and the ring as its master would. It checks ``out_start``,
 strobe at ``ring_out``. The tile is tested where it stands, in all twelve
 copies.
 
+This page describes release 1.0 and, in its own section, ECO 1 (a full
+weight of 256). ECO 1 leaves ``rtl/``, ``tb/``, ``model/`` and ``tests/``
+as released; its changes are the patches in ``eco/``, which ``make eco1-src``
+applies to a copy in ``build/eco1/src/``.
+
 Runs
 ----
 
@@ -26,19 +31,32 @@ Run                                 What it checks
                                     gives the region interval and the power window
 ``+test=random``                    the model's vectors, then empty, full, saturating, extreme and
                                     clustered regions in all four groups, back to back
-``+test=gaps``                      gaps of 13 and 20 cycles, random gaps, an isolated region
+``+test=gaps``                      gaps of 13 and 20 cycles, random gaps, an isolated region;
+                                    from ECO 1 also, on every tile, the directed cases at the
+                                    weight's ceiling and regions with a single valid slot
 ``+test=counters``                  ignored starts at every offset and strays of each kind, also on
                                     sleeping tiles, with all 24 counters read back
 ``+test=ring``                      every register of tiles 0 to 5 written and read with a value
                                     and its complement at the minimum frame spacing, unmapped tiles
                                     and registers, writes to counters, truncated, long and
-                                    gap-less frames, frames for other nodes
+                                    gap-less frames, frames for other nodes; from ECO 1 also the
+                                    two tiles of each calibration bus stage answering back to back
 ``+test=live_calibration``          group and annulus writes during traffic, with the
-                                    either-value window of the Interface document
+                                    either-value window of the Interface document; from ECO 1
+                                    also writes that move weights across the ceiling of 256
 ``+test=compute_reset``             compute reset in mid-traffic with the exact output cut, starts
-                                    in cycles E+3 and E+4, ring accesses refused during the reset
+                                    in cycles E+3 and E+4, ring accesses refused during the reset;
+                                    the reset swept over twelve cycles of a region's output in
+                                    dense traffic, with no valid slot left unframed; and a compute
+                                    reset while an access of tile 11 is in flight, at four points
+                                    and eight phases, with the crossing's toggles at 0 and at 1:
+                                    each access answered with its own result or refused, never
+                                    with an earlier access's answer or data
 ``+test=ring_reset``                ring reset while a read and a long strobe run pass, exact cut
-                                    of ``ring_out``, first executable frame, traffic carrying on
+                                    of ``ring_out``, first executable frame, traffic carrying on;
+                                    and a ring reset swept in 24 phases around the edge that takes
+                                    byte 7 of a write, which must not be carried out when the
+                                    reset fell in that cycle or earlier
 ``+test=idle``                      empty regions framed on every lane, then no starts at all
 ``+test=idle_reset``                reset while idle, calibration read back as zero, every register
                                     of tiles 6 to 11 swept, a stray on an idle tile
@@ -49,23 +67,308 @@ Run                                 What it checks
 Every run prints ``FIGURE latency_cycles`` with the largest latency it saw,
 and ends in ``BENCH PASS`` or ``BENCH FAIL``. The workload and random runs
 also fail unless their stimulus reached every dR2 scale, every close slot
-pair and every group and bin on every lane. All twelve runs take about 3 s in
-Verilator and pass there and in the four-state simulator.
+pair and every group and bin on every lane. All twelve runs take about 9 s
+in Verilator (8.7 s of simulation with the ECO 1 bench in
+eco1-function-tile). In 1.0 they passed there and on the netlists
+(gate-level bench).
 
-Results
--------
+Results of release 1.0
+----------------------
 
-============================  ===============================  ==========================
+From the release runs, tile-signoff-8 and top-signoff-4 (one ``make signoff``
+with the release bars in a clean clone of ``bd4d0bc``; runs/signoff_release.rst
+and runs/README.rst):
+
+============================  ===============================  ==============================
 Check                         Result                           Run
-============================  ===============================  ==========================
-bench, both levels            12 of 12 runs pass               tile-signoff-6, top-signoff-2
-region interval               12 cycles                        ``+test=workload``
-largest latency               32 cycles                        every run
-coverage                      100% of lines and branches       tile-signoff-6
-mutants, tile                 93% killed, 95% in control       tile-signoff-6
-mutants, top                  93% killed, 95% in control       top-signoff-1
-gate-level bench              24 of 24 items pass              tile-signoff-6
-============================  ===============================  ==========================
+============================  ===============================  ==============================
+bench, tile                   15 of 15 items pass (12 runs)    tile-signoff-8
+bench, top                    16 of 16 items pass (12 runs)    top-signoff-4
+region interval               12 cycles                        ``+test=workload``, both
+largest latency               32 cycles                        every run, both
+coverage                      100% of lines and branches       tile-signoff-8, top-signoff-4
+mutants, tile                 93.3% caught, 95% in control     tile-signoff-8
+mutants, top                  93.3% caught, 95% in control     top-signoff-4
+gate-level bench              24 of 24 items pass              tile-signoff-8, top-signoff-4
+four-state reset (own)        RTL 221 checks, tile netlist     same ``make signoff``
+                              201, top netlist 221; 0 unknown
+============================  ===============================  ==============================
+
+The mutant figures are sampled afresh in each run: tile-signoff-7, the same
+target on an earlier commit, caught 90%.
+
+ECO 1: a full weight of 256
+---------------------------
+
+The change (Interface, Weighting, steps 5 and 6): the weight becomes
+``w = clamp(W >> 4, 0, 256)`` with the same arithmetic shift, and the
+weighted pT stays ``(pT_n * w) >> 8``. So ``w = 256`` returns ``pT_n``
+exactly and every ``w`` from 0 to 255 gives 1.0's output. The RTL patch
+(``eco/eco1_rtl.patch``) keeps the 8-bit weight of 255 and adds the
+register ``weight_full_q`` (``W >> 4 > 255``), which selects the neutral's pT
+unchanged in the output stage.
+
+Model (``eco/eco1_model.patch``)
+  ``WEIGHT_MAX = 256`` is the ceiling, and ``WEIGHT_MAX_1_0 = 255`` names the
+  released one. ``weight`` takes the ceiling as an argument (the module's
+  value unless told), ``weight_sum`` gives W before the shift, and a tile's
+  ``raw_weight`` gives a neutral's ``W >> 4``. New tests: ``W >> 4`` = 253 to
+  257 with their weights, W = 4095 (255) and 4096 (256), the largest
+  positive W (65,280, 4,080 after the shift) at 256 and at 255 under 1.0's
+  rule, the most negative (-65,025, -4,065); 20,000 random operands, where the
+  new weight is 1.0's below the ceiling and 256 at or above it; pT 0, 1, 3,
+  4, 255, 256, 1023 and 16383 at w = 256 (the word unchanged) and at w = 255
+  (1.0's output); a whole region of twelve valid neutrals through the lane
+  model at w = 256, every word leaving unchanged 32 cycles later.
+
+Test data
+  The vectors depend on the rule: the generator ``tests/cases/make_vectors.py``
+  writes the model's expected words, and 221 of the 1,338 valid neutrals of
+  ``random_regions.hex`` reach ``W >> 4 >= 256``, 216 of them with an output
+  that ECO 1 changes (the other five have pT 0, which every weight gives
+  the same). The data and the generator stay as released, and nothing needs new
+  data: the vectors are 1.0's, and both the model and the bench check them
+  as such. ``test_vectors_are_current`` regenerates them with the ceiling set
+  to 255 and finds them unchanged; ``test_vectors_differ_from_eco1_only_at_full_weight``
+  checks that, with the ceiling of 256, a vector's expected word changes at
+  exactly those 221 neutrals, to the neutral's own word. The bench's random
+  run cross-checks its arithmetic against the vectors with
+  ``WEIGHT_MAX_1_0``, counts the same 1,338, 221 and 216 (and fails unless it
+  does), and checks the design on the same regions against the new rule.
+
+Bench (``eco/eco1_bench.patch``)
+  ``tb/puw_ref_pkg.sv`` computes the new rule (``WEIGHT_MAX = 256``; the
+  ceiling is an argument of ``weight``, ``weighted_pt``, ``output_word`` and
+  ``word_from_sum``), and the bench checks every output against it as before.
+  For each checked neutral the bench keeps the W of the calibration version
+  that its output matched, which it knows from what it drove and wrote, and
+  tallies the ceiling's cases from it; every run prints the tally (lines
+  ``ceiling:``). At w = 256 it also checks that the word left exactly as it
+  came, and below the ceiling that the output is 1.0's.
+
+The directed cases, all in existing runs, each counted and required by its
+run. Those of the gaps run go to every tile, after the run's own traffic, with
+the tile asleep before them: the top's mutants change one tile instance at a
+time, so a case on one tile would not reach the others.
+
+==========================================  =========================================  =======================
+Case                                        How it is made                             Run, what must be seen
+==========================================  =========================================  =======================
+``W >> 4`` = 254, 255, 256, 257             group 0, bin 0: a -16, b 16, zL 10, zP 0   ``gaps``: each at least once a tile
+                                            and L = 0 (annulus bounds 0) give
+                                            ``W >> 4 = 10 + P``; P = 243 to 247
+W = 4079, 4080, 4095, 4096                  group 0, bins 1 and 2: a -1, b 16 and      ``gaps``: 4095 and 4096 each at least
+                                            zL 15 or 16 give W = 15 + 16P or           once a tile
+                                            16 + 16P; P = 254 and 255
+largest positive W, 65,280 (4,080)          group 0, bin 3: a -128, b -128, zL 255,    ``gaps``: at least once a tile
+                                            zP 255 and pT 1 and 3 (L = 0, P = 0)
+pT 1, 3, 4, 255, 256, 1023, 16383 at        one region of twelve valid neutrals        ``gaps``: each pT at w = 256 at least
+w = 256 and at w = 255                      holding these pT (and 0, 2, 8191, 16382    twice a tile, at w = 255 once
+                                            and one random), full-range eta, phi and
+                                            identification bits, twelve valid
+                                            charged; sent in group 1 (W 4096,
+                                            w 256), 2 (W 4080, w 255) and 3
+                                            (W 4097, w 256), back to back
+a whole region at w = 256                   the same region in groups 1 and 3          ``gaps``: two regions a tile whose
+                                                                                       twelve words all leave unchanged
+the same region at w = 255                  group 2                                    ``gaps``: one whole region a tile, each
+                                                                                       word 1.0's
+outputs that 1.0 would give otherwise       all of the above                           ``gaps``: at least 20 a tile at w = 256
+                                                                                       unlike 1.0's output
+a write across the ceiling while regions    tile 2 (L = 0): SET[0][3] from w 255 to    ``live_calibration``, both seeds: at
+are in flight (Calibration timing)          w 256 and back, then EDGE2 of group 0      least 20 neutrals in a write's window
+                                            moves neutrals below abs(eta) 200 into     whose possible versions lie on both
+                                            bin 2 at w 256; tile 3 (a -32, zL 128,     sides of the ceiling, some weighted with
+                                            so w = 256 - 2L): its annulus opened       the value below it and some at 256; at
+                                            and closed; with the other lanes' writes   least 100 neutrals at w = 256 and 100
+                                                                                       at w = 255
+a region with a single valid slot on a      regions 64 cycles apart with only slot     ``gaps``: on every tile the three
+sleeping tile (for the lane-event           5, only slot 11 or only slot 0 valid       neutrals out, no more
+mutant below)
+==========================================  =========================================  =======================
+
+In eco1-function-tile the gaps run printed (twelve tiles)::
+
+  ceiling: W >> 4 = 254 in 24 neutrals, 255 in 180, 256 in 348, 257 in 12, 4080 in 24; W = 4095 in 12, 4096 in 204
+  ceiling: w = 256 in 396 neutrals, every word unchanged, 372 of them unlike 1.0's; pT 1, 3, 4, 255, 256, 1023, 16383 in 36, 36, 24, 24, 24, 36, 36
+  ceiling: w = 255 in 180 neutrals, each 1.0's output; pT 1, 3, 4, 255, 256, 1023, 16383 in 12, 12, 12, 12, 12, 24, 12
+  ceiling: 24 whole regions of twelve at w = 256 left unchanged, 12 at w = 255; ...
+
+and the live calibration runs 669 (seed 1) and 604 (seed 2) neutrals in
+flight across the ceiling during a write, of which 269 and 260 were weighted
+with the value below it and 399 and 340 at 256 (the rest matched as a mix of
+two annulus bounds). The random traffic reaches the ceiling too: 1,126
+neutrals at w = 256 in the workload run and 1,746 in the random run.
+
+The patched bench fails on the 1.0 RTL (gaps 383 mismatches, live
+calibration 1,735, random 1,716, workload 1,108: outputs weighted with 255
+where 256 is due, and the gaps run's counts of the ceiling's cases), and the 1.0 bench fails on the patched RTL in eight of its
+twelve runs (baseline, below), so the change is seen both ways.
+
+Runs of ECO 1
+~~~~~~~~~~~~~
+
+Each on the patched copy after ``make eco1-src``, named by its ``--out``
+folder under ``build/signoff``, on the bench of commit ``5349544``. The lock
+check was not applicable in the clone (no ``../shared/lock`` beside it), as in
+the release run; ``--only`` leaves the verdict PARTIAL.
+
+==================  ============================================  ==============================
+Run                 Command                                       Result
+==================  ============================================  ==============================
+eco1-function-tile  ``signoff run signoff/puw_tile_eco1.toml``    every check run passed: design 14/14, bench 15/15,
+                    ``--only lock,design,bench,coverage,``        coverage 100% of lines (392) and branches (149),
+                    ``mutants -j 4``                              mutants 93.3% (28 of 30, 2 proved equivalent),
+                                                                  control 95% (19 of 20, 1 equivalent)
+eco1-function-top   the same with                                 every check run passed: design 14/14, bench 16/16,
+                    ``signoff/puw_top_eco1.toml``                 coverage 100% of lines (581) and branches (217),
+                                                                  mutants 96.7% (29 of 30), control 95% (19 of 20,
+                                                                  1 equivalent)
+v10-bench-tile      ``signoff run signoff/puw_tile.toml``         design 14/14, bench 15/15: the frozen 1.0 bench
+                    ``--only design,bench``: the frozen           still passes
+                    bench on the frozen RTL
+eco1-model          ``python3 -m pytest -q``                      23 passed (the frozen model: 17)
+                    ``build/eco1/src/model``
+baseline            the 1.0 bench on the patched RTL              FAIL, as it must: 8 of 12 runs mismatch at w = 256
+                    (``--only design,bench``)
+==================  ============================================  ==============================
+
+The twelve runs of the ECO 1 bench took 12.4 s of simulation in
+eco1-function-tile and 10.7 s in eco1-function-top (four at a time, beside
+the coverage build), about 9.5 s one after the other on a quiet machine; the
+1.0 bench took 6.7 s in v10-bench-tile. The figures of both levels are 1.0's:
+region interval 12 cycles, latency 32 cycles.
+
+An earlier pass of the same runs, on the bench before the directed cases went
+to every tile, gave 90% (27 of 30) and 95% on the tile and 93.3% (28 of 30)
+and 95% on the top; its extra survivors are answered below.
+
+Survivors of the ECO 1 runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every survivor that ``mutants/mutants.csv`` of eco1-function-tile and
+eco1-function-top lists, in both passes, each with its test or its argument.
+A hand mutant below was applied to a scratch copy of the patched RTL, never
+to the design, and run with the patched bench, all twelve runs.
+
+At the tile level a mutant changes the module, so all twelve tiles; at the
+top level it changes one instance.
+
+Tile (eco1-function-tile):
+
+- 4: ``puw_grid.sv:59``, the reset of the grid's schedule skew stages lost
+  (``reset_n_q`` inverted in ``schedule_q[d] <= '0``). The three skew stages
+  then hold their entries through a reset instead of clearing. No port can
+  show it. The reset lasts at least four ring cycles (about 45 compute
+  cycles), and even a shorter pulse reaches the tile for at least two cycles,
+  since the top's synchronizer stretches it. The store's valid bits are
+  cleared by it, so the stale entries that shift out in the three cycles
+  after the release read only invalid operands, add nothing to the
+  accumulators (which the reset cleared), and a stale batch end only restarts
+  a zero accumulator. The first region after the release reaches the grid no
+  earlier than 18 cycles after it, long after the stages have drained. The
+  compute reset run (resets in dense traffic, swept over a region's output)
+  passes with it.
+- 14: ``puw_weight.sv:141``, the reset of ``diff_live_q`` lost. The stage's
+  input ``log_live_q`` is cleared by the same reset, so ``diff_live_q`` is 0
+  after the reset's first cycle, and the next stage ``product_live_q`` is
+  held in reset in that cycle, so a 1 caught in the first cycle never moves
+  on. Only a compute reset of a single cycle at the tile would show it, and
+  the top's synchronizer gives the tile at least two (the Interface demands
+  four ring cycles). No port can show it.
+- 109: ``puw_tile_ctrl.sv:162``, the drain counter's ``drain_q != '0``
+  inverted: the counter leaves 0 at once and then never counts down, so its
+  busy term holds the tile's root clock gate open after the first idle cycle.
+  A tile that is always clocked computes the same outputs (the gate is a
+  power saving, and the runs pass), so only power changes. The tile's idle
+  power check (own) is the check that would see it: idle would then draw the
+  clock of all 6,239 registers. At about 1.5 uW for each flop clocked in idle
+  (the top's 2.47 mW for its roughly 1,700 ungated flops, Own checks record)
+  that is some 9 mW, against 15.8 mW at full load and a bar of 15%; released,
+  0.4%. This is an estimate: no netlist of the mutant was built.
+- 9 (first pass; "hung" in the second): ``puw_clock_gate.sv:10``, the root
+  clock gate's test enable inverted, so that every tile is clocked in every
+  cycle. Power only, as 109, and the same check would see it. The second
+  pass counted it as caught because its idle reset run hung, but repeating
+  that run (``mutants/runs/9.log.cmd``) ends in ``BENCH PASS`` after 9.6 s
+  instead of 1.1 s: twelve tiles always clocked make the simulation slower,
+  and the command judged that as a hang. It is a survivor in fact, and the
+  tile's figure without it is 90% (27 of 30), still above the bar of 85%.
+
+Top (eco1-function-top):
+
+- 10: ``u_lane[6].u_strip.u_chg_gate`` enable stuck at 1, the strip's data
+  clock gate held open (one of 1.0's three, below). Power only.
+- 90 (control): ``u_cal_bus.u_stage[1].u_core.arriving[1]`` stuck at 1, so
+  stage 1 sets tile 3's ``wake_cal`` in every cycle and tile 3's clock runs
+  always. The same by hand for every stage (``arriving[1] = 1``) passes all
+  twelve runs. The wake only opens the tile's root gate, and an always
+  clocked tile computes the same outputs and answers the same accesses, so
+  no port or register can show it; only power changes. The idle power check
+  of the block (own) would see it as tile 3's idle figure rising from
+  0.075 mW to some 9 mW (the estimate above), but not fail: the block would
+  draw about 15 of 230.6 mW in idle, 6.5% against a bar of 15%.
+- 2 (first pass only): ``u_tile[3].u_core.lane_live_q``, the tile's
+  registered "lane has an event" term inverted, in tile 3 alone. Now caught
+  by the gaps run (single-slot regions on every tile; below).
+
+The three survivors of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 runs left three mutants that no test answered. Each was tried at the
+ports and the register map with a bench sequence in the patched bench, and
+then by hand:
+
+- The tile's registered "lane has an event" term (``lane_live_q``) inverted.
+  This is not power alone. The inverted term closes the tile's clock in the
+  cycle after a slot with an event, before that slot is stored; the lane
+  register then holds the slot and stores it at the tile's next event, which
+  is harmless inside a region with a later valid slot, but a region whose
+  only valid slot is followed by no event before the drain is never stored,
+  and its neutral does not come out. The gaps run now sends such regions
+  (only slot 5, only slot 11, only slot 0 valid, 64 cycles apart) to every
+  sleeping tile, and catches the whole term inverted in one tile (top
+  mutant 2, and by hand in tile 3 alone), the register or the slot term
+  inverted in all tiles (by hand; the counters run catches these too). One
+  form still survives, and no port can show it: inverting only the
+  ignored-start term (or only the stray term; by hand, all twelve runs pass).
+  The tile's clock then runs whenever there is no ignored start (power), and
+  in the cycle after an ignored start with no other event it closes early
+  with the lane register holding that start. The counter takes it at the
+  tile's next clock edge, and a read of the counter is itself such an edge
+  (its wake opens the clock as the request reaches the tile, and the answer is
+  formed a cycle later), so every read returns the same count, and a compute
+  reset clears the counter either way. The idle power check of the tile
+  would see it, as survivor 109.
+- A strip's data clock gate held open (top survivor 10; by hand with every
+  strip's neutral gate enabled in every cycle, all twelve runs pass). The
+  data register then takes the port's word in empty slots too, and such a
+  word goes into the store with a valid bit of 0: no sum, weight or output
+  reads it, and an empty output slot is zero whatever its word. The bench
+  already drives random words in empty slots and outside regions. No port or
+  register can show it; only power changes. The idle power check of the
+  block (own) would see it as more idle power in the top's own cells: about
+  0.07 mW for one lane's gate (48 or 34 flops at about 1.5 uW each) and
+  0.9 mW with every lane's neutral gate, on the released 5.10 mW. It would
+  not fail it: even with every lane the block stays near 3.0% of full load
+  against a bar of 15%. It stays listed, with that weakness of the check.
+- One calibration bus stage's answer-valid from one tile held high. The forms
+  that gate a tile's answer data or error flag by its valid
+  (``{32{tile_rsp_valid[i]}} & tile_rsp_rdata[i]``, ``tile_rsp_valid &
+  tile_rsp_error``), and the one that ends the tile's wake on its answer,
+  survive all twelve runs by hand. The ring run now also has the two tiles
+  of each stage answer back to back (all ones from the odd tile, then zeros
+  and an error from the even one, then the next stage's tile), and the
+  compute reset run resets during an access in flight; neither shows them,
+  and none can: a tile's answer register (``puw_tile_cal``) sets its data and
+  error only together with its valid, in one register with one clock and
+  reset, and clears them together in the next cycle, so ungated data or
+  error is zero whenever the valid is low. Only one access is on the bus at
+  a time, so no other tile's answer overlaps it. The wake ends on the
+  answer, but the tile's own busy term (request, then answer) holds its
+  clock through those cycles, so even the clock is the same, and no own
+  check can see these forms either. Holding the stage's answer valid itself
+  high is caught at once (ring and workload runs, by hand).
 
 Known gaps
 ----------
@@ -75,18 +378,23 @@ These were reasoned about and not tested, or survive as mutants:
 - Refusal because an earlier access is still unanswered, and a missed
   deadline, cannot be provoked at the ports in normal operation. The tile
   always answers two cycles after a request.
-- A ring reset during a write, and a compute reset while an access is in
-  flight, are not run.
 - The counters' wrap at 2^16 and a counter read in the cycle of an event are
   not run.
-- A mutant that inverts the tile's registered "lane has an event" term
-  survives. It only keeps the tile's clock gate open while idle, which no port
-  shows. The idle power check would show it once the clock tree is built.
-- A mutant that holds a strip's data clock gate open survives for the same
-  reason.
-- A mutant that holds one calibration bus stage's answer-valid from one tile
-  high survives. Only one access is ever outstanding and the node answers at a
-  fixed cycle, so a port-level test has not shown a difference.
+- Mutants that only hold a clock gate open (the tile's root gate by its test
+  enable or its drain counter, the ignored-start or stray term of the tile's
+  lane event, a strip's data gate, a bus stage's wake) change power alone.
+  The own idle power checks are the checks that see them, as figures; the
+  block's bar of 15% is too loose to fail on one held gate of the top or of
+  one tile.
+- A mutant that makes the simulation several times slower (every tile
+  always clocked) can be judged as hung, and so as caught, by the mutant
+  check; it is counted above as a survivor.
+- Mutants that remove a reset of a pipeline stage whose input the same reset
+  clears (grid skew stages, ``diff_live_q``) cannot show at the ports with a
+  reset of the Interface's length.
+- The calibration bus stage's gating of a tile's answer data and error by its
+  valid is redundant in the assembled block, since each tile raises them only
+  with its valid; mutants there cannot show.
 
 Own checks
 ----------
