@@ -210,8 +210,8 @@ Runs of ECO 1
 
 Each on the patched copy after ``make eco1-src``, named by its ``--out``
 folder under ``build/signoff``, on the bench of commit ``5349544``. The lock
-check was not applicable in the clone (no ``../shared/lock`` beside it), as in
-the release run; ``--only`` leaves the verdict PARTIAL.
+check was not applicable in the clone, where the specification's lock was not
+at hand, as in the release run; ``--only`` leaves the verdict PARTIAL.
 
 ==================  ============================================  ==============================
 Run                 Command                                       Result
