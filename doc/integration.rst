@@ -7,13 +7,41 @@ it. This page is written for an integrator who has only the hand-off files. It
 gives what each file is and how it was made, the pins, the clocks and port
 budgets, the resets, scan and power, and what was checked.
 
-``make handoff`` writes every hand-off file into ``build/handoff`` from the
-signed-off layouts of both levels. It never rebuilds a level: it reads the
-routed top and tile and their views as they are. Figures below are from the
-release layouts, built by one ``make signoff`` from a clean clone of commit
-``bd4d0bc`` and signed off with the release bars in tile-signoff-8 and
-top-signoff-4, and from ``make handoff`` on those layouts (handoff-release),
-unless a row names another source.
+This is release 1.1: release 1.0 with ECO 1, which lets a weight reach 256 so
+that a full weight passes a neutral's pT unchanged (Interface, Weighting). The
+change is inside the tile. ``make handoff`` writes every hand-off file of 1.1
+into ``build/eco1/handoff`` from the signed-off ECO layouts of both levels
+(``make handoff RELEASE=1.0`` writes 1.0's into ``build/handoff``). It never
+rebuilds a level: it reads the routed top and tile and their views as they
+are. Figures below are from the release runs of 1.1, built by one ``make
+signoff`` from a clean clone and signed off with the release bars in
+tile-eco1-signoff-1 and top-eco1-signoff-1, and from ``make handoff`` on those
+layouts (handoff-1.1), unless a row names another source.
+
+What changed in 1.1
+-------------------
+
+The top's netlist, placement, clock tree and wires are 1.0's, and so are its
+pins and outline. ``make handoff-compare`` diffs the 1.1 LEF and pin table
+against 1.0's and fails on any difference; both are equal line for line
+(160,451 and 1,940 lines). Inside each tile, 31 cells were added and 70 nets
+routed again, and no other cell moved (runs/eco1.rst).
+
+===========================  ==================  ==================  ===================
+Figure                       1.0                 1.1                 Runs
+===========================  ==================  ==================  ===================
+tile chains 4t+1             1,560, true         1,561, inverted     handoff-1.1
+other tile chains            unchanged           unchanged           handoff-1.1
+tile setup at SS, inside     +18.5 ps            +7.5 ps             tile-eco1-signoff-1
+top setup at SS / hold at FF +13.5 / +15.0 ps    +13.5 / +15.0 ps    top-eco1-signoff-1
+read-back, func slow setup   +17.9 ps            +17.9 ps            handoff-1.1
+read-back, shift fast hold   +13.1 ps            +13.1 ps            handoff-1.1
+===========================  ==================  ==================  ===================
+
+Every other figure on this page is the same in 1.0 and 1.1 unless it names a
+1.1 run. A bench or pattern set written for 1.0 must take the new chain
+length and polarity of chain 4t+1 from ``puw_top_chains.tsv``, and a model of
+the block must use the new weighting.
 
 Hand-off views
 --------------
@@ -246,7 +274,7 @@ A read-back fails on any error, on any warning while the SDC is read (a name
 that matches nothing, for example), on an unconstrained endpoint, on an input
 without an input delay other than the two resets, and on a register whose
 clock pin misses the rising or the falling edge of its clock. Results, from
-the logs in ``build/handoff/readback``:
+the logs in ``build/eco1/handoff/readback``:
 
 =======  ======  ============  ===================  =========  ========  =======
 Mode     Corner  Setup checks  Registers clocked    Setup WNS  Hold WNS  Verdict
@@ -319,7 +347,8 @@ of the level's clocks.
 ==========  =====================  ======  ========  ============  =====
 Chains      Through                Length  Output    Clock         Count
 ==========  =====================  ======  ========  ============  =====
-4t to 4t+2  tile t                 1,560   true      ``clk``       36
+4t, 4t+2    tile t                 1,560   true      ``clk``       24
+4t+1        tile t                 1,561   inverted  ``clk``       12
 4t+3        tile t                 1,559   inverted  ``clk``       12
 48, 49      top compute registers  903     inverted  ``clk``       2
 50          top compute registers  901     inverted  ``clk``       1

@@ -8,43 +8,48 @@ the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), in ps;
 stage. Overflow is gcell edges over the router's derated capacity at the last
 global-route pass; DRC is the router's violation count.
 
-==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
-Run                 Level  Stage        WNS       TNS     Hold    Overflow  DRC  Area (um2)    Record
-==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
-first-synthesis     both   synthesis    n/a       n/a     n/a     n/a       n/a  4,149 tile    first_synthesis.rst
-tile-place-1        tile   placement    +22.6     0       +0.6    n/a       n/a  4,604         tile_place_1.rst
-top-place-1         top    placement    -275.6    -50511  n/a     n/a       n/a  n/a           top_place_1.rst
-tile-route-1        tile   GDS          +30.7     0       +8.1    4,210     0    4,854         tile_route_1.rst
-tile-route-2        tile   GDS          +19.6     0       +7.1    10        0    4,884         tile_route_2.rst
-tile-signoff-3      tile   sign-off     +28.2     0       +7.6    n/a       0    4,822         tile_signoff_3.rst
-tile-route-4        tile   GDS          +24.9     0       +4.6    n/a       0    4,827         tile_route_4.rst
-tile-signoff-4      tile   sign-off     +31.3     0       +5.3    n/a       0    4,827         tile_signoff_4.rst
-top-route-2         top    GDS, own     -19.7     n/a     +6.5    n/a       0    n/a           top_route_scan.rst
-top-route-4         top    GDS, own     -36.5     n/a     +4.7    2         0    n/a           top_route_scan.rst
-top-route-5         top    sign-off     -54.5     -635    +14.7   n/a       0    n/a           top_route_scan.rst
-tile-route-5        tile   GDS          +19.2     0       +8.9    n/a       0    n/a           tile_route_5.rst
-top-route-6         top    GDS, own     -28.7     -193    +16.3   n/a       0    n/a           top_route_scan.rst
-top-route-7         top    GDS, own     -59.2     -817    -3.8    n/a       0    n/a           top_route_scan.rst
-tile-route-6        tile   GDS          +9.1      0       +8.3    n/a       0    n/a           tile_route_6.rst
-top-route-8         top    GDS, own     -3.3      -4      +15.7   n/a       0    n/a           top_route_scan.rst
-top-route-9         top    GDS, own     -0.3      -0.3    +8.6    n/a       0    n/a           top_route_scan.rst
-tile-signoff-6      tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         tile_signoff_6.rst
-top-signoff-1       top    sign-off     +1.7      0       +14.4   n/a       0    2,651         top_signoff_2.rst
-top-signoff-2       top    sign-off     +7.6      0       +8.1    n/a       0    2,497         top_signoff_2.rst
-eco-1               both   ECO          +9.1      0       +8.1    n/a       0    n/a           eco_stage.rst
-checks-1            top    own checks   -0.6      n/a     +11.7   n/a       n/a  n/a           own_checks.rst
-top-route-10        top    sign-off     +41.3     0       +8.1    3         0    n/a           top_route_reset_fix.rst
-top-route-11        top    sign-off     -17.0     -42     -6.2    n/a       0    n/a           top_route_reset_fix.rst
-top-route-12        top    ECO          -1.0      -1      +15.1   8         0    n/a           top_route_reset_fix.rst
-top-route-13        top    sign-off     -10.5     -15     +13.0   8         0    n/a           top_route_reset_fix.rst
-top-route-14        top    sign-off     +13.5     0       +13.1   4         0    n/a           top_route_reset_fix.rst
-tile-signoff-7      tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         signoff_release.rst
-top-signoff-3       top    sign-off     +13.5     0       +13.1   n/a       0    2,743         signoff_release.rst
-tile-signoff-8      tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         signoff_release.rst
-top-signoff-4       top    sign-off     +13.5     0       +13.1   n/a       0    2,743         signoff_release.rst
-handoff-release     top    hand-off     +17.9     n/a     +13.1   n/a       n/a  n/a           signoff_release.rst
-ci-release          both   CI           n/a       n/a     n/a     n/a       n/a  n/a           signoff_release.rst
-==================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
+===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
+Run                  Level  Stage        WNS       TNS     Hold    Overflow  DRC  Area (um2)    Record
+===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
+first-synthesis      both   synthesis    n/a       n/a     n/a     n/a       n/a  4,149 tile    first_synthesis.rst
+tile-place-1         tile   placement    +22.6     0       +0.6    n/a       n/a  4,604         tile_place_1.rst
+top-place-1          top    placement    -275.6    -50511  n/a     n/a       n/a  n/a           top_place_1.rst
+tile-route-1         tile   GDS          +30.7     0       +8.1    4,210     0    4,854         tile_route_1.rst
+tile-route-2         tile   GDS          +19.6     0       +7.1    10        0    4,884         tile_route_2.rst
+tile-signoff-3       tile   sign-off     +28.2     0       +7.6    n/a       0    4,822         tile_signoff_3.rst
+tile-route-4         tile   GDS          +24.9     0       +4.6    n/a       0    4,827         tile_route_4.rst
+tile-signoff-4       tile   sign-off     +31.3     0       +5.3    n/a       0    4,827         tile_signoff_4.rst
+top-route-2          top    GDS, own     -19.7     n/a     +6.5    n/a       0    n/a           top_route_scan.rst
+top-route-4          top    GDS, own     -36.5     n/a     +4.7    2         0    n/a           top_route_scan.rst
+top-route-5          top    sign-off     -54.5     -635    +14.7   n/a       0    n/a           top_route_scan.rst
+tile-route-5         tile   GDS          +19.2     0       +8.9    n/a       0    n/a           tile_route_5.rst
+top-route-6          top    GDS, own     -28.7     -193    +16.3   n/a       0    n/a           top_route_scan.rst
+top-route-7          top    GDS, own     -59.2     -817    -3.8    n/a       0    n/a           top_route_scan.rst
+tile-route-6         tile   GDS          +9.1      0       +8.3    n/a       0    n/a           tile_route_6.rst
+top-route-8          top    GDS, own     -3.3      -4      +15.7   n/a       0    n/a           top_route_scan.rst
+top-route-9          top    GDS, own     -0.3      -0.3    +8.6    n/a       0    n/a           top_route_scan.rst
+tile-signoff-6       tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         tile_signoff_6.rst
+top-signoff-1        top    sign-off     +1.7      0       +14.4   n/a       0    2,651         top_signoff_2.rst
+top-signoff-2        top    sign-off     +7.6      0       +8.1    n/a       0    2,497         top_signoff_2.rst
+eco-1                both   ECO          +9.1      0       +8.1    n/a       0    n/a           eco_stage.rst
+checks-1             top    own checks   -0.6      n/a     +11.7   n/a       n/a  n/a           own_checks.rst
+top-route-10         top    sign-off     +41.3     0       +8.1    3         0    n/a           top_route_reset_fix.rst
+top-route-11         top    sign-off     -17.0     -42     -6.2    n/a       0    n/a           top_route_reset_fix.rst
+top-route-12         top    ECO          -1.0      -1      +15.1   8         0    n/a           top_route_reset_fix.rst
+top-route-13         top    sign-off     -10.5     -15     +13.0   8         0    n/a           top_route_reset_fix.rst
+top-route-14         top    sign-off     +13.5     0       +13.1   4         0    n/a           top_route_reset_fix.rst
+tile-signoff-7       tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         signoff_release.rst
+top-signoff-3        top    sign-off     +13.5     0       +13.1   n/a       0    2,743         signoff_release.rst
+tile-signoff-8       tile   sign-off     +18.5     0       +8.2    n/a       0    4,821         signoff_release.rst
+top-signoff-4        top    sign-off     +13.5     0       +13.1   n/a       0    2,743         signoff_release.rst
+handoff-release      top    hand-off     +17.9     n/a     +13.1   n/a       n/a  n/a           signoff_release.rst
+ci-release           both   CI           n/a       n/a     n/a     n/a       n/a  n/a           signoff_release.rst
+eco1-tile-1          tile   ECO, GDS     +6.6      0       +10.2   n/a       0    4,825         eco1.rst
+eco1-top-1           top    GDS, own     +12.5     0       +15.0   n/a       n/a  2,743         eco1.rst
+eco1-tile-check-1    tile   sign-off     +7.5      0       +8.1    n/a       n/a  4,825         eco1.rst
+eco1-top-check-1     top    sign-off     +13.5     0       +13.1   n/a       n/a  2,743         eco1.rst
+tile-eco1-signoff-1  tile   sign-off     +7.5      0       +8.1    n/a       0    4,825         eco1.rst
+===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
 with the release bars from a clean clone of commit ``bd4d0bc``, both levels

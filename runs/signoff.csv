@@ -17,6 +17,12 @@ puw_tile,setup_slack_ns,0.018523
 puw_tile,synth_cells,28932
 puw_tile,timed_endpoints,25132
 puw_tile,wire_length_um,222562
+puw_tile-eco1,bench_idle_end_ns,805
+puw_tile-eco1,bench_idle_start_ns,252
+puw_tile-eco1,bench_latency_cycles,32
+puw_tile-eco1,bench_region_interval_cycles,12
+puw_tile-eco1,bench_workload_end_ns,43417
+puw_tile-eco1,bench_workload_start_ns,42518
 puw_tile-eco1,cell_area_um2,4824.64
 puw_tile-eco1,core_area_um2,8479.22
 puw_tile-eco1,die_area_um2,8767.9
@@ -24,6 +30,7 @@ puw_tile-eco1,excepted_endpoints,0
 puw_tile-eco1,exceptions,2
 puw_tile-eco1,hold_slack_ns,0.008138
 puw_tile-eco1,period_ns,0.891
+puw_tile-eco1,power_mw,17.9457
 puw_tile-eco1,setup_slack_ns,0.007549
 puw_tile-eco1,synth_cells,28436
 puw_tile-eco1,timed_endpoints,25136
@@ -47,6 +54,12 @@ puw_top,setup_slack_ns,0.0135
 puw_top,synth_cells,7770
 puw_top,timed_endpoints,16874
 puw_top,wire_length_um,188772
+puw_top-eco1,bench_idle_end_ns,805
+puw_top-eco1,bench_idle_start_ns,252
+puw_top-eco1,bench_latency_cycles,32
+puw_top-eco1,bench_region_interval_cycles,12
+puw_top-eco1,bench_workload_end_ns,43417
+puw_top-eco1,bench_workload_start_ns,42518
 puw_top-eco1,cell_area_um2,2742.51
 puw_top-eco1,core_area_um2,127461
 puw_top-eco1,die_area_um2,129103
@@ -55,6 +68,7 @@ puw_top-eco1,exceptions,8
 puw_top-eco1,hold_slack_ns,0.013068
 puw_top-eco1,max_delays_ns,0.891
 puw_top-eco1,period_ns,0.891
+puw_top-eco1,power_mw,228.082
 puw_top-eco1,setup_slack_ns,0.0135
 puw_top-eco1,synth_cells,7770
 puw_top-eco1,timed_endpoints,16874

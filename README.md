@@ -21,22 +21,30 @@ copy shown here was made from the top's picture of the release run
 
 ## Status
 
-- **Release 1.0.** Both levels are signed off from one `make signoff` in a
-  clean clone of commit `bd4d0bc` (build/ linked to an empty folder), with
-  `SIGNOFF_FLAGS=--release`: `SIGNOFF PASS puw_tile` (tile-signoff-8) and
-  `SIGNOFF PASS puw_top` (top-signoff-4), and every own check passed. The
-  record is [runs/signoff_release.rst](runs/signoff_release.rst). Later
-  commits change only documents, records and the layout pictures.
+- **Release 1.1** is release 1.0 with ECO 1, a full weight of 256 (Interface,
+  Weighting). It was made as an ECO on the released layouts: the frozen RTL,
+  constraints and flow still rebuild 1.0, the change is a patch in
+  [eco/](eco/) applied to a copy of the sources, and a scripted stage adds 31
+  cells to the routed tile and routes 70 of its 32,817 nets again, with no
+  other cell moved. The top keeps 1.0's netlist, placement, tree and wires.
+  The record is [runs/eco1.rst](runs/eco1.rst).
+  The ECO tile passed a whole sign-off run (`SIGNOFF PASS puw_tile-eco1`,
+  tile-eco1-signoff-1); the release run of both ECO levels follows in the
+  same record.
+- **Release 1.0** was signed off from one `make signoff` in a clean clone of
+  commit `bd4d0bc`: `SIGNOFF PASS puw_tile` (tile-signoff-8) and
+  `SIGNOFF PASS puw_top` (top-signoff-4), with every own check passed
+  ([runs/signoff_release.rst](runs/signoff_release.rst)). `make signoff
+  RELEASE=1.0` still signs off those levels.
 - **RTL** was frozen at commit `3346e2f`. One change followed, for three reset
   cases that directed bench trials showed failing (Design review, as-built
-  architecture); the tile's RTL is unchanged.
-- Closed: every target in the table below. Open: nothing;
-  [signoff/pending](signoff/pending) is empty. The hand-off's known limits
-  (Integration notes, Known limits) are limits of the views, not misses.
-- The hand-off views come from `make handoff` on the signed-off layouts
-  (handoff-release in the same clone: the stand-alone SDC of each mode read
-  back at SS and FF with 3,007 of 3,007 registers clocked and no
-  unconstrained endpoint; [Integration notes](doc/integration.rst)).
+  architecture); the tile's RTL is unchanged since. ECO 1 is the only change
+  after release 1.0, and it is a patch.
+- Open: the release run of 1.1. [signoff/pending](signoff/pending) is empty.
+- The hand-off views of 1.1 come from `make handoff` on the ECO layouts
+  (handoff-1.1: the top's LEF and pin table equal 1.0's line for line, and
+  each mode's SDC reads back at SS and FF with 3,007 of 3,007 registers
+  clocked; [Integration notes](doc/integration.rst)).
 
 Figures below name the run that made them; the runs are listed in
 [runs/README.rst](runs/README.rst).
@@ -87,14 +95,17 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model tests, sign-off's function checks on both levels, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
-| `make signoff` | rebuilds both levels from RTL to GDS and runs the sign-off command and the project's own checks on each; `SIGNOFF_FLAGS=--release` for the release bars |
-| `make bench` | the twelve testbench runs in Verilator |
-| `make final-tile`, `make final-top` | one level to GDS |
+| `make test` | the CI suite: model tests, sign-off's function checks on both levels of 1.0 and of ECO 1, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
+| `make signoff` | rebuilds 1.0 from RTL to GDS and ECO 1 on it, and runs the sign-off command and the project's own checks on both ECO levels (release 1.1); `SIGNOFF_FLAGS=--release` for the release bars, `RELEASE=1.0` to sign off 1.0's levels instead |
+| `make bench` | the twelve testbench runs of 1.0 in Verilator |
+| `make final-tile`, `make final-top` | one level of 1.0 to GDS |
+| `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis |
+| `make eco1-tile`, `make eco1-top` | the ECO stage on the released tile, and the top with the ECO tile merged, with their views |
+| `make eco1-paths` | the weight unit's paths before and after the ECO in both modes, and the slew of every touched net |
 | `make views-tile`, `make views-top` | LEF and Liberty of a level, one session a corner |
-| `make checks-final-tile`, `make checks-top` | the project's own checks on the routed levels |
+| `make checks-final-tile`, `make checks-top` | the project's own checks on the routed 1.0 levels; `checks-eco1-tile`, `checks-eco1-top` on the ECO's |
 | `make eco-tile`, `make eco-top` | the routed ECO stage of a level, between route and final in the chain to GDS |
-| `make handoff` | the integrator's views of the routed top in `build/handoff`, with each mode's SDC read back at SS and FF; never rebuilds a level |
+| `make handoff` | the integrator's views of release 1.1 in `build/eco1/handoff` (`RELEASE=1.0` for 1.0's in `build/handoff`), with each mode's SDC read back at SS and FF and the LEF and pin table compared with 1.0's; never rebuilds a level |
 | `make handoff-selftest` | gives each of the hand-off's checks one faulty input, which it must fail |
 
 `.ci/run` installs what CI needs and runs `make test`.
