@@ -211,8 +211,9 @@ Weighting). In every tile it adds one register beside the weight register and
 a select in front of the output register, and at the top only the tile inside
 each instance changes. The plan for the ECO was read against the 1.0 layouts
 and run records before any ECO layout was made, and five cases were found in
-which the plan as it then stood would fail. None of the checks in the last
-column has yet run on an ECO layout.
+which the plan as it then stood would fail. Every check in the last column
+has since passed on the ECO layouts in the release run of 1.1
+(tile-eco1-signoff-2, top-eco1-signoff-1; ECO 1 record).
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +233,7 @@ column has yet run on an ECO layout.
      - high
      - Each level, and the tile's ECO script, starts from the released
        database that the 1.0 sign-off judged, the final stage's output after
-       the routed ECO stage, and names it with its SHA-256.
+       the routed ECO stage, and states the MD5 sum of its final DEF.
      - sign-off's frozen check on the ECO configurations of both levels
    * - The plan asked for bench checks on the internal clock gate enables
        and for new directed runs. The testbench sees the design only at its

@@ -32,8 +32,8 @@ Figure                       1.0                 1.1                 Runs
 ===========================  ==================  ==================  ===================
 tile chains 4t+1             1,560, true         1,561, inverted     handoff-1.1
 other tile chains            unchanged           unchanged           handoff-1.1
-tile setup at SS, inside     +18.5 ps            +7.5 ps             tile-eco1-signoff-1
-top setup at SS / hold at FF +13.5 / +15.0 ps    +13.5 / +15.0 ps    top-eco1-signoff-1
+tile setup at SS, inside     +18.5 ps            +7.5 ps             tile-eco1-signoff-2
+top setup SS / hold FF       +13.5 / +15.0 ps    +13.5 / +15.0 ps    top-eco1-signoff-1
 read-back, func slow setup   +17.9 ps            +17.9 ps            handoff-1.1
 read-back, shift fast hold   +13.1 ps            +13.1 ps            handoff-1.1
 ===========================  ==================  ==================  ===================
@@ -86,7 +86,7 @@ the finished top with the kit's rules, in the routed ECO stage, the same
 extractor and rules as sign-off's. They have two names only so that a flow
 that expects a file for each corner finds one. The corners differ in their
 cell libraries alone. Sign-off extracted the same layout again and reports one
-wire capacitance, 29.43 pF, at SS, TT and FF (top-signoff-4). The SPEF
+wire capacitance, 29.43 pF, at SS, TT and FF (top-eco1-signoff-1). The SPEF
 covers the top's own wires. The tiles' parasitics
 are inside their Liberty views and are not handed off.
 
@@ -183,8 +183,8 @@ Clock           Corner   Mean (ps)  Earliest (ps)  Latest (ps)
 
 Sign-off measured the ``clk`` mean at 384.1, 306.5 and
 266.7 ps and the ``ring_clk`` mean at 66.2, 50.5 and 42.7 ps (SS, TT, FF,
-top-signoff-4), on its own extraction. The registers on port paths lie within
-19.0 ps of the mean (top-signoff-4, limit 45 ps), and the clock skew over the
+top-eco1-signoff-1), on its own extraction. The registers on port paths lie within
+19.0 ps of the mean (top-eco1-signoff-1, limit 45 ps), and the clock skew over the
 top's registers is 35.7 ps.
 
 To the chip, the block behaves like a register whose clock pin sees the mean
@@ -301,7 +301,7 @@ must fail on the registers behind the clock gates. All five failed.
 
 Sign-off timed the same layout at +13.5 ps setup (SS) and +15.0 ps hold (FF)
 in functional mode, and +255.7 ps and +13.1 ps in shift mode, on its own
-extraction (top-signoff-4).
+extraction (top-eco1-signoff-1).
 
 Resets
 ------
@@ -388,30 +388,36 @@ feed points         75 VDD and 70 VSS, the M9 straps of each bump's net under it
 ================  ==========================  ================  ================
 Level             Static IR drop              Limit             Run
 ================  ==========================  ================  ================
-tile              0.54% (3.8 mV)              1%                tile-signoff-8
-top               1.78% (12.4 mV)             2%                top-signoff-4
+tile              0.54% (3.8 mV)              1%                tile-eco1-signoff-2
+top               1.78% (12.4 mV)             2%                top-eco1-signoff-1
 block             2.32%, the two added        3%
 ================  ==========================  ================  ================
 
 The tile's drop was computed from ideal supplies at its M6 pins, and the top's
 from ideal supplies at the feed points above. The integrator's bumps must be
 at least this dense and this close to the straps for the figures to hold. The
-workload draws 227.9 mW at TT for the whole block (top-signoff-4). In idle
-(no valid input, a quiet ring, region starts still framed) the block draws
-6.00 mW of 230.6 mW, 2.6% (own check, in the same run).
+workload draws 228.1 mW at TT for the whole block (top-eco1-signoff-1; 227.9 mW
+in 1.0). In idle (no valid input, a quiet ring, region starts still framed)
+the block draws 6.00 mW of 230.8 mW, 2.6% (own check, in the same run).
 
 What was checked
 ----------------
 
-Both levels passed the whole sign-off run with the release bars:
-``SIGNOFF PASS puw_tile`` (tile-signoff-8) and ``SIGNOFF PASS puw_top``
-(top-signoff-4). Checks that were not applicable, and the limits of those that
+Both ECO levels passed the whole sign-off run with the release bars:
+``SIGNOFF PASS puw_tile-eco1`` (tile-eco1-signoff-2) and ``SIGNOFF PASS
+puw_top-eco1`` (top-eco1-signoff-1), in one ``make signoff`` from a clean clone
+of commit ``23d0949``, which rebuilt release 1.0 first and reproduced its final
+DEFs. Release 1.0's levels passed the same way in tile-signoff-8 and
+top-signoff-4. Checks that were not applicable, and the limits of those that
 ran, as the sign-off command reported them:
 
 =======================  ===============  =================================================================
 Check                    Level            Reason or limit
 =======================  ===============  =================================================================
-frozen                   tile, top        Not applicable: the configuration freezes nothing.
+frozen                   tile, top        Passed: against the layouts that the 1.0 sign-off judged, the tile
+                                          keeps its pins, outline and placement and its tree but for the
+                                          new register, and the top keeps its netlist, placement, pins,
+                                          outline and tree.
 antenna                  tile, top        Not applicable: the kit has no antenna rules.
 rebuilt                  tile, top        Not applicable: no view is listed as rebuilt.
 faults                   tile, top        Not applicable: no fault is listed for the run.
@@ -427,17 +433,20 @@ drc                      tile, top        The deck ran on 36 of 96 windows (tile
                                           Markers in rules that stock blocks break are not judged.
 equiv, rtl               tile, top        Compared with ``scan_en`` at 0, without the scan outputs. The
                                           tile's comparison rests on random cycles for 340 of 18,800 points.
+                                          The ECO's netlists are compared with the patched RTL and its
+                                          synthesis.
 crossings                top              Structure only. Gray coding, pulse widths and data stability
                                           are left to the bench, and the shift mode was not searched.
 =======================  ===============  =================================================================
 
 The project's own checks on the same layouts, in the same run: the 52 chains
 shift in a scan simulation of the routed netlists, no control output stays
-unknown after reset, SLVT cells are 5.8% of 394,699 cells, the bump feed
+unknown after reset, SLVT cells are 5.9% of 395,071 cells, the bump feed
 points match the M9 straps, the block's idle power is 2.6% of full load, and
 flat timing with every tile's netlist and parasitics passes on register and
-port paths (functional SS setup +18.0 ps on registers and +12.5 ps on ports,
-FF hold +11.5 ps and +15.0 ps; shift SS setup +255.7 ps, FF hold +9.5 ps).
+port paths (functional SS setup +6.6 ps on registers, inside a tile, and
++12.5 ps on ports, FF hold +11.5 ps and +15.0 ps; shift SS setup +255.7 ps,
+FF hold +9.5 ps).
 
 Known limits
 ------------

@@ -49,6 +49,9 @@ eco1-top-1           top    GDS, own     +12.5     0       +15.0   n/a       n/a
 eco1-tile-check-1    tile   sign-off     +7.5      0       +8.1    n/a       n/a  4,825         eco1.rst
 eco1-top-check-1     top    sign-off     +13.5     0       +13.1   n/a       n/a  2,743         eco1.rst
 tile-eco1-signoff-1  tile   sign-off     +7.5      0       +8.1    n/a       0    4,825         eco1.rst
+tile-eco1-signoff-2  tile   sign-off     +7.5      0       +8.1    n/a       0    4,825         eco1.rst
+top-eco1-signoff-1   top    sign-off     +13.5     0       +13.1   n/a       0    2,743         eco1.rst
+handoff-1.1          top    hand-off     +17.9     n/a     +13.1   n/a       n/a  n/a           eco1.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -60,3 +63,14 @@ signoff_release.rst, with the hand-off's read-back (handoff-release) and CI on
 the release commit (ci-release). ``signoff.csv`` holds the figures that the
 sign-off command compares each run with: the tile's from tile-signoff-6, the
 top's renewed with ``--record`` on the layout of top-route-14.
+
+Release 1.1 is ECO 1 on those layouts (eco1.rst). eco1-tile-1 and eco1-top-1
+are the ECO stage of each level, eco1-tile-check-1 and eco1-top-check-1 the
+sign-off command's layout and timing checks on them, and tile-eco1-signoff-1 a
+whole run of the ECO tile with ``--record``. The release run is
+tile-eco1-signoff-2 and top-eco1-signoff-1: one ``make signoff`` with the
+release bars from a clean clone of commit ``23d0949``, both ECO levels
+``SIGNOFF PASS``, with the hand-off of 1.1 (handoff-1.1) in the same clone.
+The rows of ``puw_tile-eco1`` and ``puw_top-eco1`` in ``signoff.csv`` come from
+tile-eco1-signoff-1 and from ``--record`` runs of the top's checks on the same
+layouts.

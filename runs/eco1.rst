@@ -21,14 +21,14 @@ Before editing, we read the paths into both stages on the 1.0 database
 (``make eco1-paths``, on the flow's OpenRCX extraction, functional mode). The
 register that the new logic feeds had this much slack:
 
-==============================  ===========  =========  =======================
+==============================  ============  ===========  =======================
 Endpoints                       1.0 setup SS  1.0 hold FF  Budget of the new logic
-==============================  ===========  =========  =======================
-``weight_q`` (stage 4)          +36.4        +54.4      a gate beside the clamp
-``out_data[13:0]`` (stage 5)    +39.6        +72.4      one 2:1 select
-``out_data[47:14]``             +202.6       +37.7      untouched
-``product_*_q`` (stage 3)       +18.0        +35.4      untouched
-==============================  ===========  =========  =======================
+==============================  ============  ===========  =======================
+``weight_q`` (stage 4)          +36.4         +54.4        a gate beside the clamp
+``out_data[13:0]`` (stage 5)    +39.6         +72.4        one 2:1 select
+``out_data[47:14]``             +202.6        +37.7        untouched
+``product_*_q`` (stage 3)       +18.0         +35.4        untouched
+==============================  ============  ===========  =======================
 
 The clamp's overflow term exists in the netlist only as a net that equals it
 where the weight is not negative. ``eco/eco1_find_nets.py`` finds such nets by
@@ -157,4 +157,49 @@ tile clock tree, bumps      passed, as for 1.0
 bad inputs                  the tile's 5 and the top's 2 each failed, as they must
 ==========================  ===========================================================
 
-The release run of both ECO levels is recorded below.
+Release run (tile-eco1-signoff-2, top-eco1-signoff-1)
+-----------------------------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 CHECK_THREADS=2``
+in a fresh clone of commit ``23d0949``, with ``build/`` linked to an empty
+folder, from 08:04 to 09:36 UTC, and ``make handoff`` and ``make handoff-selftest``
+followed in the same clone (handoff-1.1). It rebuilt release 1.0 from RTL to GDS
+first: the final DEFs came out with 1.0's MD5 sums (``510f857a…`` for the
+tile, ``41e25cda…`` for the top; ``eco1-check-base`` passed). The ECO tile's
+edit then reproduced this record's database byte for byte (MD5 ``1802e3d0…``
+after the edit, ``d36feda7…`` for the final DEF).
+
+::
+
+    SIGNOFF PASS puw_tile-eco1: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS puw_top-eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    all parts passed
+
+The lock check is not applicable in a clone, where the specification's lock is
+not beside it; in the working checkout ``signoff lock`` gave LOCK PASS. The
+record check passed at both levels against the rows that the ``--record`` runs
+above wrote. Every own check passed in the same run, with the figures given
+above.
+
+The top read setup +13.5 ps at SS and hold +15.0 ps at FF in functional mode,
++255.7 ps and +13.1 ps in shift mode, as 1.0 did; its frozen check found no
+cell added, moved or resized and no net routed again. The workload draws
+228.08 mW (1.0: 227.86 mW), of which the twelve tiles 215.35 mW, and the static
+drop is 1.78% (12.4 mV). Mutants: 90% at the tile (control 95%) and 96.7% at
+the top (control 95%), with 100% of lines and branches at both; the survivors
+are answered in Verification. All levels together hold 348,936 logic cells.
+``runs/eco1_release_excerpt.txt`` holds the runs' verdict lines.
+
+The hand-off of 1.1 (handoff-1.1) read both modes' SDC back at SS and FF with
+3,007 of 3,007 registers clocked, setup and hold as for 1.0 (functional slow
++17.9 and +37.5 ps, fast +231.0 and +15.0 ps; shift slow +255.7 and +35.5 ps,
+fast +543.3 and +13.1 ps). ``make handoff-compare`` found the top LEF and pin
+table equal to 1.0's, and ``make handoff-selftest`` failed on all five bad
+inputs, as it must.
+
+What was not run
+----------------
+
+The typical-corner read-back of the hand-off SDC, as for 1.0. A repair round
+of the routed ECO stage on the ECO tile was not needed and not tried; the stage
+fails rather than repair the ECO tile, because its repair replaces all fill.
