@@ -197,9 +197,20 @@ fast +543.3 and +13.1 ps). ``make handoff-compare`` found the top LEF and pin
 table equal to 1.0's, and ``make handoff-selftest`` failed on all five bad
 inputs, as it must.
 
-What was not run
-----------------
+What was not run, and weaknesses
+--------------------------------
 
 The typical-corner read-back of the hand-off SDC, as for 1.0. A repair round
 of the routed ECO stage on the ECO tile was not needed and not tried; the stage
 fails rather than repair the ECO tile, because its repair replaces all fill.
+
+The tile's setup margin at SS fell from +18.5 ps to +7.5 ps, all of it on the
+output select, and is now the block's smallest. The top's DEF differs from its
+start only by the comment line above, which its database, GDS and netlist do
+not carry. Sign-off draws its mutants afresh in each run; in this one the
+tile's survivor 9 (the root clock gate's test enable inverted) passes every
+run when repeated and counts as caught only because it ran past the time
+limit, and a clock gate held open changes power alone, which the block's idle
+power check cannot see against its 15% bar for a single gate (Verification,
+ECO 1). The bench still has no case of a refusal behind an unanswered access,
+of the counters' wrap, or of a counter read in the cycle of an event.
