@@ -312,6 +312,11 @@ Top (eco1-function-top):
   registered "lane has an event" term inverted, in tile 3 alone. Now caught
   by the gaps run (single-slot regions on every tile; below).
 
+The release run of 1.1 (tile-eco1-signoff-2, top-eco1-signoff-1) drew its
+mutants afresh and left the same survivors: 4, 9, 14 and control 109 at the
+tile (90%, control 95%), 10 and control 90 at the top (96.7%, control 95%).
+There 9 was counted as a survivor.
+
 The three survivors of 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -207,10 +207,11 @@ fails rather than repair the ECO tile, because its repair replaces all fill.
 The tile's setup margin at SS fell from +18.5 ps to +7.5 ps, all of it on the
 output select, and is now the block's smallest. The top's DEF differs from its
 start only by the comment line above, which its database, GDS and netlist do
-not carry. Sign-off draws its mutants afresh in each run; in this one the
-tile's survivor 9 (the root clock gate's test enable inverted) passes every
-run when repeated and counts as caught only because it ran past the time
-limit, and a clock gate held open changes power alone, which the block's idle
-power check cannot see against its 15% bar for a single gate (Verification,
-ECO 1). The bench still has no case of a refusal behind an unanswered access,
+not carry. Sign-off draws its mutants afresh in each run. In the release run
+the tile's survivors were 4, 9 and 14 and control survivor 109, and the top's
+10 and control survivor 90, each answered in Verification. In
+eco1-function-tile the root clock gate's test enable inverted (9) counted as
+caught only because the run ran past the time limit. A clock gate held open
+changes power alone, which the block's idle power check cannot see against
+its 15% bar for a single gate (Verification, ECO 1). The bench still has no case of a refusal behind an unanswered access,
 of the counters' wrap, or of a counter read in the cycle of an event.
