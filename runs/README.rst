@@ -52,6 +52,10 @@ tile-eco1-signoff-1  tile   sign-off     +7.5      0       +8.1    n/a       0  
 tile-eco1-signoff-2  tile   sign-off     +7.5      0       +8.1    n/a       0    4,825         eco1.rst
 top-eco1-signoff-1   top    sign-off     +13.5     0       +13.1   n/a       0    2,743         eco1.rst
 handoff-1.1          top    hand-off     +17.9     n/a     +13.1   n/a       n/a  n/a           eco1.rst
+tile-eco1-signoff-3  tile   sign-off     +7.5      0       +8.1    n/a       0    4,825         eco1.rst
+top-eco1-signoff-2   top    sign-off     +13.5     0       +13.1   n/a       0    2,743         eco1.rst
+handoff-1.1-2        top    hand-off     +17.9     n/a     +13.1   n/a       n/a  n/a           eco1.rst
+ci-1.1               both   CI           n/a       n/a     n/a     n/a       n/a  n/a           eco1.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -74,3 +78,7 @@ release bars from a clean clone of commit ``23d0949``, both ECO levels
 The rows of ``puw_tile-eco1`` and ``puw_top-eco1`` in ``signoff.csv`` come from
 tile-eco1-signoff-1 and from ``--record`` runs of the top's checks on the same
 layouts.
+tile-eco1-signoff-3 and top-eco1-signoff-2 repeat the release run on a
+replacement machine, from a clean clone of commit ``db5f652``, with the same
+verdicts, final DEFs and figures, and its hand-off (handoff-1.1-2); ci-1.1 is
+``.ci/run`` on the same commit.

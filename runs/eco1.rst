@@ -197,6 +197,23 @@ fast +543.3 and +13.1 ps). ``make handoff-compare`` found the top LEF and pin
 table equal to 1.0's, and ``make handoff-selftest`` failed on all five bad
 inputs, as it must.
 
+Repeat on a replacement machine (tile-eco1-signoff-3, top-eco1-signoff-2)
+--------------------------------------------------------------------------
+
+The machine of the release run was replaced, and nothing it had built
+survived. The same ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7
+CHECK_THREADS=2`` ran again in a fresh clone of commit ``db5f652``, the last
+commit of this record, with ``build/`` linked to an empty folder, from 10:47 to
+11:31 UTC on 23 December. ``make handoff`` and ``make handoff-selftest``
+followed in the same clone (handoff-1.1-2). Every part passed, with both
+verdicts as above (28 and 30 passed). The final DEFs were the same as before:
+1.0's tile ``510f857a…`` and top ``41e25cda…``, and the ECO tile
+``d36feda7…``. Every figure above came out the same: setup, hold, power,
+mutants and their survivors, the own checks, the hand-off read-back and its
+comparison with 1.0. ``.ci/run`` passed on the same commit in another fresh
+clone with an empty ``HOME`` (ci-1.1, 13 min 34 s). The excerpt is
+``runs/eco1_repeat_excerpt.txt``.
+
 What was not run, and weaknesses
 --------------------------------
 

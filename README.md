@@ -36,6 +36,9 @@ scale.
   (tile-eco1-signoff-2) and `SIGNOFF PASS puw_top-eco1` (top-eco1-signoff-1),
   and every own check passed. The same run rebuilt release 1.0 first and
   reproduced its final DEFs. Later commits change only documents and records.
+  The same run on a replacement machine, from a clean clone of commit
+  `db5f652`, gave the same verdicts, DEFs and figures (tile-eco1-signoff-3,
+  top-eco1-signoff-2), and `.ci/run` passed on that commit (ci-1.1).
 - **Release 1.0** was signed off from one `make signoff` in a clean clone of
   commit `bd4d0bc`: `SIGNOFF PASS puw_tile` (tile-signoff-8) and
   `SIGNOFF PASS puw_top` (top-signoff-4), with every own check passed
