@@ -135,9 +135,8 @@ eco1-tile: eco1-final-tile eco1-views-tile
 
 # Top with the ECO tile
 # The top keeps 1.0's netlist, placement, tree and wires, so its final database, DEF,
-# netlist and parasitics are 1.0's. Only the GDS is merged again, with the ECO tile's. The
-# DEF gains a first comment line that names the tile inside it: the frozen check refuses a
-# final DEF whose bytes equal its start's, and with the line it compares the two layouts.
+# netlist and parasitics are 1.0's, byte for byte. Only the GDS is merged again, with the
+# ECO tile's. The frozen check starts from 1.0's final database, so it compares two files.
 ECO1_TOP := $(ECO1)/top
 ECO1_TOP_RESULTS := $(ECO1_TOP)/orfs/results/asap7/puw_top/base
 ECO1_TOP_LOGS := $(ECO1_TOP)/orfs/logs/asap7/puw_top/base
@@ -154,11 +153,16 @@ $(ECO1_TOP)/final/puw_top.gds: $(ECO1_TOP)/final.stamp
 	grep -q "puw_tile" $(ECO1_TOP_LOGS)/6_1_merge.log && ! grep -q "LEF Cell 'puw_tile' ignored" $(ECO1_TOP_LOGS)/6_1_merge.log \
 	  || { echo "$(ECO1_TOP_LOGS)/6_1_merge.log: the tile's GDS is not merged"; exit 1; }
 	rm -rf $(@D) $(ECO1_TOP)/eco && mkdir -p $(@D) $(ECO1_TOP)/eco
-	cp $(addprefix $(TOP)/final/puw_top.,v odb spef sdc) $(@D)/
-	{ echo "# puw_top of release 1.0 with the tile of ECO 1 in each instance ($(ECO1_TILE_VIEWS))"; \
-	  cat $(TOP)/final/puw_top.def; } > $(@D)/puw_top.def
+	cp $(addprefix $(TOP)/final/puw_top.,def v odb spef sdc) $(@D)/
 	cp $(TOP)/eco/puw_top.spef $(ECO1_TOP)/eco/
 	cp $(ECO1_TOP_RESULTS)/6_final.gds $@
+
+# The frozen check's start: the released top's database, written from its final DEF in the
+# schema of sign-off's OpenROAD, which can't read the router's newer one.
+$(ECO1_TOP)/start/puw_top.odb: $(TOP)/final/puw_top.gds flow/top/start_db.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	START_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/puw_tile.lef" START_DEF=$(TOP)/final/puw_top.def START_DB=$@ \
+	  openroad -no_init -exit flow/top/start_db.tcl > $(@D)/start_db.log 2>&1 || { tail -20 $(@D)/start_db.log; exit 1; }
 
 # Top timing at each corner with the ECO tile's views, one corner a session
 ECO1_TOP_TIMING_SETTINGS = TIMING_DB=$(ECO1_TOP)/final/puw_top.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(ECO1_TOP)/eco/puw_top.spef \
@@ -187,7 +191,7 @@ $(ECO1_TOP_VIEW_OUTPUTS) &: $(ECO1_TOP)/final/puw_top.gds flow/top/views.tcl
 	@grep -h -E 'Top view' $(ECO1_TOP_VIEWS)/*.log
 
 .PHONY: eco1-final-top eco1-timing-top eco1-views-top eco1-top
-eco1-final-top: $(ECO1_TOP)/final/puw_top.gds
+eco1-final-top: $(ECO1_TOP)/final/puw_top.gds $(ECO1_TOP)/start/puw_top.odb
 eco1-timing-top: $(ECO1_TOP)/final/timing.done
 eco1-views-top: $(ECO1_TOP_VIEW_OUTPUTS)
 eco1-top: eco1-final-top eco1-views-top

@@ -97,9 +97,11 @@ modes = ["func"]
 reason = "the compute half holds the answer from its acknowledge toggle until the next request; the ring half takes it when the synchronized acknowledge changes"
 
 # The top keeps its released layout: the database that the 1.0 sign-off judged, after the
-# routed ECO stage's repair rounds. Only the tile inside each instance changes.
+# routed ECO stage's repair rounds. Only the tile inside each instance changes, so the final
+# DEF is 1.0's byte for byte (MD5 41e25cda4cea489784b6a8183737fc74). The start is that
+# database, written from 1.0's final DEF in the schema that sign-off reads.
 [frozen]
-start = "build/top/final/puw_top.def"
+start = "build/eco1/top/start/puw_top.odb"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "ECO 1 changes the tile alone"
 
