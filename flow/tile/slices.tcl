@@ -6,7 +6,8 @@
 # freely. In the grid, charged operands flow north and neutrals and sums flow east: a
 # generate index of the grid gives the slice's column (the last index) and row (the one
 # before); grid registers outside the generate loops stay free. Inside a slice the
-# registers follow in word and bit order, bit 0 of each word to the west.
+# registers follow in word and bit order, bit 0 of each word to the west. Clock gates stay
+# free too, so that placement and the tree builder can put each beside its registers.
 
 global slice_rows slice_used site_width sites dbu
 set block [ord::get_db_block]
@@ -33,9 +34,10 @@ set others 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   set name [string map {\\ ""} [$inst getName]]
-  if {[string match "$::env(SLICE_GRID)*" $name] && [llength [slice_key $name $::env(SLICE_GRID)]]} {
+  set gate [string match ICG* [[$inst getMaster] getName]]
+  if {!$gate && [string match "$::env(SLICE_GRID)*" $name] && [llength [slice_key $name $::env(SLICE_GRID)]]} {
     dict lappend grid [slice_key $name $::env(SLICE_GRID)] $inst
-  } elseif {[string match "$::env(SLICE_WEIGHT)*" $name]} {
+  } elseif {!$gate && [string match "$::env(SLICE_WEIGHT)*" $name]} {
     lappend weight $inst
   } else {
     incr others
