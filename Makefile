@@ -545,3 +545,5 @@ include tools/checks.mk
 include tools/handoff.mk
 include eco/eco1.mk
 include eco/eco1_checks.mk
+include eco/r12.mk
+include tools/r12_equivalence.mk
