@@ -36,7 +36,7 @@ synth-tile: $(TILE)/synth/puw_tile.v
 
 # Tile floorplan and placement
 $(TILE)/place.stamp: $(TILE)/synth/puw_tile.v FORCE
-	$(call stamp,$< $(TILE_PLACE_FLOW) $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES),$(call tile_settings,Clock tree))
+	$(call stamp,$< $(TILE_PLACE_FLOW) $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES) $(TILE_KEEP_DEF),$(call tile_settings,Clock tree))
 
 $(TILE)/place/puw_tile.def: $(TILE)/place.stamp
 	$(call layout,flow/tile/config.mk,$(TILE)/orfs,$(TILE)/synth/puw_tile.v,$(TILE_SDC),place,puw_tile)
@@ -443,30 +443,32 @@ check-bumps-top: $(TOP)/final/puw_top.gds
 	$(PYTHON) scripts/bump_sources.py --def $(TOP)/final/puw_top.def --toml signoff/puw_top.toml --check
 
 # Project targets
-# test is what CI runs: the model, sign-off's function checks on both levels of 1.0 and of
-# the ECO, the tile's flow through placement with its floorplan checks and equivalence, and
+# test is what CI runs: the model, sign-off's function checks on both levels of 1.0, of the
+# ECO and of 1.2, the tile's flow through placement with its floorplan checks and equivalence, and
 # the early constraint checks of both levels. signoff rebuilds both levels to GDS and runs the
 # sign-off command and our own checks on each level of the release, and fails at the end if
 # any of them failed.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: test signoff signoff-1.0 function-top function-tile early-tile early-top signoff-tile signoff-top \
+.PHONY: test signoff signoff-1.0 signoff-1.1 function-top function-tile early-tile early-top signoff-tile signoff-top \
   checks-final-tile checks-top
 
 # Release
-# RELEASE picks the levels that signoff and handoff judge: 1.1 is ECO 1 on the released
-# layouts, whose build folder holds them as build/ holds 1.0's, and 1.0 the release as
-# signed off.
-RELEASE ?= 1.1
+# RELEASE picks the levels that signoff and handoff judge: 1.2 has the unit clock gates and
+# is laid out again, 1.1 is ECO 1 on the released layouts, and 1.0 the release as signed
+# off. Each later release's build folder holds its levels as build/ holds 1.0's.
+RELEASE ?= 1.2
 RELEASE_BUILD_1.0 := $(BUILD)
 RELEASE_BUILD_1.1 := $(BUILD)/eco1
+RELEASE_BUILD_1.2 := $(BUILD)/r12
 RELEASE_BUILD := $(RELEASE_BUILD_$(RELEASE))
 ifeq ($(RELEASE_BUILD),)
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
-test: model-test function-top function-tile function-eco1-tile function-eco1-top ci-tile early-tile early-top
+test: model-test function-top function-tile function-eco1-tile function-eco1-top function-r12-tile function-r12-top \
+  ci-tile early-tile early-top
 
 function-top:
 	$(SIGNOFF) run signoff/puw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_top
@@ -522,6 +524,12 @@ SIGNOFF_TILE_FLOW_1.1 := $(SIGNOFF_TILE_FLOW_1.0) eco1-synth eco1-tile eco1-path
 SIGNOFF_TILE_JUDGES_1.1 := run-signoff-eco1-tile run-checks-eco1-tile
 SIGNOFF_TOP_FLOW_1.1 := views-top final-top eco1-check-base eco1-top check-bumps-eco1-top
 SIGNOFF_TOP_JUDGES_1.1 := run-signoff-eco1-top run-checks-eco1-top
+# Release 1.2 rebuilds 1.0 and 1.1 in the same flows, checks their final DEFs against the
+# released ones, and judges 1.2 with its equivalence to 1.1 among the tile's own checks.
+SIGNOFF_TILE_FLOW_1.2 := $(SIGNOFF_TILE_FLOW_1.1) r12-tile
+SIGNOFF_TILE_JUDGES_1.2 := run-signoff-r12-tile run-checks-r12-tile r12-equivalence-all
+SIGNOFF_TOP_FLOW_1.2 := $(SIGNOFF_TOP_FLOW_1.1) r12-check-earlier r12-top check-bumps-r12-top
+SIGNOFF_TOP_JUDGES_1.2 := run-signoff-r12-top run-checks-r12-top
 
 PARTS := $(BUILD)/parts
 part = { $(MAKE) --no-print-directory $(1) > $(PARTS)/$(1).log 2>&1 && echo "passed $(1)" || echo "FAILED $(1)"; } | tee -a $(PARTS)/result.txt
@@ -538,6 +546,9 @@ signoff:
 
 signoff-1.0:
 	$(MAKE) --no-print-directory signoff RELEASE=1.0
+
+signoff-1.1:
+	$(MAKE) --no-print-directory signoff RELEASE=1.1
 
 # Bench, model and own checks
 include tools/sim.mk

@@ -29,10 +29,10 @@ r12-src: $(R12_SRC)/applied
 # its own, on 1.1's floorplan, pins and power grid, with the 1.2 tile's views.
 R12_SOURCES = $(addprefix $(R12_SRC)/,$(sort $(wildcard rtl/*.sv)))
 R12_SETTINGS = BUILD=$(R12) TILE_SOURCES="$(R12_SOURCES)" TOP_SOURCES="$(R12_SOURCES)" \
-  CHECK_SOURCE=$(R12_SRC) BUMP_TOML=signoff/puw_top_r12.toml
+  CHECK_SOURCE=$(R12_SRC) BUMP_TOML=signoff/puw_top_r12.toml TILE_KEEP_DEF=$(CURDIR)/$(TILE)/final/puw_tile.def
 .PHONY: r12-tile r12-top r12-check-earlier function-r12-tile function-r12-top run-signoff-r12-tile run-signoff-r12-top run-checks-r12-tile run-checks-r12-top check-bumps-r12-top
 
-r12-tile: $(R12_SRC)/applied
+r12-tile: $(R12_SRC)/applied $(TILE)/final/puw_tile.def
 	$(MAKE) --no-print-directory final-tile views-tile $(R12_SETTINGS)
 
 r12-top: $(R12_SRC)/applied
@@ -75,3 +75,8 @@ check-bumps-r12-top:
 # Any other target of the project on 1.2's sources and layouts, such as make r12-check-scan-tile
 r12-%: $(R12_SRC)/applied
 	$(MAKE) --no-print-directory $* $(R12_SETTINGS) TILE_CHECK_NETLIST=$(R12)/tile/final/puw_tile.v
+
+# The equivalence with 1.1 and its self-test, in one target for the release run
+.PHONY: r12-equivalence-all
+r12-equivalence-all:
+	$(MAKE) --no-print-directory -k r12-equivalence r12-equivalence-selftest

@@ -19,6 +19,8 @@ export TILE_UTILIZATION = 58
 # Cell area from the netlist with scan to the routed tile: 4,612 to 4,854 um2 in tile-route-1.
 export TILE_AREA_GROWTH = 1.05
 export TILE_ASPECT_RATIO = 6.2
+# A later release keeps the die and pins of the released tile, whose final DEF this names.
+export TILE_KEEP_DEF ?=
 export PRE_FLOORPLAN_TCL = $(PUW_ROOT)/flow/tile/outline.tcl
 export FOOTPRINT_TCL = $(PUW_ROOT)/flow/tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(PUW_ROOT)/flow/tile/scan_swap.tcl

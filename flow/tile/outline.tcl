@@ -40,6 +40,24 @@ set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# Kept outline
+# A later release keeps the released tile's die, whatever its own cells would size, and
+# the core inside it at the same margins.
+if {$::env(TILE_KEEP_DEF) ne ""} {
+  set file [open $::env(TILE_KEEP_DEF)]
+  set text [read $file]
+  close $file
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] ||
+      ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height]} {
+    utl::error FLW 913 "Kept outline: no units or die area in $::env(TILE_KEEP_DEF)"
+  }
+  set die_width [expr {double($width) / $units}]
+  set die_height [expr {double($height) / $units}]
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  utl::report [format "Kept outline: die of %s, %.1f um2 of cells with scan and growth" $::env(TILE_KEEP_DEF) $cell_area]
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
