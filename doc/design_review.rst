@@ -277,3 +277,81 @@ has since passed on the ECO layouts in the release run of 1.1
        database first, the new logic's budget is stated from them, and the
        logic is kept out of stage 3.
      - the run record of ECO 1, with these paths before and after
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds unit clock gates below each tile's root gate and in the
+calibration bus stages of the top, to cut the workload power at the same
+clock, function, outline and pins (Specification, Clocks, clock gating and
+scan). The first row is the case that started the release. The review of
+its plan then found five cases in which that plan would fail. Where the 1.2
+sign-off runs are still to give the figures, the last column names their
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Failing case
+     - Fix
+     - Covered by
+   * - The plan put unit clock gates below each tile's root gate, but 1.0 and
+       1.1 were built with the root gate alone. While a tile has work, all
+       6,240 of its registers are clocked on every edge although on average
+       they hold on 88% of them, and the tile draws 17.95 mW in the workload
+       window (Release 1.2 power, Registers that hold their value).
+     - Release 1.2 adds 78 unit gates over 3,202 of the tile's registers and
+       6 gates over the 294 request registers of the top's calibration bus
+       stages.
+     - power goals in puw_tile-r12 and puw_top-r12
+   * - The plan gated the pipeline stages by their valid. The stages of the
+       grid, the weight unit, the collector and the bus answers load a zero
+       on an empty slot in every cycle instead of holding, so a gate opened
+       by the valid would leave a stale value in them (``pt_s1_q``,
+       ``out_data``).
+     - Gates go only on registers that hold through a load enable in 1.1.
+       Every register that loads in every cycle keeps its clock.
+     - equivalence of 1.2 with 1.1 register by register (r12-eq-1, and
+       r12-eq-3 for the top as committed), the locked 1.1 bench on the 1.2
+       RTL (r12-fn-1)
+   * - An enable formed from the load term alone leaves out the synchronous
+       reset and the store's clear of the slots below a region's first slot.
+       A gated register sees the reset only on an edge that its gate lets
+       through, so the calibration would keep its old slopes after a compute
+       reset, and a region whose first valid slot is 5 would show the
+       previous region's neutrals 0 to 4.
+     - Each gate's enable is the registers' whole 1.1 load condition, the
+       reset and the first slot's clear included.
+     - equivalence of 1.2 with 1.1 (r12-eq-1, r12-eq-3), seen to fail on
+       a variant whose ``annulus_min`` gate leaves out the reset, and the
+       ``gaps`` and ``compute_reset`` runs (r12-fn-1)
+   * - Editing ``rtl/`` in place would change the 1.0 rebuild and stop
+       ECO 1's patch from applying. The 1.1 top's DEF also carried one
+       comment line more than 1.0's, so a release record could not check it
+       against 1.0's by its MD5 sum.
+     - Release 1.2 is a patch applied after ECO 1's to a copy of the
+       sources, with its own build folder and ``RELEASE=1.2``. The 1.1 top's
+       final DEF is now 1.0's byte for byte (MD5
+       ``41e25cda4cea489784b6a8183737fc74``), and its frozen check starts
+       from 1.0's final database written in the schema that sign-off reads
+       (top-eco1-frozen-2: frozen 6 of 6, every figure zero).
+     - ``make r12-check-earlier`` in the release run, which compares the 1.0
+       and 1.1 DEFs rebuilt from the 1.2 release commit with the released
+       sums
+   * - The plan asked for a 15% cut at both levels. With the tiles at 15%
+       below 1.1, the block's goal would leave the top's own cells 10.9 mW
+       against 12.73 mW in 1.1, and the top has too few registers that hold
+       between loads to give that (the bus requests are estimated at
+       0.55 mW, Release 1.2 power, Estimated saving).
+     - The block's goal is twelve tiles at their goal of 15.25 mW plus the
+       top's own 12.73 mW, 195.8 mW in all, so the top's own cells must not
+       draw more than in 1.1.
+     - power goals in puw_tile-r12 and puw_top-r12
+   * - A release run cannot pass while power rows of the sign-off record
+       are pending, and the plan said nothing of a power goal that stays
+       missed.
+     - If a power goal is still missed after three attempts,
+       ``make signoff`` ends with SIGNOFF OPEN, and the README states that
+       1.2 is not signed off on power.
+     - the release run of 1.2 and the README

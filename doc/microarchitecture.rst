@@ -65,6 +65,68 @@ result has left its output register. Slots before the first valid one are
 empty, and the tile clears its load bank's valid bits when it stores the
 first slot of a region.
 
+Unit clock gates
+----------------
+
+From release 1.2 the registers that hold a value between loads sit behind
+unit gates below the root gate (Specification, Clocks, clock gating and
+scan). Each gate is a ``puw_clock_gate`` in the unit that it serves, with
+``scan_en`` as its test enable. Its enable is the registers' load
+condition of 1.1, ORed with the unit's reset (``!rst_n``) wherever the
+registers have one. The gated registers keep their 1.1 reset and next value,
+with the hold taken out.
+
+=======================  ======================================  =========  ================================================
+Unit                     Gate                                    Registers  Enable besides the reset
+=======================  ======================================  =========  ================================================
+``puw_store``            ``g_bank[b].u_valid_gate``              24 a bank  ``write_enable`` for bank b
+``puw_store``            ``g_bank[b].g_slot[s].u_data_gate``     82 a slot  ``write_enable`` for bank b and ``write_slot`` s
+``puw_tile_cal``         ``u_annulus_min_gate``,                 15 each    a write request whose address hits the register
+                         ``u_annulus_max_gate``
+``puw_tile_cal``         ``g_group[g].g_eta[f].u_eta_gate``      12 each    a write request to field f (0 to 3) of group g
+``puw_tile_cal``         ``g_group[g].g_slope[k].u_slope_gate``  32 each    a write request to field 4 + k of group g
+``puw_tile_cal``         ``u_start_gate``, ``u_stray_gate``      16 each    ``error_start``, either bit of ``error_stray``
+``puw_pe``               ``u_east_gate``                         28         ``close_q``
+``puw_pe``, column 0     ``g_neutral_gate.u_neutral_gate``       21         ``neu_load``
+``puw_cal_stage`` (top)  ``u_request_gate``                      49         ``load`` alone, since the word has no reset
+=======================  ======================================  =========  ================================================
+
+Store
+  The valid bits of a bank's twelve slots share one gate, opened by any
+  write to the bank, because a gate a slot would cover only two flops. Under
+  it the write sets the written slot's valid bits and, on a region's first
+  slot (``write_first``), clears those of the slots below it, as in 1.1. So
+  the clear goes through although the cleared slots are not written. Each
+  slot's neutral and charged words (48 and 34 bits) have a gate of their own.
+  That makes 13 gates a bank.
+
+Calibration
+  Every register of the map has its own gate: the two annulus bounds, and in
+  each of the four groups the center eta, the three bin edges and the four
+  slope sets. The enable decodes the request register (``request_q`` and
+  ``write_q`` with the address) and leaves out the access's failed term,
+  because a write that hits a register never fails. The two error counters
+  had no enable in 1.1 and added zero in a cycle without an event, so their
+  gates open on an event to count. The request and answer registers keep the
+  clock. That makes 36 gates.
+
+Grid
+  Every element gates its east sum, which changes only in the cycle after a
+  batch's last term (``close_q``), when the accumulator and the west partial
+  sum are added. Only column 0 loads its neutral operand on the schedule
+  (``neu_load``, high when the row's batch index is 0). The other columns
+  take the operand from the west in every cycle and keep the clock, so the
+  parameter ``NEUTRAL_GATE`` of ``puw_pe`` is set by ``puw_grid`` for
+  column 0 alone. That makes 4C + 4 gates, 16 at C = 3.
+
+Calibration bus
+  Each of the six stages gates its request word (tile, write flag, address
+  and write data). Stage 0 takes every request, and a later stage only one
+  for a tile of its pair or east of it. The word has no reset in 1.1, so the
+  gate opens on ``load`` alone. The stage's valid, wake and answer registers
+  keep the clock, and ``scan_en`` reaches the stages through a new input of
+  ``puw_cal_bus``.
+
 Reset tree
 ----------
 

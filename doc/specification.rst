@@ -145,6 +145,51 @@ framed every 12 cycles. The wake paths only get the period less the tile's
 insertion delay, so the wake registers sit at the tile's clock pin and the
 tile's tree is kept short. ``ring_clk`` stays inside the west block.
 
+From release 1.2, unit clock gates below the root gate stop the registers
+that hold a value between loads while the tile works. In 1.1 a working tile
+clocked all of its 6,240 registers on every edge, and most of them only held
+(Release 1.2 power, Registers that hold their value). A unit gate mostly
+takes the place of a hold multiplexer, and its enable is the registers'
+whole load condition of 1.1, the synchronous reset included. A gated
+register sees the reset only on an edge that its gate lets through, and the
+root gate is open through every reset, so every register still clears. The
+store's valid bits likewise open on the clear that a region's first slot
+makes of the slots below it. Every unit gate is the kit's integrated clock
+gate in ``puw_clock_gate``, with ``scan_en`` as its test enable, so shift
+mode clocks every register as before.
+
+Registers that load in every cycle keep the clock. These are the input
+register, the grid's other operand registers, its pipeline stages and
+accumulators, the weight unit, the output register and the request and
+answer registers of the calibration unit. Most of them load a zero on an
+empty slot rather than holding, so a gate opened by the valid would leave a
+stale value in them, and a gate open on every cycle would save nothing. The
+control's 28 registers, which draw 0.05 mW, are left as they were. At the
+top only the calibration bus stages' request words are new. The collectors
+load in every cycle, the strips' data words have been gated by their valid
+since 1.0, and the ring node and the bridge, 0.09 mW together, are left as
+they were.
+
+========================================  ==========  =====  ==========================================
+Gated group (C = 3)                       Registers   Gates  Enable besides the reset
+========================================  ==========  =====  ==========================================
+store, neutral and charged words          1,968       24     a write of that slot of that bank
+store, valid bits                         48          2      any write to that bank
+calibration, annulus bounds               30          2      a write to that register
+calibration, center eta and bin edges     192         16     a write to that field of that group
+calibration, slope sets                   512         16     a write to that field of that group
+error counters                            32          2      an ignored start, a stray of either kind
+grid, east sums                           336         12     the element's batch close (``close_q``)
+grid, column-0 neutral operands           84          4      the row's neutral load
+tile                                      3,202       78
+top, calibration bus request words        294         6      a request the stage takes (no reset)
+========================================  ==========  =====  ==========================================
+
+The request words of the bus stages have no reset in 1.1, so their gates
+open on a load alone. The power goals of 1.2 are 15.25 mW for the tile and
+195.8 mW for the block, which is twelve tiles at their goal plus the top's
+own 12.73 mW of 1.1, at the same clock, outline and pins.
+
 Full scan uses mux-D scan flops, swapped in after the floorplan and stitched
 by location after a first global placement. Chains never mix clocks. Each tile
 has four chains, the top three compute chains and one ring chain, 52 in all.

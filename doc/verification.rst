@@ -14,10 +14,12 @@ would and the ring as its master would. It checks ``out_start``,
 strobe at ``ring_out``. The tile is tested where it stands, in all twelve
 copies.
 
-This page describes release 1.0 and, in its own section, ECO 1 (a full
-weight of 256). ECO 1 leaves ``rtl/``, ``tb/``, ``model/`` and ``tests/``
-as released; its changes are the patches in ``eco/``, which ``make eco1-src``
-applies to a copy in ``build/eco1/src/``.
+This page describes release 1.0 and, each in its own section, ECO 1 (a full
+weight of 256) and release 1.2 (unit clock gates). ECO 1 leaves ``rtl/``,
+``tb/``, ``model/`` and ``tests/`` as released; its changes are the patches
+in ``eco/``, which ``make eco1-src`` applies to a copy in
+``build/eco1/src/``. Release 1.2 adds ``eco/r12_rtl.patch`` after them, which
+``make r12-src`` applies to a copy in ``build/r12/src/``.
 
 Runs
 ----
@@ -374,6 +376,113 @@ then by hand:
   clock through those cycles, so even the clock is the same, and no own
   check can see these forms either. Holding the stage's answer valid itself
   high is caught at once (ring and workload runs, by hand).
+
+Release 1.2: unit clock gates
+-----------------------------
+
+Release 1.2 changes the RTL alone. It adds 78 unit clock gates over 3,202 of
+the tile's 6,240 registers and 6 over the 294 request registers of the top's
+calibration bus stages (Specification, Clocks, clock gating and scan). The
+function, the ports and their timing are 1.1's, so the bench, the model and
+the test data stay those of 1.1, and 1.2 brings no patch of them. Two checks
+show that the gates change nothing a port can see: the locked 1.1 bench on
+the 1.2 RTL, and a proof register by register that the 1.2 netlist computes
+what the 1.1 netlist does.
+
+Function runs
+~~~~~~~~~~~~~
+
+The bench sees a gate only through a value that it holds wrongly. A store
+valid bit kept from an earlier region shows in the gaps run's regions with a
+single valid slot, and a calibration register that misses a reset shows in
+the idle reset run, which writes two registers of tile 3 and reads them back
+as zero after a reset.
+
+=========  ================================================  ================================================
+Run        Configuration and checks                          Result
+=========  ================================================  ================================================
+r12-fn-1   ``signoff/puw_tile_r12.toml``, design and bench   design 14 of 14, bench 15 of 15 (12 runs),
+                                                             36.9 s of simulation
+r12-fn-1   ``signoff/puw_top_r12.toml``, design and bench    design 14 of 14, bench 16 of 16 (12 runs),
+                                                             28.2 s of simulation
+=========  ================================================  ================================================
+
+Both levels show 1.1's figures, a region interval of 12 cycles and a latency
+of 32 cycles. The lock check was not part of these runs. Coverage, mutants and
+the gate-level bench of 1.2 come from its sign-off runs, puw_tile-r12 and
+puw_top-r12.
+
+Equivalence with 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The equivalence checker cannot take word-level RTL as the candidate, so
+``make r12-equivalence`` links the 1.2 RTL to 1.1's through a netlist
+synthesized from each. At each level it proves three things:
+
+- the 1.1 netlist implements the 1.1 RTL;
+- the 1.2 netlist computes what the 1.1 netlist does, with every register
+  paired with its namesake and every new gate taken as the enable of the
+  registers that it clocks;
+- the 1.2 netlist implements the 1.2 RTL.
+
+The paired proof is the one that sees the gates. It fails if a gated
+register takes, keeps or clears a different value in any cycle, so an
+enable that leaves out the reset, a load or the first slot's clear would
+fail it. ``make r12-equivalence-selftest`` makes a copy of the 1.2 sources in
+which the gate of ``annulus_min`` leaves the reset out of its enable, and
+passes only if the paired proof fails on it.
+
+=============================================  ========================================  ==============================
+Proof                                          r12-eq-1                                  r12-eq-3
+=============================================  ========================================  ==============================
+tile, 1.1 RTL and 1.1 netlist                  equivalent, 90 points                     the same
+tile, 1.1 netlist and 1.2 netlist, paired      equivalent, 12,570 points, 6,241          the same
+                                               registers paired (the 6,240 and the
+                                               root gate), 78 gates taken as enables
+tile, 1.2 RTL and 1.2 netlist                  equivalent, 324 points                    the same
+top, 1.1 RTL and 1.1 netlist                   equivalent, 2,521 points                  the same
+top, 1.1 netlist and 1.2 netlist, paired       equivalent, 8,519 points, 3,019           the same, 6 gates taken as
+                                               registers paired (the 2,995 and the       enables
+                                               strips' 24 gates), 7 gates taken as
+                                               enables
+top, 1.2 RTL and 1.2 netlist                   equivalent, 2,542 points                  equivalent, 2,539 points
+self-test, bad ``annulus_min`` enable, paired  fails as it must (exit status 1), first   the same
+                                               difference at ``cal_rsp_rdata[10]``
+=============================================  ========================================  ==============================
+
+r12-eq-1 took 36 s for both levels. Its top proofs ran on an earlier form of
+the patch, which also gated the answer registers of the bridge's compute half
+(``u_bridge_compute.u_answer_gate``), and that is the seventh gate. The
+committed patch has no such gate. r12-eq-3 ran both targets again on the
+committed patch, into ``build/r12/equivalence``, in under a minute. Its tile sources
+and results are those of r12-eq-1, and its top's paired proof takes the six
+bus stage gates as enables.
+
+These were not checked by the proofs:
+
+- The top's two RTL proofs run with the checker's glitch rule off, because it
+  cannot apply the rule with free registers and two clocks, so pulses on
+  clocks and resets go unseen there. The paired proof keeps the rule.
+- The paired proof of the top assumes that the bridge's request address
+  (``u_bridge_ring.request_addr_q``) stands still while the compute half
+  reads it, as the toggle handshake holds it.
+- Each gate cell is modelled as the enable of its registers. Its latch, the
+  timing of its enable and the gated clock itself are not part of any proof.
+- ``scan_en`` is held at 0, so shift mode and the gates' test enable are not
+  compared.
+- Inside the top the tile is compared at its pins only. Its gates are proved
+  by the tile's own proofs.
+- The RTL proofs hold one way and from reset, without registers paired.
+- The self-test tries one bad enable, the reset left out. An enable without
+  the first slot's clear was not tried.
+
+Surviving mutants of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivors are listed from the 1.2 sign-off runs (puw_tile-r12,
+puw_top-r12), each with its test or its argument, as for ECO 1.
+
+The list is added here when puw_tile-r12 and puw_top-r12 have run.
 
 Known gaps
 ----------
