@@ -55,7 +55,8 @@ $(TILE)/check.stamp: $(TILE)/place/puw_tile.def FORCE
 $(TILE)/check/passed: $(TILE)/check.stamp
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/check_floorplan.py --def $(TILE)/place/puw_tile.def --config flow/tile/config.mk \
-	  --lef $(KIT_LEFS) --slices $(TILE)/place/slice_sites.tsv --chains 4 --slvt-share 28
+	  --lef $(KIT_LEFS) --slices $(TILE)/place/slice_sites.tsv --chains 4 --slvt-share 28 \
+	  $(if $(TILE_KEEP_DEF),--kept-die $(TILE_KEEP_DEF))
 	touch $@
 
 check-tile: $(TILE)/check/passed
@@ -68,6 +69,7 @@ check-routed-tile:
 	@test -s $(TILE)/final/puw_tile.def || { echo "floorplan puw_tile FAIL: no routed tile" | tee $(BUILD)/checks/floorplan_routed_tile.txt; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --def $(TILE)/final/puw_tile.def --config flow/tile/config.mk \
 	  --lef $(KIT_LEFS) --slices $(TILE)/place/slice_sites.tsv --chains 4 --slvt-share 28 \
+	  $(if $(TILE_KEEP_DEF),--kept-die $(TILE_KEEP_DEF)) \
 	  > $(BUILD)/checks/floorplan_routed_tile.txt; status=$$?; cat $(BUILD)/checks/floorplan_routed_tile.txt; exit $$status
 
 # Equivalence of the placed netlist with the RTL

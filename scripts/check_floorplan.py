@@ -174,6 +174,9 @@ def main():
     parser.add_argument("--slvt-share", type=float, default=28.0)
     parser.add_argument("--utilization-band", type=float, nargs=2, default=(-2.0, 8.0),
                         help="allowed points below and above the target utilization")
+    parser.add_argument("--kept-die",
+                        help="DEF of a released tile whose die this one keeps; the utilization is then "
+                             "a result, held only to the upper bound")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
@@ -199,8 +202,16 @@ def main():
     utilization = 100.0 * cell_area / core_area
     target = float(settings["TILE_UTILIZATION"])
     low, high = target + arguments.utilization_band[0], target + arguments.utilization_band[1]
-    checks.expect(low <= utilization <= high,
-                  f"utilization {utilization:.1f}% within {low:.0f} to {high:.0f}% (target {target:.0f}%)")
+    if arguments.kept_die:
+        kept = read_def(arguments.kept_die)
+        checks.expect(kept["die"] == design["die"] and kept["units"] == design["units"],
+                      f"die equal to the kept die of {arguments.kept_die}")
+        checks.expect(utilization <= high,
+                      f"utilization {utilization:.1f}% at most {high:.0f}% in the kept die "
+                      f"(sized at {target:.0f}% for the released cells)")
+    else:
+        checks.expect(low <= utilization <= high,
+                      f"utilization {utilization:.1f}% within {low:.0f} to {high:.0f}% (target {target:.0f}%)")
     aspect = float(settings["TILE_ASPECT_RATIO"])
     checks.expect(abs(height / width - aspect) / aspect < 0.1,
                   f"aspect ratio {height / width:.2f} within 10% of {aspect}")
