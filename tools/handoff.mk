@@ -178,7 +178,7 @@ handoff-selftest: $(HANDOFF)/puw_top.v $(HANDOFF)/puw_tile.v $(HANDOFF)/puw_top_
 	echo 'set_false_path -from [get_ports cand_missing]' >> $(HANDOFF_SELFTEST)/func.sdc
 	grep -v '^set_case_analysis 1 \[get_pins' $(HANDOFF)/puw_top_shift.sdc > $(HANDOFF_SELFTEST)/shift.sdc
 	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(HANDOFF_SELFTEST)/shift.sdc
-	sed '0,/+ PLACED ( \([0-9]*\) 42 ) N/s//+ PLACED ( \1 100000 ) N/' $(HANDOFF_TOP_FINAL)/puw_top.def > $(HANDOFF_SELFTEST)/pin_inside.def
+	sed -E '0,/\+ (PLACED|FIXED) \( ([0-9]*) 42 \) N/s//+ \1 ( \2 100000 ) N/' $(HANDOFF_TOP_FINAL)/puw_top.def > $(HANDOFF_SELFTEST)/pin_inside.def
 	$(call handoff_must_fail,gds_instances,$(PYTHON) scripts/check_gds_merge.py $(HANDOFF_TOP_FINAL)/puw_top.gds --top puw_top \
 	  --block puw_tile --instances 11 --block-gds $(HANDOFF_TILE_FINAL)/puw_tile.gds)
 	$(call handoff_must_fail,chains_clock,$(PYTHON) scripts/scan_chains.py $(HANDOFF)/puw_top.v $(HANDOFF)/puw_tile.v \
