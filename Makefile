@@ -100,7 +100,7 @@ include tools/tile.mk
 TILE_CONFIG := flow/tile/config.mk
 TILE_TOOL_FILES := tools/tile.mk tools/global_route_check.py
 TILE_LOGS := $(TILE)/orfs/logs/asap7/puw_tile/base
-TILE_PLACE_FLOW := $(addprefix flow/tile/,outline.tcl pins.tcl scan_swap.tcl taps.tcl pdn.tcl slices.tcl scan_stitch.tcl placed.tcl)
+TILE_PLACE_FLOW := $(addprefix flow/tile/,outline.tcl pins.tcl keep_pins.tcl scan_swap.tcl taps.tcl pdn.tcl slices.tcl scan_stitch.tcl placed.tcl)
 TILE_STAGES := $(addprefix $(TILE)/,cts/puw_tile.odb grt/puw_tile.odb route/puw_tile.odb final/puw_tile.def)
 $(TILE_STAGES): THREADS = 8
 
@@ -272,7 +272,7 @@ tile-views: $(TILE_VIEW_FILES)
 
 # Top floorplan, power grid and placement
 TOP_PLACE_FLOW := $(addprefix flow/top/,outline.tcl floorplan.tcl tiles.tcl pins.tcl pdn.tcl fences.tcl \
-  scan_stitch.tcl placed.tcl) flow/tile/scan_swap.tcl tools/top_scan_routing.tcl
+  scan_stitch.tcl placed.tcl) flow/tile/scan_swap.tcl flow/tile/keep_pins.tcl tools/top_scan_routing.tcl $(TOP_KEEP_DEF)
 
 $(TOP)/place.stamp: $(TOP)/synth/puw_top.v $(TILE_VIEW_FILES) FORCE
 	$(call stamp,$< $(TILE_VIEW_FILES) $(TOP_PLACE_FLOW) $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES),$(call top_settings,Clock tree))

@@ -26,16 +26,18 @@ r12-src: $(R12_SRC)/applied
 
 # Layouts of 1.2
 # The tile is laid out again from its new netlist in 1.1's outline and pins, and the top from
-# its own, on 1.1's floorplan, pins and power grid, with the 1.2 tile's views.
+# its own, on 1.1's floorplan, pins and power grid, with the 1.2 tile's views. Both keep the
+# die and pins of the released layouts, whose final DEFs the 1.0 flows rebuild first.
 R12_SOURCES = $(addprefix $(R12_SRC)/,$(sort $(wildcard rtl/*.sv)))
 R12_SETTINGS = BUILD=$(R12) TILE_SOURCES="$(R12_SOURCES)" TOP_SOURCES="$(R12_SOURCES)" \
-  CHECK_SOURCE=$(R12_SRC) BUMP_TOML=signoff/puw_top_r12.toml TILE_KEEP_DEF=$(CURDIR)/$(TILE)/final/puw_tile.def
+  CHECK_SOURCE=$(R12_SRC) BUMP_TOML=signoff/puw_top_r12.toml TILE_KEEP_DEF=$(CURDIR)/$(TILE)/final/puw_tile.def \
+  TOP_KEEP_DEF=$(CURDIR)/$(TOP)/final/puw_top.def
 .PHONY: r12-tile r12-top r12-check-earlier function-r12-tile function-r12-top run-signoff-r12-tile run-signoff-r12-top run-checks-r12-tile run-checks-r12-top check-bumps-r12-top
 
 r12-tile: $(R12_SRC)/applied $(TILE)/final/puw_tile.def
 	$(MAKE) --no-print-directory final-tile views-tile $(R12_SETTINGS)
 
-r12-top: $(R12_SRC)/applied
+r12-top: $(R12_SRC)/applied $(TOP)/final/puw_top.gds
 	$(MAKE) --no-print-directory final-top views-top $(R12_SETTINGS)
 
 # Release record: the layouts of 1.0 and 1.1 that this commit rebuilds

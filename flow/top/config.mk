@@ -29,6 +29,8 @@ export TOP_STRIP_ROWS = 40
 export TOP_CHANNEL_SITES = 40
 export TOP_WEST_MIN_WIDTH = 10.0
 export TOP_MARGIN = 1.08
+# A later release keeps the pins of the released top, whose final DEF this names.
+export TOP_KEEP_DEF ?=
 export PRE_FLOORPLAN_TCL = $(PUW_ROOT)/flow/top/outline.tcl
 export FOOTPRINT_TCL = $(PUW_ROOT)/flow/top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PUW_ROOT)/flow/tile/scan_swap.tcl

@@ -3,6 +3,14 @@
 # Each lane's candidates enter the south edge under its own tile, and its weighted neutrals
 # leave the north edge above it. The other pins are on the west edge.
 source $::env(PUW_ROOT)/flow/top/tiles.tcl
+
+# A later release keeps the released top's pins, shape for shape.
+if {$::env(TOP_KEEP_DEF) ne ""} {
+  source $::env(PUW_ROOT)/flow/tile/keep_pins.tcl
+  keep_pins $::env(TOP_KEEP_DEF)
+  return
+}
+
 set core [$block getCoreArea]
 set strip_top [expr {double([$core yMin]) / $dbu + $::env(TOP_STRIP_ROWS) * 0.27}]
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
