@@ -117,7 +117,7 @@ $(TILE)/cts/puw_tile.odb: $(TILE)/cts.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(TILE_RESULTS)/4_cts.sdc $(TILE_REPORTS)/cts_*.rpt $(@D)/
 	cp $(TILE_RESULTS)/4_cts.odb $@
-	@grep -h -E 'Root clock gate|CTS-0901|Clock tree timing' $(TILE_LOGS)/4_1_cts.log
+	@grep -h -E 'Root clock gate|Unit clock gates|CTS-0901|Clock tree timing' $(TILE_LOGS)/4_1_cts.log
 	@grep -h -E 'latency$$|skew$$' $(@D)/cts_latency.rpt
 
 cts-tile: $(TILE)/cts/puw_tile.odb

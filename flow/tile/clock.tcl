@@ -18,3 +18,17 @@ if {[llength $gates] != 1} {
 set root_gate [lindex $gates 0]
 replace_cell $root_gate $::env(TILE_ROOT_GATE)
 utl::report "Root clock gate: [$root_gate getName], now [[$root_gate getMaster] getName]"
+
+# Unit clock gates
+# The unit gates below the root gate add their clock to output delay to the insertion of the
+# registers they clock, and the tree builder delays every other register to match; the top
+# then clocks its own registers later too, and needs more hold buffers on its inputs. An SLVT
+# gate of three times the drive keeps that step short (r12-tile-3: 19 ps less insertion than
+# the kit's gate of puw_clock_gate, and 22% fewer hold buffers into the top's strips).
+set units 0
+foreach inst [$block getInsts] {
+  if {$inst eq $root_gate || ![string match ICG* [[$inst getMaster] getName]]} continue
+  replace_cell $inst $::env(TILE_UNIT_GATE)
+  incr units
+}
+utl::report "Unit clock gates: $units, now $::env(TILE_UNIT_GATE)"

@@ -57,6 +57,7 @@ export SKIP_REPORT_METRICS = 1
 # arrival, which clock_repair.tcl reads again once the tree exists.
 export TILE_SDC = $(SDC_FILE)
 export TILE_ROOT_GATE = ICGx5_ASAP7_75t_SL
+export TILE_UNIT_GATE = ICGx3_ASAP7_75t_SL
 export PRE_CTS_TCL = $(PUW_ROOT)/flow/tile/clock.tcl
 export POST_CTS_TCL = $(PUW_ROOT)/flow/tile/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
