@@ -35,6 +35,24 @@ puw_tile-eco1,setup_slack_ns,0.007549
 puw_tile-eco1,synth_cells,28436
 puw_tile-eco1,timed_endpoints,25136
 puw_tile-eco1,wire_length_um,223040
+puw_tile-r12,bench_idle_end_ns,805
+puw_tile-r12,bench_idle_start_ns,252
+puw_tile-r12,bench_latency_cycles,32
+puw_tile-r12,bench_region_interval_cycles,12
+puw_tile-r12,bench_workload_end_ns,43417
+puw_tile-r12,bench_workload_start_ns,42518
+puw_tile-r12,cell_area_um2,4399.88
+puw_tile-r12,core_area_um2,8479.22
+puw_tile-r12,die_area_um2,8767.9
+puw_tile-r12,excepted_endpoints,0
+puw_tile-r12,exceptions,2
+puw_tile-r12,hold_slack_ns,0.006839
+puw_tile-r12,period_ns,0.891
+puw_tile-r12,power_mw,12.7059
+puw_tile-r12,setup_slack_ns,0.004227
+puw_tile-r12,synth_cells,23654
+puw_tile-r12,timed_endpoints,25292
+puw_tile-r12,wire_length_um,180099
 puw_top,bench_idle_end_ns,805
 puw_top,bench_idle_start_ns,252
 puw_top,bench_latency_cycles,32
@@ -73,3 +91,22 @@ puw_top-eco1,setup_slack_ns,0.0135
 puw_top-eco1,synth_cells,7770
 puw_top-eco1,timed_endpoints,16874
 puw_top-eco1,wire_length_um,188772
+puw_top-r12,bench_idle_end_ns,805
+puw_top-r12,bench_idle_start_ns,252
+puw_top-r12,bench_latency_cycles,32
+puw_top-r12,bench_region_interval_cycles,12
+puw_top-r12,bench_workload_end_ns,43417
+puw_top-r12,bench_workload_start_ns,42518
+puw_top-r12,cell_area_um2,2573.43
+puw_top-r12,core_area_um2,127461
+puw_top-r12,die_area_um2,129103
+puw_top-r12,excepted_endpoints,516
+puw_top-r12,exceptions,8
+puw_top-r12,hold_slack_ns,0.013061
+puw_top-r12,max_delays_ns,0.891
+puw_top-r12,period_ns,0.891
+puw_top-r12,power_mw,164.364
+puw_top-r12,setup_slack_ns,0.033856
+puw_top-r12,synth_cells,7477
+puw_top-r12,timed_endpoints,16886
+puw_top-r12,wire_length_um,181606
