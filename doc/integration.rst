@@ -7,16 +7,80 @@ it. This page is written for an integrator who has only the hand-off files. It
 gives what each file is and how it was made, the pins, the clocks and port
 budgets, the resets, scan and power, and what was checked.
 
-This is release 1.1: release 1.0 with ECO 1, which lets a weight reach 256 so
-that a full weight passes a neutral's pT unchanged (Interface, Weighting). The
-change is inside the tile. ``make handoff`` writes every hand-off file of 1.1
-into ``build/eco1/handoff`` from the signed-off ECO layouts of both levels
-(``make handoff RELEASE=1.0`` writes 1.0's into ``build/handoff``). It never
-rebuilds a level: it reads the routed top and tile and their views as they
-are. Figures below are from the release runs of 1.1, built by one ``make
+This is release 1.2: release 1.1 with unit clock gates that save power
+(Clocks, clock gating and scan). Release 1.1 is release 1.0 with ECO 1, which
+lets a weight reach 256 so that a full weight passes a neutral's pT unchanged
+(Interface, Weighting). ``make handoff`` writes every hand-off file of 1.2
+into ``build/r12/handoff`` from the routed layouts of both levels. ``make
+handoff RELEASE=1.1`` writes 1.1's into ``build/eco1/handoff``, and ``make
+handoff RELEASE=1.0`` writes 1.0's into ``build/handoff``. It never rebuilds a
+level: it reads the routed top and tile and their views as they are. The
+figures of 1.2 that differ from 1.1's are given under What changed in 1.2.
+The other figures below are from the release runs of 1.1, built by one ``make
 signoff`` from a clean clone and signed off with the release bars in
 tile-eco1-signoff-1 and top-eco1-signoff-1, and from ``make handoff`` on those
 layouts (handoff-1.1), unless a row names another source.
+
+What changed in 1.2
+-------------------
+
+Inside each tile, unit clock gates below the root gate now stop the registers
+that hold their value, and six more gates do the same for the request
+registers of the top's calibration bus stages. Both levels were placed and
+routed again inside 1.1's outlines, with 1.1's pins kept. ``make
+handoff-compare`` found the top's LEF and pin table equal to 1.0's, and so to
+1.1's, line for line (160,451 and 1,940 lines, handoff-1.2-3), and the tile's
+LEF is equal to 1.1's (r12-tile-3). The pins, outline, clocks, port budgets
+and function are those of 1.1, and so are the project's constraints. The
+hand-off SDC holds the same commands and budgets, with new reference pins, and
+the shift file leaves 30 clock gates free instead of 24. The mean ``clk``
+arrival at the top's registers moved by less than 4 ps at every corner. The
+chains were stitched again. Every tile chain now holds 1,560 flops with a
+true output, 40 of the 52 chains start or end on a different flop, and the
+top's own chains keep their lengths (903, 903, 901 and 284). Patterns written
+for 1.1 do not fit 1.2 and must be generated again from its netlists and
+``puw_top_chains.tsv``.
+
+================================  ====================  ====================  =======================================
+Figure                            1.1                   1.2                   Runs
+================================  ====================  ====================  =======================================
+workload power at TT, tile        17.95 mW              12.71 mW              tile-eco1-signoff-2, tile-r12-signoff-3
+workload power at TT, block       228.08 mW             164.36 mW             top-eco1-signoff-1, top-r12-signoff-3
+the top's own cells               12.73 mW              11.89 mW              top-eco1-signoff-1, top-r12-signoff-3
+tile chains 4t+1, 4t+3            1,561 and 1,559,      1,560, true           handoff-1.1-2, handoff-1.2-3
+                                  inverted
+``clk`` mean arrival, SS/TT/FF    384.1/306.5/266.7 ps  382.4/303.3/262.7 ps  handoff-1.1-2, handoff-1.2-3
+read-back, func slow setup        +17.9 ps              +31.1 ps              handoff-1.1-2, handoff-1.2-3
+read-back, func fast hold         +15.0 ps              +15.1 ps              handoff-1.1-2, handoff-1.2-3
+read-back, shift slow setup       +255.7 ps             +365.9 ps             handoff-1.1-2, handoff-1.2-3
+read-back, shift fast hold        +13.1 ps              +13.1 ps              handoff-1.1-2, handoff-1.2-3
+================================  ====================  ====================  =======================================
+
+Both read-backs clocked 3,007 of 3,007 registers. The Liberty models of the
+two releases hold the same pins and arcs at every corner (1,939 pins and 3,542
+arcs for the top, 238 and 472 for the tile), but most values moved. Each row
+below gives the group's limiting value at 20 ps transitions and a 5 fF load,
+at SS unless it says FF.
+
+==================================================  ===============  ===============  ============================
+Liberty figure                                      1.1              1.2              Runs
+==================================================  ===============  ===============  ============================
+top ``clk`` pin capacitance                         4.30 fF          4.62 fF          handoff-1.1-2, handoff-1.2-3
+top ``clk`` tree arcs, min/max                      352.0/445.3 ps   345.5/481.3 ps   handoff-1.1-2, handoff-1.2-3
+top ``clk`` minimum period                          833.7 ps         703.3 ps         handoff-1.1-2, handoff-1.2-3
+top ``out_*`` clock to output, max                  551.2 ps         592.3 ps         handoff-1.1-2, handoff-1.2-3
+top ``out_*`` clock to output, min, FF              322.1 ps         313.3 ps         handoff-1.1-2, handoff-1.2-3
+top ``cand_*`` setup, hold at FF                    87.8, 191.0 ps   71.3, 194.0 ps   handoff-1.1-2, handoff-1.2-3
+top ``scan_in`` setup, hold at FF                   47.3, 180.0 ps   17.8, 184.0 ps   handoff-1.1-2, handoff-1.2-3
+top ``ring_in_*`` setup                             554.3 ps         494.0 ps         handoff-1.1-2, handoff-1.2-3
+tile ``clk`` tree arcs, min/max                     157.2/218.5 ps   182.0/250.6 ps   eco1-tile-1, r12-tile-3
+tile ``out_*``, ``cal_rsp_*`` clock to output, max  413.9, 421.1 ps  428.2, 460.5 ps  eco1-tile-1, r12-tile-3
+==================================================  ===============  ===============  ============================
+
+The earliest ``out_*`` word leaves 9 ps sooner at FF and the latest 41 ps
+later at SS, both inside the output budgets that the sign-off judged. The
+sections below give the figures of 1.1, each with its run. They were not
+measured again for 1.2 except as above.
 
 What changed in 1.1
 -------------------

@@ -56,6 +56,25 @@ tile-eco1-signoff-3  tile   sign-off     +7.5      0       +8.1    n/a       0  
 top-eco1-signoff-2   top    sign-off     +13.5     0       +13.1   n/a       0    2,743         eco1.rst
 handoff-1.1-2        top    hand-off     +17.9     n/a     +13.1   n/a       n/a  n/a           eco1.rst
 ci-1.1               both   CI           n/a       n/a     n/a     n/a       n/a  n/a           eco1.rst
+r12-fn-1             both   function     n/a       n/a     n/a     n/a       n/a  n/a           r12.rst
+r12-eq-1             both   equivalence  n/a       n/a     n/a     n/a       n/a  n/a           verification.rst
+r12-eq-3             both   equivalence  n/a       n/a     n/a     n/a       n/a  n/a           verification.rst
+r12-tile-1           tile   GDS, own     +18.5     0       +9.1    329       0    n/a           r12.rst
+tile-r12-signoff-1   tile   sign-off     +18.4     0       +7.5    n/a       0    4,454         r12.rst
+r12-top-1            top    GDS, own     +3.8      0       +15.2   1         0    n/a           r12.rst
+r12-tile-2           tile   GDS, own     +7.5      0       +8.2    n/a       0    n/a           r12.rst
+tile-r12-signoff-2   tile   sign-off     +7.7      0       +6.1    n/a       0    4,442         r12.rst
+r12-top-2            top    GDS, own     +51.0     0       +15.1   n/a       0    n/a           r12.rst
+handoff-1.2-1        top    hand-off     n/a       n/a     n/a     n/a       n/a  n/a           r12.rst
+r12-top-3            top    GDS, own     +4.2      0       +15.1   n/a       0    n/a           r12.rst
+top-r12-signoff-1    top    sign-off     n/a       n/a     n/a     n/a       n/a  n/a           r12.rst
+top-r12-signoff-2    top    sign-off     +4.2      0       +13.1   n/a       0    2,940         r12.rst
+handoff-1.2-2        top    hand-off     +7.2      n/a     +13.1   n/a       n/a  n/a           r12.rst
+r12-tile-3           tile   GDS, own     +4.3      0       +8.9    n/a       0    n/a           r12.rst
+r12-top-4            top    GDS, own     +33.5     0       +15.0   n/a       0    n/a           r12.rst
+tile-r12-signoff-3   tile   sign-off     +4.2      0       +6.8    n/a       0    4,400         r12.rst
+top-r12-signoff-3    top    sign-off     +33.9     0       +13.1   n/a       0    2,573         r12.rst
+handoff-1.2-3        top    hand-off     +31.1     n/a     +13.1   n/a       n/a  n/a           r12.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``

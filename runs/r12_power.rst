@@ -257,4 +257,16 @@ with accesses would save less. Glitch power is not in any of these figures.
 Release 1.2, after the change
 -----------------------------
 
-This section is filled in from the 1.2 sign-off runs.
+The sign-off runs of the 1.2 layouts, tile-r12-signoff-3 and
+top-r12-signoff-3, measured the tile at 12.71 mW and the block at
+164.36 mW, with the top's own cells at 11.89 mW. The tile's figure is 0.25 mW
+below the estimate by hold share, since the tree shrank more than the leaf
+shares alone predict. The top's own cells saved 0.84 mW, more than the bus
+stage gates' 0.55 mW, because its hold buffers also fell (8,375 against
+9,315). The tables of both runs against these, and each fix's estimate
+against its measured saving, are in the record of the release
+(`Release 1.2: power recovery with unit clock gates`, runs/r12.rst). They
+came from::
+
+    python3 scripts/power_breakdown.py build/signoff/puw_tile-r12 --before build/signoff/puw_tile-eco1
+    python3 scripts/power_breakdown.py build/signoff/puw_top-r12 --before build/signoff/puw_top-eco1
