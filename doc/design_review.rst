@@ -286,8 +286,7 @@ calibration bus stages of the top, to cut the workload power at the same
 clock, function, outline and pins (Specification, Clocks, clock gating and
 scan). The first row is the case that started the release. The review of
 its plan then found five cases in which that plan would fail. Where the 1.2
-sign-off runs are still to give the figures, the last column names their
-check.
+figure comes from a sign-off run, the last column names the run.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +303,8 @@ check.
      - Release 1.2 adds 78 unit gates over 3,202 of the tile's registers and
        6 gates over the 294 request registers of the top's calibration bus
        stages.
-     - power goals in puw_tile-r12 and puw_top-r12
+     - power goals in puw_tile-r12 and puw_top-r12: the tile draws 12.71 mW
+       and the block 164.36 mW (tile-r12-signoff-3, top-r12-signoff-3)
    * - The plan gated the pipeline stages by their valid. The stages of the
        grid, the weight unit, the collector and the bus answers load a zero
        on an empty slot in every cycle instead of holding, so a gate opened
@@ -347,11 +347,15 @@ check.
      - The block's goal is twelve tiles at their goal of 15.25 mW plus the
        top's own 12.73 mW, 195.8 mW in all, so the top's own cells must not
        draw more than in 1.1.
-     - power goals in puw_tile-r12 and puw_top-r12
+     - power goals in puw_tile-r12 and puw_top-r12, and the top's own cells
+       in the power record: 11.89 mW (top-r12-signoff-3). The first layout
+       drew 13.15 mW (top-r12-signoff-2), because the tile's slower unit
+       gates cost the top hold buffers; faster gates mended it.
    * - A release run cannot pass while power rows of the sign-off record
        are pending, and the plan said nothing of a power goal that stays
        missed.
      - If a power goal is still missed after three attempts,
        ``make signoff`` ends with SIGNOFF OPEN, and the README states that
        1.2 is not signed off on power.
-     - the release run of 1.2 and the README
+     - the release run of 1.2 and the README. Every power goal was met, so
+       nothing is pending.
