@@ -156,7 +156,11 @@ root gate is open through every reset, so every register still clears. The
 store's valid bits likewise open on the clear that a region's first slot
 makes of the slots below it. Every unit gate is the kit's integrated clock
 gate in ``puw_clock_gate``, with ``scan_en`` as its test enable, so shift
-mode clocks every register as before.
+mode clocks every register as before. The tile's clock tree step sizes its 78
+unit gates up to the SLVT gate of three times the drive (``ICGx3``), as it
+already does for the root gate. The slower gate of the wrapper put 41 ps more
+insertion into the tile than 1.1 had, the top then clocked its strips later,
+and their inputs needed 3,200 more hold buffers (runs, record of release 1.2).
 
 Registers that load in every cycle keep the clock. These are the input
 register, the grid's other operand registers, its pipeline stages and
