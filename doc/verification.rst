@@ -392,11 +392,12 @@ what the 1.1 netlist does.
 Function runs
 ~~~~~~~~~~~~~
 
-The bench sees a gate only through a value that it holds wrongly. A store
+The bench sees a gate only through a value that it holds wrongly. A neutral
 valid bit kept from an earlier region shows in the gaps run's regions with a
 single valid slot, and a calibration register that misses a reset shows in
 the idle reset run, which writes two registers of tile 3 and reads them back
-as zero after a reset.
+as zero after a reset. A kept charged valid bit does not show there, because
+those regions run with the annulus closed (top survivor 24, below).
 
 =========  ================================================  ================================================
 Run        Configuration and checks                          Result
@@ -479,10 +480,97 @@ These were not checked by the proofs:
 Surviving mutants of 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors are listed from the 1.2 sign-off runs (puw_tile-r12,
-puw_top-r12), each with its test or its argument, as for ECO 1.
+The sign-off runs of 1.2 drew their mutants afresh from the 1.2 RTL and ran
+each through the locked 1.1 bench, all twelve runs. Their lists are
+``mutants/mutants.csv`` in ``build/signoff/puw_tile-r12`` and
+``build/signoff/puw_top-r12``.
 
-The list is added here when puw_tile-r12 and puw_top-r12 have run.
+==================  =====================================  ===================================  ==============
+Run                 Mutants                                Control                              Survivors
+==================  =====================================  ===================================  ==============
+tile-r12-signoff-3  93.3% (28 of 30; 4 proved equivalent,  100% (20 of 20; 1 proved             4, 18
+                    1 set aside by the check's rule and    equivalent)
+                    redrawn)
+top-r12-signoff-3   96.7% (29 of 30; 3 proved equivalent)  95% (19 of 20; 2 proved equivalent)  24, control 91
+==================  =====================================  ===================================  ==============
+
+Three survivors have the forms of 1.1's, and their arguments hold. The
+fourth, top survivor 24, shows at the ports and is a gap of the locked bench.
+
+Tile (tile-r12-signoff-3):
+
+- 4: ``puw_grid.sv:60``, ``reset_n_q`` inverted in ``schedule_q[d] <= '0``,
+  the form of 1.1's tile survivor 4 (one line lower for the new ``scan_en``
+  port). The skew stages and the schedule are 1.1's, and everything that a
+  stale entry can reach is still cleared by the reset: the store's valid bits
+  and a processing element's east sum now sit behind unit gates, but every
+  such gate has the reset in its enable, so a stale neutral load in the west
+  column takes a cleared valid bit and a stale batch end closes a zero
+  accumulator, as in 1.1. No port can show it.
+- 18: ``puw_weight.sv:141``, the reset of ``diff_live_q`` lost, the form of
+  1.1's tile survivor 14. Release 1.2 does not touch the weight unit, so
+  1.1's argument holds unchanged: the stage's input is cleared by the same
+  reset, and the tile always sees a reset of at least two cycles.
+
+Top (top-r12-signoff-3):
+
+- 91 (control): ``u_cal_bus.u_stage[1].u_core.arriving[1]`` stuck at 1, the
+  form of 1.1's top survivor 90. In 1.2 ``arriving`` still drives only the
+  wake of tile 3. The stage's new request gate opens on ``load``, which does
+  not use it, and the tile's unit gates sit below its root gate with enables
+  of their own, so an always clocked tile 3 computes and answers as before.
+  Only power changes, by less than 1.1's estimate, because the unit gates
+  keep about half of the tile's registers still in idle.
+- 24: ``puw_store.sv:77``, the first slot's clear taken away from the charged
+  valid bits of tile 9, bank 0. It is new in 1.2: the 1.1 lists at hand
+  (``puw_tile-eco1``, ``puw_top-eco1``) hold no fault in this clear. In the
+  mutated netlist of top-r12-signoff-3 the fault gates the clear of slot 6
+  alone. Slot 6's charged valid bit then survives a region whose first stored
+  slot is 7 or later, together with the charged word of the bank's earlier
+  region (the slot's data gate opens only on a write), and the grid reads
+  them as a live charged operand of the new region. If it lies in the annulus
+  of one of that region's neutrals, it adds to the row sum and moves the
+  weight.
+
+  This is observable, and the locked bench misses it. We applied the fault by
+  hand to a scratch copy of the 1.2 sources, in two forms (the clear of slot
+  6 alone, and of every slot), both in tile 9, bank 0 only, and added one
+  directed run to a scratch copy of the bench, on lane 9:
+
+  ========  ==============================================================
+  Step      Lane 9 (tile 9)
+  ========  ==============================================================
+  setup     ANNULUS_MAX 9000, ANNULUS_MIN left at 0; SET entry of bin 3
+            of group 0 (0x107) a 16, b 0, zL 0, zP 0, so w = L; the
+            edges stay 0 from reset, so every neutral falls in bin 3
+  region A  bank 0: twelve valid charged of pT 1000 at eta 10 + 2s, phi 10
+            (slot s); one valid neutral in slot 0, pT 16383 at eta 0, phi 0
+  region B  bank 1: one valid neutral in slot 0, no charged
+  region C  bank 0: one valid neutral in slot 8, pT 16383 at eta 0, phi 0;
+            slots 0 to 7 empty, no charged
+  ========  ==============================================================
+
+  The regions went 64 cycles apart, so that the tile sleeps between them,
+  and again back to back. The expected output of region C has pT 0 (no
+  pair, so L = 0). The clean 1.2 RTL matches it and passes. The slot 6 form
+  gives pT 8639 (w = 135, from A's slot 6 charged at dR2 = 584), the form
+  with every slot gives 10495 (w = 164, from A's slots 0 to 7), and both
+  runs end in ``BENCH FAIL``. With the same copies, the twelve locked runs
+  catch the form with every slot (workload, and random with seed 2), but
+  pass all twelve with the slot 6 form, as in the sign-off. By our reading
+  of its generators (not counted), the locked bench reaches a first stored
+  slot above 6 only rarely in random traffic, and on purpose only in the
+  gaps run's regions with slot 11 alone valid, which run with ANNULUS_MAX 0,
+  so that no pair counts. Every run was made with the simulator, and none of
+  it went into the repository.
+
+  The gap is the bench's, not the design's. The equivalence of 1.2 with 1.1
+  (``make r12-equivalence``, r12-eq-3) pairs each valid bit of the store with
+  its 1.1 namesake and proves that it takes, keeps and clears the same value
+  in every cycle, so the 1.2 RTL clears the charged valid bits below a
+  region's first slot exactly as 1.1 does, within the limits listed under
+  Equivalence with 1.1. The sequence above is the test that a later bench
+  should carry.
 
 Known gaps
 ----------
@@ -509,6 +597,10 @@ These were reasoned about and not tested, or survive as mutants:
 - The calibration bus stage's gating of a tile's answer data and error by its
   valid is redundant in the assembled block, since each tile raises them only
   with its valid; mutants there cannot show.
+- A charged valid bit of the store kept below a region's first stored slot
+  changes the output when it falls in a neutral's annulus (top survivor 24
+  of 1.2), but the locked bench sends such regions rarely, and never on
+  purpose with the annulus open.
 
 Own checks
 ----------
