@@ -75,6 +75,10 @@ r12-top-4            top    GDS, own     +33.5     0       +15.0   n/a       0  
 tile-r12-signoff-3   tile   sign-off     +4.2      0       +6.8    n/a       0    4,400         r12.rst
 top-r12-signoff-3    top    sign-off     +33.9     0       +13.1   n/a       0    2,573         r12.rst
 handoff-1.2-3        top    hand-off     +31.1     n/a     +13.1   n/a       n/a  n/a           r12.rst
+top-eco1-frozen-2    top    frozen       n/a       n/a     n/a     n/a       n/a  n/a           r12.rst
+tile-r12-signoff-4   tile   sign-off     +4.2      0       +6.8    n/a       0    4,400         r12.rst
+top-r12-signoff-4    top    sign-off     +33.9     0       +13.1   n/a       0    2,573         r12.rst
+handoff-1.2-4        top    hand-off     +31.1     n/a     +13.1   n/a       n/a  n/a           r12.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -101,3 +105,11 @@ tile-eco1-signoff-3 and top-eco1-signoff-2 repeat the release run on a
 replacement machine, from a clean clone of commit ``db5f652``, with the same
 verdicts, final DEFs and figures, and its hand-off (handoff-1.1-2); ci-1.1 is
 ``.ci/run`` on the same commit.
+
+Release 1.2 adds unit clock gates and lays both levels out again (r12.rst).
+tile-r12-signoff-3 and top-r12-signoff-3 wrote the rows of ``puw_tile-r12``
+and ``puw_top-r12`` with ``--record``. The release run is tile-r12-signoff-4
+and top-r12-signoff-4: one ``make signoff`` with the release bars from a
+clean clone of commit ``1812bac``, both levels ``SIGNOFF PASS``, which also
+rebuilt 1.0's and 1.1's final DEFs to their released sums, with the hand-off
+of 1.2 (handoff-1.2-4) in the same clone.

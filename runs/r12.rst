@@ -112,6 +112,32 @@ ICGx3, SLVT            220 to 246 ps          closed at +4.3 ps, adopted
 With ICGx3 the tile's insertion at SS is 231.6 ps (own check), and the top on
 its views (r12-top-4) needs 8,375 hold buffers, fewer than 1.1.
 
+Release run (tile-r12-signoff-4, top-r12-signoff-4)
+---------------------------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 CHECK_THREADS=2``
+in a clean clone of commit ``1812bac``, with ``build/`` linked to an empty
+folder, ran from 15:33 to 16:32 UTC and ended::
+
+    SIGNOFF PASS puw_tile-r12: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS puw_top-r12: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    all parts passed
+
+The record check passed at both levels against the rows of
+tile-r12-signoff-3 and top-r12-signoff-3, and every figure above came out
+the same. The same run rebuilt 1.0 and 1.1 first. ``r12-check-earlier``
+found their final DEFs equal to the released sums: the 1.0 tile
+``510f857a…`` and top ``41e25cda…``, the 1.1 tile ``d36feda7…``, and the 1.1
+top, now 1.0's DEF byte for byte, ``41e25cda…``. The 1.2 DEFs equal those of
+the working checkout (tile ``a18be260…``, top ``a4c7d6cf…``). Every own check
+passed, and so did the equivalence of 1.2 with 1.1 and its self-test. The
+lock check is not applicable in a clone, whose lock folder is not beside it;
+``signoff lock`` passes in the working checkout. ``make handoff
+handoff-selftest`` in the same clone (handoff-1.2-4) gave the figures of
+handoff-1.2-3, the LEF and pin table equal to 1.0's and 1.1's, and 5 of 5
+self-test failures. ``runs/r12_release_excerpt.txt`` holds the lines of the
+run's logs.
+
 Power before and after
 ----------------------
 
@@ -224,10 +250,12 @@ into the first flop of a chain.
 What was not run, and weaknesses
 --------------------------------
 
-- ``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` were not run this
-  session. The release run of 1.2 rebuilt both earlier releases' final DEFs
+- ``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` were not run for this
+  release. The release run of 1.2 rebuilt both earlier releases' final DEFs
   and checked their sums (``r12-check-earlier``), and the 1.1 top's frozen
-  check passed from 1.0's database (top-eco1-frozen-2).
+  check passed from 1.0's database (top-eco1-frozen-2). The 1.1 top's
+  frozen start changed with it, so a 1.1 release run would now read that
+  database.
 - The locked bench leaves top mutant 24 alive, a lost first-slot clear of one
   bank's charged valid bits in one tile (Verification, Surviving mutants of
   1.2). The equivalence proof shows the 1.2 RTL itself is exact there.

@@ -12,17 +12,37 @@ node and the calibration bus.
 
 ![Layout of puw_top](doc/images/puw_top.png)
 
-The picture is generated. `make final-top` writes it at full size from the
-routed top (`flow/top/picture.tcl`, into `build/top/final/puw_top.png`), and
-`make final-tile` writes the tile's into `build/tile/final/puw_tile.png`. The
-copy shown here was made from the top's picture of the release run
-(top-signoff-4) with ImageMagick, at 900 pixels wide and 32 colours:
-`magick build/top/final/puw_top.png -resize 900x -dither None -colors 32 -strip PNG8:doc/images/puw_top.png`. Release 1.1 keeps the top's layout,
-and the 31 cells that ECO 1 adds to each tile are too small to show at this
-scale.
+The picture is generated. `make r12-top` writes it at full size from the
+routed 1.2 top (`flow/top/picture.tcl`, into `build/r12/top/final/puw_top.png`),
+and `make r12-tile` writes the tile's into `build/r12/tile/final/puw_tile.png`;
+`make final-top` and `make final-tile` do the same for 1.0 under `build/`. The
+copy shown here was made from the 1.2 top of r12-top-4, the layout that
+top-r12-signoff-3 judged, with ImageMagick, at 900 pixels wide and 32
+colours: `magick build/r12/top/final/puw_top.png -resize 900x -dither None -colors 32 -strip PNG8:doc/images/puw_top.png`.
 
 ## Status
 
+- **Release 1.2** is release 1.1 with unit clock gates that cut the workload
+  power at the same clock, function, outline and pins. 78 gates below each
+  tile's root gate replace the hold multiplexers of 3,202 of its 6,240
+  registers (store, calibration, processing elements' sums and neutrals), and
+  6 gates do the same for the 294 request registers of the top's calibration
+  bus. The change is a second patch in [eco/](eco/), applied after ECO 1's to
+  a copy of the sources, and both levels are laid out again inside 1.1's
+  outlines with 1.1's pins. The record is [runs/r12.rst](runs/r12.rst), and
+  the power report behind it [runs/r12_power.rst](runs/r12_power.rst).
+  Both 1.2 levels are signed off from one `make signoff` in a clean clone of
+  commit `1812bac` (build/ linked to an empty folder), with
+  `SIGNOFF_FLAGS=--release`: `SIGNOFF PASS puw_tile-r12` (tile-r12-signoff-4)
+  and `SIGNOFF PASS puw_top-r12` (top-r12-signoff-4), with every own check and
+  the proof of equivalence with 1.1 passing. The power goals are met: the
+  tile draws 12.71 mW (goal 15.25 mW, 1.1: 17.95 mW) and the block 164.36 mW
+  (goal 195.8 mW, 1.1: 228.08 mW), with the top's own cells at 11.89 mW
+  (1.1: 12.73 mW). The same run rebuilt 1.0 and 1.1 and reproduced their
+  final DEFs, the 1.1 top's now byte for byte 1.0's. Later commits change
+  only documents and records. Open: nothing; the weaknesses that the record
+  lists stay listed, among them one surviving mutant that the locked bench
+  cannot see (Verification, Surviving mutants of 1.2).
 - **Release 1.1** is release 1.0 with ECO 1, a full weight of 256 (Interface,
   Weighting). It was made as an ECO on the released layouts: the frozen RTL,
   constraints and flow still rebuild 1.0, the change is a patch in
@@ -39,6 +59,7 @@ scale.
   The same run on a replacement machine, from a clean clone of commit
   `db5f652`, gave the same verdicts, DEFs and figures (tile-eco1-signoff-3,
   top-eco1-signoff-2), and `.ci/run` passed on that commit (ci-1.1).
+  `make signoff RELEASE=1.1` signs off its levels.
 - **Release 1.0** was signed off from one `make signoff` in a clean clone of
   commit `bd4d0bc`: `SIGNOFF PASS puw_tile` (tile-signoff-8) and
   `SIGNOFF PASS puw_top` (top-signoff-4), with every own check passed
@@ -46,52 +67,55 @@ scale.
   RELEASE=1.0` still signs off those levels.
 - **RTL** was frozen at commit `3346e2f`. One change followed, for three reset
   cases that directed bench trials showed failing (Design review, as-built
-  architecture); the tile's RTL is unchanged since. ECO 1 is the only change
-  after release 1.0, and it is a patch.
+  architecture); `rtl/` is unchanged since. ECO 1 and the unit clock gates of
+  1.2 are the changes after release 1.0, each a patch in [eco/](eco/).
 - Closed: every target in the table below. Open: nothing;
-  [signoff/pending](signoff/pending) is empty. The hand-off's known limits
+  [signoff/pending](signoff/pending) is empty, and `signoff lock` passes in
+  the working checkout. The hand-off's known limits
   (Integration notes, Known limits) are limits of the views, not misses, and
   the weaknesses that the ECO's record lists stay listed there.
-- The hand-off views of 1.1 come from `make handoff` on the ECO layouts
-  (handoff-1.1: the top's LEF and pin table equal 1.0's line for line, and
-  each mode's SDC reads back at SS and FF with 3,007 of 3,007 registers
-  clocked; [Integration notes](doc/integration.rst)).
+- The hand-off views of 1.2 come from `make handoff` in the release clone
+  (handoff-1.2-4: the top's LEF and pin table equal 1.0's and 1.1's line for
+  line, and each mode's SDC reads back at SS and FF with 3,007 of 3,007
+  registers clocked; [Integration notes](doc/integration.rst)). Those of 1.1
+  come from `make handoff RELEASE=1.1` (handoff-1.1).
 
 Figures below name the run that made them; the runs are listed in
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-Sign-off figures are from the release runs of release 1.1 (tile-eco1-signoff-2,
-top-eco1-signoff-1), commit `23d0949`; "own" marks the project's own scripts,
-run in the same `make signoff` on the same layouts. Release 1.0's figures are in
-[runs/signoff_release.rst](runs/signoff_release.rst); where ECO 1 moved a
-figure, 1.0's follows in parentheses.
+Sign-off figures are release 1.2's, from tile-r12-signoff-3 and
+top-r12-signoff-3 (whole runs with `--record` on the layouts that the release
+run rebuilt); "own" marks the project's own scripts on the same layouts. The
+figures of 1.1 follow in parentheses where 1.2 moved them; 1.1's and 1.0's
+are in [runs/eco1.rst](runs/eco1.rst) and
+[runs/signoff_release.rst](runs/signoff_release.rst).
 
 | Target (specification) | Tile (`puw_tile`) | Top (`puw_top`) |
 |---|---|---|
-| Compute clock 891 ps, setup at SS with OCV | +7.5 ps (1.0: +18.5 ps) | +13.5 ps |
-| Hold at FF (func / shift) | +10.1 / +8.1 ps (1.0: +10.2 / +8.2 ps) | +15.0 / +13.1 ps |
+| Workload power at TT, goals of 1.2: tile at most 15.25 mW, block at most 195.8 mW | 12.71 mW (1.1: 17.95 mW) | block 164.36 mW (1.1: 228.08 mW); the top's own cells 11.89 mW (1.1: 12.73 mW) |
+| Compute clock 891 ps, setup at SS with OCV | +4.2 ps (1.1: +7.5 ps) | +33.9 ps (1.1: +13.5 ps) |
+| Hold at FF (func / shift) | +8.8 / +6.8 ps (1.1: +10.1 / +8.1 ps) | +15.1 / +13.1 ps |
 | Scan shift at 100 MHz | met (shift mode, sign-off) | met (shift mode, sign-off) |
-| Port registers within 45 ps of the mean arrival | 27.7 ps (sign-off), 32.7 ps at SS (own) | 19.0 ps (sign-off) |
-| Clock slew at TT at most 60 ps | 52.4 ps | 30.1 ps |
-| Static IR drop, 3% shared 1% tile / 2% top | 0.54% | 1.78% |
-| Tile utilization 58% | 57.6% (sign-off) | n/a |
-| Outline 2:1 rectangle, fixed at RTL freeze | 38.070 x 230.310 um (8,768 um2) | 508.140 x 254.070 um (129,103 um2) |
+| Port registers within 45 ps of the mean arrival | 23.0 ps (sign-off), 23.0 ps at SS (own) | 20.4 ps (sign-off) |
+| Clock slew at TT at most 60 ps | 55.5 ps (1.1: 52.4 ps) | 29.6 ps |
+| Static IR drop, 3% shared 1% tile / 2% top | 0.41% | 1.37% |
+| Tile utilization 58% | 52.6% (sign-off) in 1.1's die: the gates replace 3,202 hold multiplexers, and the tile is not padded (1.1: 57.6%) | n/a |
+| Outline 2:1 rectangle, fixed at RTL freeze | 38.070 x 230.310 um (8,768 um2), 1.1's | 508.140 x 254.070 um (129,103 um2), 1.1's |
 | Top channels at most 12 um | n/a | 2.538 um |
 | Routing layers: tile M1-M5, top M1-M7, M8-M9 power | M2-M5 | M2-M7, power on M8-M9 |
-| SLVT at most 28% of cells (own) | 6.1% | 5.9% of 395,071 cells, tiles included |
-| Idle power at most 15% of full load, TT (own) | 0.4% (tile alone) | block 2.6%: 6.00 of 230.8 mW (top's own cells 5.10 of 13.20 mW, tiles 0.90 of 217.6 mW) |
+| SLVT at most 28% of cells (own) | 7.9% | 7.6% of 334,387 cells, tiles included |
+| Idle power at most 15% of full load, TT (own) | 0.8% (tile alone) | block 3.5%: 5.82 of 166.6 mW (own estimate of full load) |
 | Region interval 12 cycles, latency at most 38 | 12, 32 cycles (bench) | 12, 32 cycles (bench) |
-| Slice placement within 1 um of site (own) | 3,112 registers, 0.000 um on the ECO tile | n/a |
-| About 348,000 cells | 31,117 placed a tile | 348,936 logic cells in all levels (sign-off); 395,071 cells in the flat netlist with tree and hold buffers (own); 21,667 placed in the top |
+| Slice placement within 1 um of site (own) | 0.000 um | n/a |
+| About 348,000 cells | 26,181 placed a tile | 291,259 logic cells in all levels (sign-off; 1.1: 348,936, since the gates replace hold multiplexers); 20,215 placed in the top |
 | DRC, LVS, antennas | 0 violations | 0 violations |
-| Coverage, mutants | 100% lines and branches, 90% mutants | 100% lines and branches, 97% mutants |
-| Scan chains (own shift simulation) | 4 chains of 1,559 to 1,561 | 52 chains pass |
-| Flat timing across the hierarchy (own) | n/a | SS setup +6.6 (registers) / +12.5 ps (ports); FF hold +11.5 / +15.0 ps; shift passes |
+| Coverage, mutants | 100% lines and branches, 93.3% mutants | 100% lines and branches, 96.7% mutants |
+| Scan chains (own shift simulation) | 4 chains of 1,560 | 52 chains pass |
+| Flat timing across the hierarchy (own) | n/a | SS setup +29.2 ps (registers) / +33.5 ps (ports); FF hold +8.9 / +17.6 ps; shift passes |
 | Reset, four-state (own) | pass | pass |
-| Routed timing of the flow against sign-off | within 0.9 ps (ECO tile) | within 1.0 ps |
-| ECO 1 kept the layout ([frozen]) | 31 cells added, 0 resized, moved or removed, 70 of 32,817 nets routed again | netlist, placement, pins, outline and tree unchanged: 0 cells added or moved, 0 nets routed again |
+| Equivalence of 1.2 with 1.1, register by register (own) | proved, 78 gates as enables | proved, 6 gates as enables |
 
 The outline for the limits: the tile at 58% utilization measures 38.070 by
 230.310 um (8,768 um2), which gives a top die of 508.140 by 254.070 um, a 2:1
@@ -109,17 +133,19 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model tests, sign-off's function checks on both levels of 1.0 and of ECO 1, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
-| `make signoff` | rebuilds 1.0 from RTL to GDS and ECO 1 on it, and runs the sign-off command and the project's own checks on both ECO levels (release 1.1); `SIGNOFF_FLAGS=--release` for the release bars, `RELEASE=1.0` to sign off 1.0's levels instead |
+| `make test` | the CI suite: model tests, sign-off's function checks on both levels of 1.0, of ECO 1 and of 1.2, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
+| `make signoff` | rebuilds 1.0 from RTL to GDS and ECO 1 on it, checks their final DEFs against the released ones, lays out 1.2, and runs the sign-off command and the project's own checks, the equivalence with 1.1 among them, on both 1.2 levels; `SIGNOFF_FLAGS=--release` for the release bars, `RELEASE=1.1` or `RELEASE=1.0` to sign off an earlier release's levels instead |
 | `make bench` | the twelve testbench runs of 1.0 in Verilator |
 | `make final-tile`, `make final-top` | one level of 1.0 to GDS |
 | `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis |
 | `make eco1-tile`, `make eco1-top` | the ECO stage on the released tile, and the top with the ECO tile merged, with their views |
+| `make r12-src`, `make r12-tile`, `make r12-top` | the copy of the sources with both patches in `build/r12/src`, and 1.2's levels to GDS with their views, in 1.1's die and pins |
+| `make r12-equivalence`, `make r12-equivalence-selftest` | the proof that 1.2 equals 1.1 register by register with the unit gates as enables, and its check on an enable without the reset |
 | `make eco1-paths` | the weight unit's paths before and after the ECO in both modes, and the slew of every touched net |
 | `make views-tile`, `make views-top` | LEF and Liberty of a level, one session a corner |
 | `make checks-final-tile`, `make checks-top` | the project's own checks on the routed 1.0 levels; `checks-eco1-tile`, `checks-eco1-top` on the ECO's |
 | `make eco-tile`, `make eco-top` | the routed ECO stage of a level, between route and final in the chain to GDS |
-| `make handoff` | the integrator's views of release 1.1 in `build/eco1/handoff` (`RELEASE=1.0` for 1.0's in `build/handoff`), with each mode's SDC read back at SS and FF and the LEF and pin table compared with 1.0's; never rebuilds a level |
+| `make handoff` | the integrator's views of release 1.2 in `build/r12/handoff` (`RELEASE=1.1` for 1.1's in `build/eco1/handoff`, `RELEASE=1.0` for 1.0's in `build/handoff`), with each mode's SDC read back at SS and FF and the LEF and pin table compared with 1.0's; never rebuilds a level |
 | `make handoff-selftest` | gives each of the hand-off's checks one faulty input, which it must fail |
 
 `.ci/run` installs what CI needs and runs `make test`.
@@ -131,4 +157,4 @@ Make `build/` a link to a folder outside the checkout (for example under
 - [Microarchitecture](doc/microarchitecture.rst): tile ports, reset tree and calibration bus.
 - [Design review](doc/design_review.rst): the review's failing cases and their fixes.
 - [Integration notes](doc/integration.rst): hand-off views and what the block expects.
-- [Runs](runs/README.rst): the table of runs and their records; [ECO 1](runs/eco1.rst) is the record of release 1.1.
+- [Runs](runs/README.rst): the table of runs and their records; [ECO 1](runs/eco1.rst) is the record of release 1.1, and [Release 1.2](runs/r12.rst) with [its power report](runs/r12_power.rst) the record of release 1.2.
