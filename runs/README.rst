@@ -79,6 +79,7 @@ top-eco1-frozen-2    top    frozen       n/a       n/a     n/a     n/a       n/a
 tile-r12-signoff-4   tile   sign-off     +4.2      0       +6.8    n/a       0    4,400         r12.rst
 top-r12-signoff-4    top    sign-off     +33.9     0       +13.1   n/a       0    2,573         r12.rst
 handoff-1.2-4        top    hand-off     +31.1     n/a     +13.1   n/a       n/a  n/a           r12.rst
+ci-1.2               both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r12.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -112,4 +113,5 @@ and ``puw_top-r12`` with ``--record``. The release run is tile-r12-signoff-4
 and top-r12-signoff-4: one ``make signoff`` with the release bars from a
 clean clone of commit ``1812bac``, both levels ``SIGNOFF PASS``, which also
 rebuilt 1.0's and 1.1's final DEFs to their released sums, with the hand-off
-of 1.2 (handoff-1.2-4) in the same clone.
+of 1.2 (handoff-1.2-4) in the same clone. ci-1.2 is ``.ci/run`` in a fresh
+clone of commit ``15251ea`` with an empty HOME.

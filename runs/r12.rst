@@ -138,6 +138,12 @@ handoff-1.2-3, the LEF and pin table equal to 1.0's and 1.1's, and 5 of 5
 self-test failures. ``runs/r12_release_excerpt.txt`` holds the lines of the
 run's logs.
 
+``.ci/run`` passed in a fresh clone of commit ``15251ea`` with an empty HOME
+in 13 min 19 s (ci-1.2), with the lock, design and bench checks of both 1.2
+configurations among its function runs. A first attempt in a folder that
+still held the files of a stopped CI run failed there (sign-off refuses an
+output folder with files it did not write) and is not counted.
+
 Power before and after
 ----------------------
 

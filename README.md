@@ -40,7 +40,8 @@ colours: `magick build/r12/top/final/puw_top.png -resize 900x -dither None -colo
   (goal 195.8 mW, 1.1: 228.08 mW), with the top's own cells at 11.89 mW
   (1.1: 12.73 mW). The same run rebuilt 1.0 and 1.1 and reproduced their
   final DEFs, the 1.1 top's now byte for byte 1.0's. Later commits change
-  only documents and records. Open: nothing; the weaknesses that the record
+  only documents and records, and `.ci/run` passed on commit `15251ea`
+  (ci-1.2). Open: nothing; the weaknesses that the record
   lists stay listed, among them one surviving mutant that the locked bench
   cannot see (Verification, Surviving mutants of 1.2).
 - **Release 1.1** is release 1.0 with ECO 1, a full weight of 256 (Interface,
