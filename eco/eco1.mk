@@ -64,7 +64,7 @@ $(ECO1_TILE)/edit.stamp: $(TILE)/final/puw_tile.odb $(ECO1_TILE)/clamp_nets.txt 
 
 $(ECO1_TILE)/edit/puw_tile.odb: $(ECO1_TILE)/edit.stamp
 	@rm -rf $(@D) && mkdir -p $(@D)
-	$(call eco_laypnr,eco/tile_eco1.tcl,$(@D)/edit.log,$(ECO1_EDIT_SETTINGS))
+	$(call eco_layout,eco/tile_eco1.tcl,$(@D)/edit.log,$(ECO1_EDIT_SETTINGS))
 	@grep -h '^ECO 1' $(@D)/edit.log
 	@test -f $(@D)/route_drc.rpt && ! grep -q 'violation' $(@D)/route_drc.rpt \
 	  || { echo "$(@D)/route_drc.rpt: the router left violations"; exit 1; }

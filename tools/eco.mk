@@ -11,8 +11,8 @@ define eco_extract
   || { tail -20 $(3).log; exit 1; }
 endef
 
-# laypnr on a database: $(call eco_laypnr,SCRIPT,LOG,SETTINGS)
-define eco_laypnr
+# laypnr on a database: $(call eco_layout,SCRIPT,LOG,SETTINGS)
+define eco_layout
 @$(3) $(LAYPNR) -threads $(ECO_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
@@ -30,7 +30,7 @@ ECO_ROUNDS ?= 3
 ECO_HELD_LAYERS ?= M6,M7
 define eco_round
 @rm -rf $(3) && mkdir -p $(3)
-$(call eco_laypnr,flow/top/write_def.tcl,$(3)/routed_def.log,DEF_DB=$(1) DEF_OUT=$(3)/routed.def)
+$(call eco_layout,flow/top/write_def.tcl,$(3)/routed_def.log,DEF_DB=$(1) DEF_OUT=$(3)/routed.def)
 $(call eco_extract,$(3)/routed.def,$(2),$(3)/routed.spef)
 @db=$(1); spef=$(3)/routed.spef; verdict=repaired; : > $(3)/touched_nets.txt; \
 for round in $$(seq 1 $(ECO_ROUNDS)); do \
