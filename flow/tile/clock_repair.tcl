@@ -94,7 +94,11 @@ while {[llength $nets]} {
     if {$output eq "" || $output eq "NULL"} continue
     lappend nets $output
     if {$size < 4 && [llength [$output getITerms]] > 8} {
+      # A port's own buffer is kept from repair, but may still be resized here.
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster [$db findMaster ${kind}x4_ASAP7_75t_$vt]
+      $inst setDoNotTouch $kept
       incr resized
     }
   }
