@@ -24,7 +24,7 @@ OPENROAD ?= openroad
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,puw_top.gds puw_top.lef puw_top_slow.lib puw_top_typical.lib \
   puw_top_fast.lib puw_top.v puw_tile.v puw_top_chains.tsv puw_top_slow.spef puw_top_fast.spef \
-  puw_top_func.sdc puw_top_shift.sdc puw_top_pins.tsv)
+  puw_top_func.sdc puw_top_shift.sdc puw_top_pins.tsv $(if $(filter 1.3,$(RELEASE)),puw_top_typical.spef))
 $(HANDOFF_FILES) $(HANDOFF)/readback.txt: THREADS = $(HANDOFF_THREADS)
 
 # GDS with the tiles merged in
@@ -69,9 +69,10 @@ $(HANDOFF)/puw_top_chains.tsv: $(HANDOFF)/puw_top.v $(HANDOFF)/puw_tile.v script
 	  --clocks clk ring_clk --output $@
 
 # Parasitics
-# The kit has one set of extraction rules, so both corner files are the one OpenRCX extraction
-# of the routed top; they differ from each other in name only.
-$(HANDOFF)/puw_top_slow.spef $(HANDOFF)/puw_top_fast.spef: $(HANDOFF_TOP_SPEF)
+# The kit has one set of extraction rules, so every corner file is the one OpenRCX extraction
+# of the routed top; they differ from each other in name only. From release 1.3 the hand-off
+# also holds the typical corner's copy, which its read-back at TT uses.
+$(HANDOFF)/puw_top_slow.spef $(HANDOFF)/puw_top_typical.spef $(HANDOFF)/puw_top_fast.spef: $(HANDOFF_TOP_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -115,6 +116,7 @@ endef
 
 $(HANDOFF)/readback.txt: $(HANDOFF)/puw_top_func.sdc $(HANDOFF)/puw_top_shift.sdc $(HANDOFF)/puw_top.v \
   $(HANDOFF)/puw_top_slow.spef $(HANDOFF)/puw_top_fast.spef $(HANDOFF_TILE_VIEWS)/puw_tile_slow.lib \
+  $(if $(filter 1.3,$(RELEASE)),$(HANDOFF)/puw_top_typical.spef $(HANDOFF_TILE_VIEWS)/puw_tile_typical.lib) \
   $(HANDOFF_TILE_VIEWS)/puw_tile_fast.lib flow/top/handoff_readback.tcl
 	@rm -rf $(HANDOFF)/readback $(HANDOFF)/readback.txt && mkdir -p $(HANDOFF)/readback
 	@failed=0; \
@@ -122,6 +124,8 @@ $(HANDOFF)/readback.txt: $(HANDOFF)/puw_top_func.sdc $(HANDOFF)/puw_top_shift.sd
 	$(call handoff_readback,func,fast,$(HANDOFF)/puw_top_func.sdc,$(HANDOFF)/readback); \
 	$(call handoff_readback,shift,slow,$(HANDOFF)/puw_top_shift.sdc,$(HANDOFF)/readback); \
 	$(call handoff_readback,shift,fast,$(HANDOFF)/puw_top_shift.sdc,$(HANDOFF)/readback); \
+	$(if $(filter 1.3,$(RELEASE)),$(call handoff_readback,func,typical,$(HANDOFF)/puw_top_func.sdc,$(HANDOFF)/readback); \
+	$(call handoff_readback,shift,typical,$(HANDOFF)/puw_top_shift.sdc,$(HANDOFF)/readback);) \
 	cat $(HANDOFF)/readback/summary.txt; \
 	test $$failed -eq 0 && cp $(HANDOFF)/readback/summary.txt $@
 
@@ -143,6 +147,23 @@ HANDOFF_COMPARED := puw_top.lef puw_top_pins.tsv
 ifeq ($(RELEASE),1.0)
 handoff-compare:
 	@echo "handoff-compare: release 1.0 is the reference, so RELEASE=1.0 has nothing to compare FAIL"; exit 1
+else ifeq ($(RELEASE),1.3)
+# Release 1.3 replaces 1.2's footprint: its abstract and pins may differ from 1.2's only in
+# the outline and the pins' positions; every signal pin keeps its name, direction, layer,
+# shape, edge and order along the edge, and the supply pins keep their nets, layers and
+# direction. The compare's self-test runs on 1.2's files beside it.
+HANDOFF_BASE_1.2 := $(BUILD)/r12/handoff
+handoff-compare: $(addprefix $(HANDOFF)/,$(HANDOFF_COMPARED)) scripts/compare_handoff.py scripts/compare_handoff_selftest.py
+	$(MAKE) --no-print-directory RELEASE=1.2 $(addprefix $(HANDOFF_BASE_1.2)/,$(HANDOFF_COMPARED))
+	@rm -rf $(HANDOFF)/compare && mkdir -p $(HANDOFF)/compare
+	@status=0; $(PYTHON) scripts/compare_handoff.py --base-lef $(HANDOFF_BASE_1.2)/puw_top.lef --lef $(HANDOFF)/puw_top.lef \
+	  --base-pins $(HANDOFF_BASE_1.2)/puw_top_pins.tsv --pins $(HANDOFF)/puw_top_pins.tsv --base-name 1.2 --name 1.3 \
+	  --result $(HANDOFF)/compare/summary.txt > $(HANDOFF)/compare/compare.log 2>&1 || status=1; \
+	$(PYTHON) scripts/compare_handoff_selftest.py --base-lef $(HANDOFF_BASE_1.2)/puw_top.lef \
+	  --base-pins $(HANDOFF_BASE_1.2)/puw_top_pins.tsv --base-name 1.2 --scratch $(HANDOFF)/compare/selftest \
+	  > $(HANDOFF)/compare/selftest.txt 2>&1 || status=1; \
+	grep -E 'FAIL|SIZE|supply|positions|against=' $(HANDOFF)/compare/compare.log; tail -1 $(HANDOFF)/compare/selftest.txt; \
+	grep -h 'FAIL' $(HANDOFF)/compare/selftest.txt | grep -v 'as it must' ; exit $$status
 else
 handoff-compare: $(addprefix $(HANDOFF)/,$(HANDOFF_COMPARED))
 	$(MAKE) --no-print-directory RELEASE=1.0 $(addprefix $(HANDOFF_BASE)/,$(HANDOFF_COMPARED))
