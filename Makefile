@@ -35,8 +35,13 @@ $(TILE)/synth/puw_tile.v: $(TILE)/synth.stamp
 synth-tile: $(TILE)/synth/puw_tile.v
 
 # Tile floorplan and placement
+# A derivative outline's make passes its own scripts and settings to the layout flows, and
+# names them here so that the stages that read them run again when they change. Both are
+# empty for the releases that use config.mk alone, whose stamps they leave as they were.
+LAYOUT_RELEASE_FILES ?=
+LAYOUT_RELEASE_SETTINGS ?=
 $(TILE)/place.stamp: $(TILE)/synth/puw_tile.v FORCE
-	$(call stamp,$< $(TILE_PLACE_FLOW) $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES) $(TILE_KEEP_DEF),$(call tile_settings,Clock tree))
+	$(call stamp,$< $(TILE_PLACE_FLOW) $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES) $(TILE_KEEP_DEF) $(LAYOUT_RELEASE_FILES),$(call tile_settings,Clock tree)$(LAYOUT_RELEASE_SETTINGS))
 
 $(TILE)/place/puw_tile.def: $(TILE)/place.stamp
 	$(call layout,flow/tile/config.mk,$(TILE)/orfs,$(TILE)/synth/puw_tile.v,$(TILE_SDC),place,puw_tile)
@@ -62,14 +67,16 @@ $(TILE)/check/passed: $(TILE)/check.stamp
 check-tile: $(TILE)/check/passed
 
 # The same checks on the routed tile, after the tree and timing repair: slice registers
-# must still sit within 1 um of their sites.
+# must still sit within 1 um of their sites. A release may hold the routed tile to a band
+# of its own around the target utilization (TILE_ROUTED_UTILIZATION_BAND, points below and
+# above it).
 .PHONY: check-routed-tile
 check-routed-tile:
 	@mkdir -p $(BUILD)/checks
 	@test -s $(TILE)/final/puw_tile.def || { echo "floorplan puw_tile FAIL: no routed tile" | tee $(BUILD)/checks/floorplan_routed_tile.txt; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --def $(TILE)/final/puw_tile.def --config flow/tile/config.mk \
 	  --lef $(KIT_LEFS) --slices $(TILE)/place/slice_sites.tsv --chains 4 --slvt-share 28 \
-	  $(if $(TILE_KEEP_DEF),--kept-die $(TILE_KEEP_DEF)) \
+	  $(if $(TILE_KEEP_DEF),--kept-die $(TILE_KEEP_DEF)) $(if $(TILE_ROUTED_UTILIZATION_BAND),--utilization-band $(TILE_ROUTED_UTILIZATION_BAND)) \
 	  > $(BUILD)/checks/floorplan_routed_tile.txt; status=$$?; cat $(BUILD)/checks/floorplan_routed_tile.txt; exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -95,7 +102,7 @@ ci-tile: synth-tile place-tile check-tile equivalence-tile
 # Each stage restores the database that the stage before it saved into the flow's folder,
 # runs its steps there and saves its own, so a change reruns the stages from its own on.
 include tools/tile.mk
-.PHONY: cts-tile route-tile final-tile views-tile
+.PHONY: cts-tile grt-tile route-tile final-tile views-tile
 
 TILE_CONFIG := flow/tile/config.mk
 TILE_TOOL_FILES := tools/tile.mk tools/global_route_check.py
@@ -137,6 +144,8 @@ $(TILE)/grt/puw_tile.odb: $(TILE)/grt.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(TILE_RESULTS)/5_1_grt.sdc $(TILE_LOGS)/5_1_grt.log $(@D)/
 	cp $(TILE_RESULTS)/5_1_grt.odb $@
+
+grt-tile: $(TILE)/grt/puw_tile.odb
 
 # Detailed route and fill cells
 $(TILE)/route.stamp: $(TILE)/grt/puw_tile.odb FORCE
@@ -275,7 +284,7 @@ TOP_PLACE_FLOW := $(addprefix flow/top/,outline.tcl floorplan.tcl tiles.tcl pins
   scan_stitch.tcl placed.tcl) flow/tile/scan_swap.tcl flow/tile/keep_pins.tcl tools/top_scan_routing.tcl $(TOP_KEEP_DEF)
 
 $(TOP)/place.stamp: $(TOP)/synth/puw_top.v $(TILE_VIEW_FILES) FORCE
-	$(call stamp,$< $(TILE_VIEW_FILES) $(TOP_PLACE_FLOW) $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES),$(call top_settings,Clock tree))
+	$(call stamp,$< $(TILE_VIEW_FILES) $(TOP_PLACE_FLOW) $(TOP_SDC) $(TOP_SDC_PARTS) tools/top.mk $(TOOL_FILES) $(LAYOUT_RELEASE_FILES),$(call top_settings,Clock tree)$(LAYOUT_RELEASE_SETTINGS))
 
 $(TOP)/place/puw_top.def: $(TOP)/place.stamp
 	$(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP)/synth/puw_top.v,$(TOP_SDC),place,puw_top)
@@ -446,7 +455,7 @@ check-bumps-top: $(TOP)/final/puw_top.gds
 
 # Project targets
 # test is what CI runs: the model, sign-off's function checks on both levels of 1.0, of the
-# ECO and of 1.2, the tile's flow through placement with its floorplan checks and equivalence, and
+# ECO, of 1.2 and of 1.3, the tile's flow through placement with its floorplan checks and equivalence, and
 # the early constraint checks of both levels. signoff rebuilds both levels to GDS and runs the
 # sign-off command and our own checks on each level of the release, and fails at the end if
 # any of them failed.
@@ -457,20 +466,22 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
   checks-final-tile checks-top
 
 # Release
-# RELEASE picks the levels that signoff and handoff judge: 1.2 has the unit clock gates and
-# is laid out again, 1.1 is ECO 1 on the released layouts, and 1.0 the release as signed
+# RELEASE picks the levels that signoff and handoff judge: 1.3 is 1.2's netlist in a smaller
+# outline (until its release run has passed, 1.2 stays the default), 1.2 has the unit clock
+# gates and is laid out again, 1.1 is ECO 1 on the released layouts, and 1.0 the release as signed
 # off. Each later release's build folder holds its levels as build/ holds 1.0's.
 RELEASE ?= 1.2
 RELEASE_BUILD_1.0 := $(BUILD)
 RELEASE_BUILD_1.1 := $(BUILD)/eco1
 RELEASE_BUILD_1.2 := $(BUILD)/r12
+RELEASE_BUILD_1.3 := $(BUILD)/r13
 RELEASE_BUILD := $(RELEASE_BUILD_$(RELEASE))
 ifeq ($(RELEASE_BUILD),)
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
 test: model-test function-top function-tile function-eco1-tile function-eco1-top function-r12-tile function-r12-top \
-  ci-tile early-tile early-top
+  function-r13-tile function-r13-top ci-tile early-tile early-top
 
 function-top:
 	$(SIGNOFF) run signoff/puw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_top
@@ -532,6 +543,12 @@ SIGNOFF_TILE_FLOW_1.2 := $(SIGNOFF_TILE_FLOW_1.1) r12-tile
 SIGNOFF_TILE_JUDGES_1.2 := run-signoff-r12-tile run-checks-r12-tile r12-equivalence-all
 SIGNOFF_TOP_FLOW_1.2 := $(SIGNOFF_TOP_FLOW_1.1) r12-check-earlier r12-top check-bumps-r12-top
 SIGNOFF_TOP_JUDGES_1.2 := run-signoff-r12-top run-checks-r12-top
+# Release 1.3 rebuilds 1.0, 1.1 and 1.2 in the same flows, checks the six earlier final DEFs
+# against their released sums, and lays out 1.3 from 1.2's netlists and pins' order.
+SIGNOFF_TILE_FLOW_1.3 := $(SIGNOFF_TILE_FLOW_1.2) r13-tile
+SIGNOFF_TILE_JUDGES_1.3 := run-signoff-r13-tile run-checks-r13-tile r12-equivalence-all
+SIGNOFF_TOP_FLOW_1.3 := $(SIGNOFF_TOP_FLOW_1.1) r12-top r13-check-earlier r13-top check-bumps-r13-top
+SIGNOFF_TOP_JUDGES_1.3 := run-signoff-r13-top run-checks-r13-top
 
 PARTS := $(BUILD)/parts
 part = { $(MAKE) --no-print-directory $(1) > $(PARTS)/$(1).log 2>&1 && echo "passed $(1)" || echo "FAILED $(1)"; } | tee -a $(PARTS)/result.txt
@@ -560,3 +577,4 @@ include eco/eco1.mk
 include eco/eco1_checks.mk
 include eco/r12.mk
 include tools/r12_equivalence.mk
+include eco/r13.mk
