@@ -221,6 +221,103 @@ height, two strips of 40 rows (10.8 um) and two margins make the height, and
 the width is twice that. The twelve tiles take 456.84 um of it with eleven
 channels of 2.538 um, and the west block the remaining 20.952 um.
 
+Floorplan of release 1.3
+------------------------
+
+Release 1.3 lays out release 1.2's netlist again in a smaller outline. 1.2
+kept 1.1's die, which was sized at 58% for 1.0's cells; its unit gates
+replaced hold multiplexers, so its tile ended at 52.6% (tile-r12-signoff-3)
+and the south of every tile stood nearly empty. Each figure below is derived
+from 1.2's cells and the data flow, not scaled from 1.2's outline. The cell
+areas by region come from ``scripts/floorplan_areas.py`` on 1.2's routed top
+(run r13-areas-1).
+
+*Tile area.* 1.2's netlist has 4,143.4 um2 of cells with the scan twins
+counted; its routed tile has 4,399.9 um2 without taps (tile-r12-signoff-3),
+so the cells grow by 1.062 from netlist to routed tile. The 1.0 factor of
+1.05 would size the core 1% short, as r12-tile-1 showed at 59.1%. With 1.062
+the outline step sizes the core for 4,400.3 um2 of cells and 70.3 um2 of
+taps at 58%: 35.262 by 218.700 um (653 sites, 810 rows), 7,711.8 um2,
+against 1.2's 36.990 by 229.230 um. The die is 36.342 by 219.780 um
+(7,987.2 um2, 1.2: 8,767.9 um2). Utilization counts the taps, as
+sign-off's does.
+
+*Tile aspect.* The top's height is the tile's height, two strips of S and two
+margins of 1.08 um; its width is twice that, and holds two margins, the west
+block W, twelve tiles and eleven channels of 2.538 um. With the tile's core
+area fixed, these give the tile's width as the root of a quadratic in W and
+S. For the strips below (S = 10.8 um) and a west block of 14 to 24 um, the
+core aspect comes out between 6.15 and 6.25; 1.0's 6.2 lies inside, so the
+tile keeps it, and the west block is what the row of tiles leaves. The
+channel is the smallest width of at least 40 sites that puts every tile's
+origin on both the site grid and the M5 track grid (2.538 um, as in 1.2).
+
+*Strips.* A strip is 12 free rows along the die's edge, for the clock trunk
+and the port buffers (1.2: 336 and 379 um2 over 12 rows, about 23%), and the
+fenced rows beside the tiles. By their cells the south strip binds: a lane's
+strip holds 86.7 um2 on average and 90.7 um2 at most, hold buffers included,
+and 17 fenced rows of a lane's 38.88 um hold these at 48.6% and 50.8%, so the
+cells alone ask for 29 rows (7.83 um). Two layouts at 29 rows (r13-top-1 and
+r13-top-2) clocked the top's registers 36 to 44 ps later than 1.2 at SS
+(mean arrival 456 and 466 ps against 429 ps), and the inputs then needed
+about 5,000 more hold buffers (13,420 against 8,375), which drew 1.1 mW more
+than 1.2's top. At 40 rows (10.8 um, r13-top-3) the mean arrival is 422 ps
+and the clock tree step inserts 4,076 hold buffers against 1.2's 4,081. So
+the strips keep 40 rows: their height is set by the top's clock and hold,
+not by their cell area, and their fenced rows hold the cells at about 28%.
+
+*West block.* Its cells are 219.7 um2 (129.1 fenced and 90.6 beside the
+fence). Its own floor is 5.4 um, one pitch of the top's M5 and M6 straps, so
+that its rails reach a strap inside it; with 40-row strips the row of tiles
+leaves it 20.520 um (1.2: 20.952 um).
+
+*Top.* The die is 487.080 by 243.540 um (118,623.5 um2, 1.2: 129,103 um2,
+-8.1%), a 2:1 rectangle. The twelve tiles take 464.022 um of the width.
+
+*Slices.* The placement script finds the grid's and the weight unit's
+registers by name and the bands by their register counts, so its row plan
+follows the new core: the south band (input register and banks, placed
+freely) takes the south 48% of the core up to y = 105.2 um, the grid's four
+rows of slices the next 88.8 um (22.2 um each), and the weight unit the top
+20.9 um. Each of the three grid columns is a slice 11.754 um wide (1.2:
+12.330 um), and a slice's registers stand in word and bit order, two flop
+widths apart where the rows allow.
+
+*Pins.* Every signal pin keeps 1.2's layer, shape, edge and order along its
+edge, and the pins of each stretch of an edge are spaced evenly on their own
+layer's tracks (``flow/tile/respace_pins.tcl``). On the tile, the 107 south
+pins share the edge between the 1 um corner keep-outs at about 0.32 um, the
+129 north pins at about 0.27 um. At the top, each lane's 101 south and 50
+north pins stay within its own tile's span (about 0.36 and 0.73 um apart).
+On the west edge the clock and scan enable stay level with the south strip,
+the tiles' 96 chain pins in the 40 um above it and the other 29 pins above
+those; there each pin keeps its place within its stretch, stretched onto the
+new one, so that the ring's pins stay together beside the ring node. Spaced
+evenly, they had moved ``ring_clk`` from 220 to 78 um and the ring clock's
+arrival rose by 30 ps (r13-top-1).
+
+*Power grid.* The tile keeps 1.2's grid: M5 pairs every 5.4 um, the two
+nearest the core's middle 2.7 um either side of it, a pair 0.6 um inside each
+edge, and M6 straps every 8.64 um as its supply pins. The 1.3 script places
+them from the new core's width (1.0's script had the edge pair's pitch of
+35.1 um written for 1.0's core). The top keeps its M5 and M6 straps every
+5.4 um and its M7 to M9 mesh every 10.8 um. 1.2 dropped 0.41% in the tile
+and 1.37% at the top against shares of 1% and 2%; the tile's current density
+rises by the area ratio, about 10%, which the shares absorb.
+
+*Bumps.* VDD and VSS bumps stay on 45 um square grids offset by half a pitch,
+16 um pads on M9, kept where a pad lies wholly on the die. The smaller die
+holds 55 VDD and 50 VSS bumps with 75 VDD and 60 VSS feed points (1.2: 55
+of each); ``scripts/bump_sources.py`` writes them from the placed top.
+
+*Grid fixes of 1.3.* In two of the top's channels the grid generator left
+short M7 pieces 32 and 160 nm wide, each with a via to M8 flush with its end;
+one broke the deck's V7 enclosure rule (top-r13-signoff-1). The 1.3 flow
+takes those pieces and their vias out after the grid is built (39 pieces).
+The tiles' scan wires get a repeater every 100 um rather than 120 um, since
+the first stretch is driven by the port's own ``BUFx2`` and reached 324.7 ps
+of slew at SS against the limit of 320 ps (top-r13-signoff-1).
+
 Power grid
 ----------
 
