@@ -53,6 +53,24 @@ puw_tile-r12,setup_slack_ns,0.004227
 puw_tile-r12,synth_cells,23654
 puw_tile-r12,timed_endpoints,25292
 puw_tile-r12,wire_length_um,180099
+puw_tile-r13,bench_idle_end_ns,805
+puw_tile-r13,bench_idle_start_ns,252
+puw_tile-r13,bench_latency_cycles,32
+puw_tile-r13,bench_region_interval_cycles,12
+puw_tile-r13,bench_workload_end_ns,43417
+puw_tile-r13,bench_workload_start_ns,42518
+puw_tile-r13,cell_area_um2,4465.11
+puw_tile-r13,core_area_um2,7711.8
+puw_tile-r13,die_area_um2,7987.24
+puw_tile-r13,excepted_endpoints,0
+puw_tile-r13,exceptions,2
+puw_tile-r13,hold_slack_ns,0.004062
+puw_tile-r13,period_ns,0.891
+puw_tile-r13,power_mw,12.9714
+puw_tile-r13,setup_slack_ns,0.00858
+puw_tile-r13,synth_cells,23654
+puw_tile-r13,timed_endpoints,25292
+puw_tile-r13,wire_length_um,200159
 puw_top,bench_idle_end_ns,805
 puw_top,bench_idle_start_ns,252
 puw_top,bench_latency_cycles,32
@@ -110,3 +128,22 @@ puw_top-r12,setup_slack_ns,0.033856
 puw_top-r12,synth_cells,7477
 puw_top-r12,timed_endpoints,16886
 puw_top-r12,wire_length_um,181606
+puw_top-r13,bench_idle_end_ns,805
+puw_top-r13,bench_idle_start_ns,252
+puw_top-r13,bench_latency_cycles,32
+puw_top-r13,bench_region_interval_cycles,12
+puw_top-r13,bench_workload_end_ns,43417
+puw_top-r13,bench_workload_start_ns,42518
+puw_top-r13,cell_area_um2,2766.61
+puw_top-r13,core_area_um2,117050
+puw_top-r13,die_area_um2,118623
+puw_top-r13,excepted_endpoints,516
+puw_top-r13,exceptions,8
+puw_top-r13,hold_slack_ns,0.013063
+puw_top-r13,max_delays_ns,0.891
+puw_top-r13,period_ns,0.891
+puw_top-r13,power_mw,167.969
+puw_top-r13,setup_slack_ns,0.046896
+puw_top-r13,synth_cells,7477
+puw_top-r13,timed_endpoints,16886
+puw_top-r13,wire_length_um,181996
