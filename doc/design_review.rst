@@ -359,3 +359,72 @@ figure comes from a sign-off run, the last column names the run.
        1.2 is not signed off on power.
      - the release run of 1.2 and the README. Every power goal was met, so
        nothing is pending.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 lays out release 1.2's netlist again in a smaller outline: the
+tile sized at 58% for 1.2's cells and the top's 2:1 outline following from it
+(Specification, Floorplan of release 1.3). The first row is the case that
+started the release. One reading of its plan found five more cases in which
+that plan would fail. The last column names the run or check that shows each
+met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Failing case
+     - Fix
+     - Covered by
+   * - 1.2 kept 1.1's die, sized at 58% for 1.0's cells. Its unit gates
+       replaced 3,202 hold multiplexers, so its tile ended at 52.6%
+       (tile-r12-signoff-3), and twelve tiles and the top carried the empty
+       area.
+     - The tile is sized again at 58% for 1.2's routed cells (growth 1.062
+       measured on 1.2) and the top's outline follows from it.
+     - tile 7,987.2 um2 (1.2: 8,767.9) at 58.7% (tile-r13-signoff-2); top
+       118,623.5 um2 (1.2: 129,103), die-area goals in puw_tile-r13 and
+       puw_top-r13
+   * - The 1.0 and 1.2 flows read the same scripts and ``config.mk`` files,
+       so an edit for 1.3's outline, grid, strips or pins would re-lay 1.0
+       and break every released sum.
+     - 1.3's settings are passed by ``eco/r13.mk`` alone and its scripts lie
+       in ``flow/r13/``; the two shared scripts that changed behave as before
+       where the earlier flows use them. ``eco/r13_earlier.md5`` holds the
+       full sums of all six earlier final DEFs.
+     - ``make r13-check-earlier`` in the release run (six of six), and the
+       rebuilds of 1.0 and 1.2 in the working checkout after each shared edit
+   * - Power was to be judged on 1.2's 52.6% tile. At 58% the wires are
+       denser, and the one measured cost was +0.27 mW a tile; growth from
+       detours, the clock tree or repair buffers would spend the allowance
+       unseen.
+     - Power goals of 13.09 mW a tile and 169.3 mW for the block, and power
+       by group of the first routed 1.3 tile against 1.2's before the top.
+     - tile-r13-signoff-1 by group (``scripts/power_breakdown.py``): clock
+       +0.10, combinational +0.17 mW, with the causes read in runs, Release
+       1.3; goals met in tile-r13-signoff-2 and top-r13-signoff-2
+   * - Utilization without the well taps reads about 0.8 points low, and the
+       own floorplan check's band (56 to 66%) would pass a tile well away
+       from 58%.
+     - Utilization counts the taps, as sign-off's does; the own check holds
+       the routed 1.3 tile between 57.0% and 59.0%.
+     - the own floorplan check on the routed tile (58.7%) and its failure on
+       1.2's tile (52.6%, ``make r13-floorplan-selftest``)
+   * - Keeping 1.2's DEF keeps 1.2's die; ``place_pins`` orders the pins
+       afresh; scaled positions move lane 0's south pins out of tile 0's
+       span. Each breaks the integrator's pin order.
+     - One 1.3 pin step reads each edge's order from 1.2's DEF and spaces
+       the pins on their tracks, each lane within its own tile's span; the
+       hand-off compare allows only outline and positions to change.
+     - ``make handoff RELEASE=1.3``: the compare with 1.2's LEF and pin
+       table, and its self-test, which fails on a pin moved to another edge
+       and on two pins out of order
+   * - Detailed routing started on an overflowing global route costs hours
+       and hides its detours in the power.
+     - Detailed routing starts only when the flow's global-route check
+       passes (no gcell edge without a free track) and timing is nearly
+       met; the derated overflow is recorded beside it.
+     - runs, Release 1.3: r13-tile-1 (546 tracks over the derated capacity,
+       none without a free track, setup +11.9 ps) and r13-top-3
+

@@ -1,21 +1,72 @@
 Integration notes
 =================
 
-Ergene-PUW is delivered as one hard block, ``puw_top``, 508.140 by 254.070 um,
-with the twelve region tiles (``puw_tile``) already placed and merged inside
-it. This page is written for an integrator who has only the hand-off files. It
-gives what each file is and how it was made, the pins, the clocks and port
-budgets, the resets, scan and power, and what was checked.
+Ergene-PUW is delivered as one hard block, ``puw_top``, with the twelve
+region tiles (``puw_tile``) already placed and merged inside it. This page is
+written for an integrator who has only the hand-off files. It gives what each
+file is and how it was made, the pins, the clocks and port budgets, the
+resets, scan and power, and what was checked.
 
-This is release 1.2: release 1.1 with unit clock gates that save power
-(Clocks, clock gating and scan). Release 1.1 is release 1.0 with ECO 1, which
-lets a weight reach 256 so that a full weight passes a neutral's pT unchanged
-(Interface, Weighting). ``make handoff`` writes every hand-off file of 1.2
-into ``build/r12/handoff`` from the routed layouts of both levels. ``make
-handoff RELEASE=1.1`` writes 1.1's into ``build/eco1/handoff``, and ``make
-handoff RELEASE=1.0`` writes 1.0's into ``build/handoff``. It never rebuilds a
-level: it reads the routed top and tile and their views as they are. The
-figures of 1.2 that differ from 1.1's are given under What changed in 1.2.
+Two footprints exist. Release 1.2's block is 508.140 by 254.070 um; release
+1.3 lays out the same netlist in a smaller outline of 487.080 by 243.540 um
+and, once signed off, replaces 1.2's footprint (What changed in 1.3). Release
+1.2 is release 1.1 with unit clock gates that save power (Clocks, clock
+gating and scan). Release 1.1 is release 1.0 with ECO 1, which lets a weight
+reach 256 so that a full weight passes a neutral's pT unchanged (Interface,
+Weighting). ``make handoff`` writes every hand-off file of the default
+release from the routed layouts of both levels: ``RELEASE=1.3`` into
+``build/r13/handoff``, ``RELEASE=1.2`` into ``build/r12/handoff``,
+``RELEASE=1.1`` into ``build/eco1/handoff`` and ``RELEASE=1.0`` into
+``build/handoff``. It never rebuilds a level: it reads the routed top and tile
+and their views as they are. The figures of 1.3 and 1.2 that differ from the
+release before are given under What changed in 1.3 and What changed in 1.2.
+The other figures below are from the release runs of 1.1, built by one ``make
+signoff`` from a clean clone and signed off with the release bars in
+tile-eco1-signoff-1 and top-eco1-signoff-1, and from ``make handoff`` on those
+layouts (handoff-1.1), unless a row names another source.
+
+What changed in 1.3
+-------------------
+
+The netlists, clocks, port budgets, constraints and function are 1.2's; only
+the outline, the pin positions and the power grid's shapes changed. The tile
+is 36.342 by 219.780 um (1.2: 38.070 by 230.310 um) and the block 487.080 by
+243.540 um, 118,623.5 um2 against 129,103 um2 (-8.1%), still a 2:1
+rectangle (Specification, Floorplan of release 1.3). The tiles stand in one
+row at a pitch of 38.880 um, the first at x = 21.600 um, y = 11.880 um.
+
+``make handoff RELEASE=1.3`` compares the abstract and the pin table with
+1.2's (handoff-1.3-2): every one of the 1,939 signal pins keeps its name,
+direction, layer, shape, edge and order along the edge; 1,837 of them moved,
+by up to 26.8 um. On the south and north edges each lane's pins lie within
+its own tile's span, spaced evenly; on the west edge each pin keeps its place
+within its group (clock and scan enable level with the south strip, the
+tiles' chains in the 40 um above it, the ring and the top's own chains at the
+top). The supply pins keep their nets, layers and direction; the new grid
+gives them 58,927 and 59,419 shapes (1.2: 62,182 and 62,293). The compare's
+self-test fails on a pin moved to another edge, on two pins out of order, on
+a changed layer and on a missing pin. Take the positions from
+``puw_top_pins.tsv`` or the LEF of 1.3; the y column of the pin table below
+is 1.2's.
+
+The supply bumps stay on the 45 um grids with 16 um pads: 55 VDD and 50 VSS
+bumps fit the smaller die (1.2: 55 and 55). Each mode's SDC reads back at SS,
+FF and, new in 1.3, TT with 3,007 of 3,007 registers clocked:
+
+=====================  ===========================  ===========================
+Read-back (ps)         func setup / hold            shift setup / hold
+=====================  ===========================  ===========================
+SS                     +45.2 / +31.3                +300.4 / +29.3
+TT                     +176.9 / +22.5               +494.9 / +20.5
+FF                     +230.8 / +15.1               +602.1 / +13.1
+=====================  ===========================  ===========================
+
+Chains are stitched again by location: every tile chain holds 1,560 flops
+and the top's own chains keep their lengths, but patterns written for 1.2 do
+not fit 1.3 and must be generated again from its netlists and
+``puw_top_chains.tsv``.
+
+What changed in 1.2.
 The other figures below are from the release runs of 1.1, built by one ``make
 signoff`` from a clean clone and signed off with the release bars in
 tile-eco1-signoff-1 and top-eco1-signoff-1, and from ``make handoff`` on those

@@ -572,6 +572,28 @@ Top (top-r12-signoff-3):
   Equivalence with 1.1. The sequence above is the test that a later bench
   should carry.
 
+Release 1.3: a derivative outline
+---------------------------------
+
+Release 1.3 lays out 1.2's netlists again in a smaller outline; its RTL,
+patches, synthesis and bench are 1.2's. What was run on it:
+
+- ``make function-r13-tile`` and ``function-r13-top`` (lock, design and
+  bench on the 1.3 configurations, r13-fn-1): pass; CI runs them.
+- The whole sign-off of both levels (tile-r13-signoff-2, top-r13-signoff-2):
+  coverage 100% of lines, mutants 93.3% (tile) and 96.7% (top), control
+  100% and 95%, with the same survivors as 1.2 (top mutant 24 and control
+  91), since the RTL is the same.
+- The own checks on the routed 1.3 levels (r13-checks-tile-1,
+  r13-checks-top-1): scan shift through the 4 tile chains of 1,560 flops and
+  the 52 top chains, four-state reset, SLVT share (tile 9.3%, top 9.0% with
+  the tiles), idle power (tile 0.8%, block 3.4%), the tile's clock tree and port spread
+  at each corner, and flat timing across the hierarchy at SS and FF in both
+  modes; each passes, and the self-tests fail on their faulty inputs.
+- The equivalence of 1.2 with 1.1 is not run again on its own: the 1.3
+  netlist is 1.2's synthesis, and the release run repeats
+  ``r12-equivalence-all``.
+
 Known gaps
 ----------
 
