@@ -466,11 +466,11 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
   checks-final-tile checks-top
 
 # Release
-# RELEASE picks the levels that signoff and handoff judge: 1.3 is 1.2's netlist in a smaller
-# outline (until its release run has passed, 1.2 stays the default), 1.2 has the unit clock
-# gates and is laid out again, 1.1 is ECO 1 on the released layouts, and 1.0 the release as signed
+# RELEASE picks the levels that signoff and handoff judge: 1.3, the default since its release
+# run passed (tile-r13-signoff-3, top-r13-signoff-3), is 1.2's netlist in a smaller outline,
+# 1.2 has the unit clock gates and is laid out again, 1.1 is ECO 1 on the released layouts, and 1.0 the release as signed
 # off. Each later release's build folder holds its levels as build/ holds 1.0's.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 RELEASE_BUILD_1.0 := $(BUILD)
 RELEASE_BUILD_1.1 := $(BUILD)/eco1
 RELEASE_BUILD_1.2 := $(BUILD)/r12

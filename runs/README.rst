@@ -80,6 +80,27 @@ tile-r12-signoff-4   tile   sign-off     +4.2      0       +6.8    n/a       0  
 top-r12-signoff-4    top    sign-off     +33.9     0       +13.1   n/a       0    2,573         r12.rst
 handoff-1.2-4        top    hand-off     +31.1     n/a     +13.1   n/a       n/a  n/a           r12.rst
 ci-1.2               both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r12.rst
+r13-areas-1          top    areas        n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+r13-eco1-1           tile   ECO          n/a       n/a     n/a     n/a       0    n/a           r13.rst
+r13-tile-1           tile   GDS, own     +7.9      0       +6.0    546       0    n/a           r13.rst
+tile-r13-signoff-1   tile   sign-off     +8.6      0       +4.1    n/a       0    4,465         r13.rst
+r13-tile-2           tile   global, own  +11.9     0       +3.8    2,040     n/a  n/a           r13.rst
+r13-earlier-1        all    rebuild      n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+r13-top-1            top    GDS, own     +50.1     0       +15.0   5         0    n/a           r13.rst
+top-r13-signoff-1    top    sign-off     +50.4     0       +13.0   n/a       0    3,000         r13.rst
+r13-top-1b           top    GDS, own     +9.3      0       +15.0   10        0    n/a           r13.rst
+r13-pdn-1            top    placement    n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+r13-top-2            top    global, own  +90.1     0       +10.4   43        n/a  n/a           r13.rst
+r13-top-3            top    GDS, own     +46.9     0       +15.1   1         0    n/a           r13.rst
+tile-r13-signoff-2   tile   sign-off     +8.6      0       +4.1    n/a       0    4,465         r13.rst
+r13-checks-tile-1    tile   own checks   n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+top-r13-signoff-2    top    sign-off     +46.9     0       +13.1   n/a       0    2,767         r13.rst
+r13-checks-top-1     top    own checks   +29.0     n/a     +4.0    n/a       n/a  n/a           r13.rst
+handoff-1.3-2        top    hand-off     +45.2     n/a     +13.1   n/a       n/a  n/a           r13.rst
+r13-fn-1             both   function     n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+tile-r13-signoff-3   tile   sign-off     +8.6      0       +4.1    n/a       0    4,465         r13.rst
+top-r13-signoff-3    top    sign-off     +46.9     0       +13.1   n/a       0    2,767         r13.rst
+handoff-1.3-3        top    hand-off     +45.2     n/a     +13.1   n/a       n/a  n/a           r13.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -115,3 +136,13 @@ clean clone of commit ``1812bac``, both levels ``SIGNOFF PASS``, which also
 rebuilt 1.0's and 1.1's final DEFs to their released sums, with the hand-off
 of 1.2 (handoff-1.2-4) in the same clone. ci-1.2 is ``.ci/run`` in a fresh
 clone of commit ``15251ea`` with an empty HOME.
+
+Release 1.3 lays 1.2's netlist out again in a smaller outline (r13.rst).
+tile-r13-signoff-2 and top-r13-signoff-2 wrote the rows of ``puw_tile-r13``
+and ``puw_top-r13`` with ``--record``. The release run is tile-r13-signoff-3
+and top-r13-signoff-3: one ``make signoff RELEASE=1.3`` with the release bars
+from a clean clone of commit ``6ba41a5``, both levels ``SIGNOFF PASS``, which
+also rebuilt the six final DEFs of 1.0, 1.1 and 1.2 to their released sums,
+with the hand-off of 1.3 (handoff-1.3-3) in the same clone
+(r13_release_excerpt.txt). ci-1.3 is ``.ci/run`` in a fresh clone with an
+empty HOME.

@@ -206,6 +206,25 @@ The top's own cells drew 11.89 mW in 1.2 and 12.31 mW in 1.3, and the tiles
 152.47 and 155.66 mW. Both power goals of 1.3 are met: the tile at 12.97 mW
 (goal 13.09 mW) and the block at 167.97 mW (goal 169.3 mW).
 
+Release run (tile-r13-signoff-3, top-r13-signoff-3)
+---------------------------------------------------
+
+One ``make signoff RELEASE=1.3 SIGNOFF_FLAGS=--release SIGNOFF_CORES=7
+CHECK_THREADS=2`` in a clean clone of commit ``6ba41a5``, with ``build/``
+linked to an empty folder, ran from 21:50 to 22:51 UTC and ended::
+
+    SIGNOFF PASS puw_tile-r13: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS puw_top-r13: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    all parts passed
+
+Every own check passed in it, and ``r13-check-earlier`` found the six final
+DEFs of 1.0, 1.1 and 1.2 equal to their released sums. The 1.3 DEFs came out
+equal to the working checkout's (tile ``d9d57551``, top ``468a68ca``), whose
+figures the tables above give. ``make handoff RELEASE=1.3`` in the same
+clone (handoff-1.3-3) passed its compare with 1.2 (31 items), the compare's
+self-test (17 of 17) and the read-back at SS, TT and FF. The excerpt is
+``runs/r13_release_excerpt.txt``.
+
 Weaknesses and what stays open
 ------------------------------
 

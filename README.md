@@ -12,16 +12,42 @@ node and the calibration bus.
 
 ![Layout of puw_top](doc/images/puw_top.png)
 
-The picture is generated. `make r12-top` writes it at full size from the
-routed 1.2 top (`flow/top/picture.tcl`, into `build/r12/top/final/puw_top.png`),
-and `make r12-tile` writes the tile's into `build/r12/tile/final/puw_tile.png`;
-`make final-top` and `make final-tile` do the same for 1.0 under `build/`. The
-copy shown here was made from the 1.2 top of r12-top-4, the layout that
-top-r12-signoff-3 judged, with ImageMagick, at 900 pixels wide and 32
-colours: `magick build/r12/top/final/puw_top.png -resize 900x -dither None -colors 32 -strip PNG8:doc/images/puw_top.png`.
+The picture is generated. `make r13-top` writes it at full size from the
+routed 1.3 top (`flow/top/picture.tcl`, into `build/r13/top/final/puw_top.png`);
+`make r12-top`, `make final-top` and their tile targets do the same for 1.2
+and 1.0. The copy shown here was made from the 1.3 top of r13-top-3, the
+layout that top-r13-signoff-2 judged, with ImageMagick, at 900 pixels wide and
+32 colours: `magick build/r13/top/final/puw_top.png -resize 900x -dither None -colors 32 -strip PNG8:doc/images/puw_top.png`.
+The 1.3 tile (r13-tile-1, judged by tile-r13-signoff-2) is
+[doc/images/puw_tile_r13.png](doc/images/puw_tile_r13.png), drawn by
+`flow/tile/picture.tcl` from `build/r13/tile/final/puw_tile.def` and reduced
+the same way to 700 pixels high.
 
 ## Status
 
+- **Release 1.3** lays out release 1.2's netlist again in a smaller outline:
+  the tile sized at 58% for 1.2's cells, 36.342 x 219.780 um (1.2: 38.070 x
+  230.310 um), and the top's 2:1 outline following from it, 487.080 x
+  243.540 um (1.2: 508.140 x 254.070 um, -8.1% of die area). The function,
+  clocks, port budgets and every signal pin's name, layer, edge and order are
+  1.2's; only the outline, the pin positions and the grid's shapes changed
+  (Specification, Floorplan of release 1.3; the record is
+  [runs/r13.rst](runs/r13.rst)). Both 1.3 levels are signed off
+  from one `make signoff RELEASE=1.3` in a clean clone of commit `6ba41a5`
+  (build/ linked to an empty folder), with `SIGNOFF_FLAGS=--release`:
+  `SIGNOFF PASS puw_tile-r13` (tile-r13-signoff-3) and `SIGNOFF PASS
+  puw_top-r13` (top-r13-signoff-3), with every own check passing. The same
+  run rebuilt the six final DEFs of 1.0, 1.1 and 1.2 to their released sums
+  (`eco/r13_earlier.md5`), and the 1.3 DEFs came out equal to the working
+  checkout's. The tile is at 58.7% (goal band 57 to 59%), the tile draws
+  12.97 mW (goal 13.09 mW, 1.2: 12.71 mW) and the block 167.97 mW (goal
+  169.3 mW, 1.2: 164.36 mW). The hand-off of 1.3 (handoff-1.3-3, in the
+  release clone) keeps every pin's name, layer, edge and order and replaces
+  1.2's footprint; its SDC reads back at SS, TT and FF. Since that run
+  `make signoff` and `make handoff` default to 1.3. Open: nothing pending;
+  the weaknesses that the record lists stay listed (runs/r13.rst, Weaknesses
+  and what stays open), among them the tile's 2.1% and the top's own cells' 3.5% more
+  power than 1.2 and the strips kept at 1.2's height for the top's clock.
 - **Release 1.2** is release 1.1 with unit clock gates that cut the workload
   power at the same clock, function, outline and pins. 78 gates below each
   tile's root gate replace the hold multiplexers of 3,202 of its 6,240
@@ -69,13 +95,18 @@ colours: `magick build/r12/top/final/puw_top.png -resize 900x -dither None -colo
 - **RTL** was frozen at commit `3346e2f`. One change followed, for three reset
   cases that directed bench trials showed failing (Design review, as-built
   architecture); `rtl/` is unchanged since. ECO 1 and the unit clock gates of
-  1.2 are the changes after release 1.0, each a patch in [eco/](eco/).
+  1.2 are the changes after release 1.0, each a patch in [eco/](eco/);
+  release 1.3 changes only the layout.
 - Closed: every target in the table below. Open: nothing;
   [signoff/pending](signoff/pending) is empty, and `signoff lock` passes in
   the working checkout. The hand-off's known limits
   (Integration notes, Known limits) are limits of the views, not misses, and
   the weaknesses that the ECO's record lists stay listed there.
-- The hand-off views of 1.2 come from `make handoff` in the release clone
+- The hand-off views of 1.3 come from `make handoff RELEASE=1.3` in its
+  release clone (handoff-1.3-3: the LEF and pin table differ from 1.2's only
+  in outline and positions, checked by the compare and its self-test, and
+  each mode's SDC reads back at SS, TT and FF with 3,007 of 3,007 registers
+  clocked). The hand-off views of 1.2 come from `make handoff RELEASE=1.2` in the release clone
   (handoff-1.2-4: the top's LEF and pin table equal 1.0's and 1.1's line for
   line, and each mode's SDC reads back at SS and FF with 3,007 of 3,007
   registers clocked; [Integration notes](doc/integration.rst)). Those of 1.1
@@ -86,42 +117,43 @@ Figures below name the run that made them; the runs are listed in
 
 ## Targets and results
 
-Sign-off figures are release 1.2's, from tile-r12-signoff-3 and
-top-r12-signoff-3 (whole runs with `--record` on the layouts that the release
+Sign-off figures are release 1.3's, from tile-r13-signoff-2 and
+top-r13-signoff-2 (whole runs with `--record` on the layouts that the release
 run rebuilt); "own" marks the project's own scripts on the same layouts. The
-figures of 1.1 follow in parentheses where 1.2 moved them; 1.1's and 1.0's
-are in [runs/eco1.rst](runs/eco1.rst) and
+figures of 1.2 follow in parentheses where 1.3 moved them; 1.2's, 1.1's and
+1.0's are in [runs/r12.rst](runs/r12.rst), [runs/eco1.rst](runs/eco1.rst) and
 [runs/signoff_release.rst](runs/signoff_release.rst).
 
 | Target (specification) | Tile (`puw_tile`) | Top (`puw_top`) |
 |---|---|---|
-| Workload power at TT, goals of 1.2: tile at most 15.25 mW, block at most 195.8 mW | 12.71 mW (1.1: 17.95 mW) | block 164.36 mW (1.1: 228.08 mW); the top's own cells 11.89 mW (1.1: 12.73 mW) |
-| Compute clock 891 ps, setup at SS with OCV | +4.2 ps (1.1: +7.5 ps) | +33.9 ps (1.1: +13.5 ps) |
-| Hold at FF (func / shift) | +8.8 / +6.8 ps (1.1: +10.1 / +8.1 ps) | +15.1 / +13.1 ps |
+| Die area, goals of 1.3: tile at most 7,988 um2, top at most 118,624 um2 (the derived outlines) | 36.342 x 219.780 um, 7,987.2 um2 (1.2: 8,767.9 um2) | 487.080 x 243.540 um, 118,623.5 um2, a 2:1 rectangle (1.2: 129,103.1 um2) |
+| Tile utilization 58%, taps included; own band 57 to 59% | 58.7% (1.2: 52.6%) | n/a |
+| Workload power at TT, goals of 1.3: tile at most 13.09 mW, block at most 169.3 mW | 12.97 mW (1.2: 12.71 mW) | block 167.97 mW (1.2: 164.36 mW); the top's own cells 12.31 mW (1.2: 11.89 mW) |
+| Compute clock 891 ps, setup at SS with OCV | +8.6 ps (1.2: +4.2 ps) | +46.9 ps (1.2: +33.9 ps) |
+| Hold at FF (func / shift) | +6.1 / +4.1 ps (1.2: +8.8 / +6.8 ps) | +15.1 / +13.1 ps |
 | Scan shift at 100 MHz | met (shift mode, sign-off) | met (shift mode, sign-off) |
-| Port registers within 45 ps of the mean arrival | 23.0 ps (sign-off), 23.0 ps at SS (own) | 20.4 ps (sign-off) |
-| Clock slew at TT at most 60 ps | 55.5 ps (1.1: 52.4 ps) | 29.6 ps |
-| Static IR drop, 3% shared 1% tile / 2% top | 0.41% | 1.37% |
-| Tile utilization 58% | 52.6% (sign-off) in 1.1's die: the gates replace 3,202 hold multiplexers, and the tile is not padded (1.1: 57.6%) | n/a |
-| Outline 2:1 rectangle, fixed at RTL freeze | 38.070 x 230.310 um (8,768 um2), 1.1's | 508.140 x 254.070 um (129,103 um2), 1.1's |
+| Port registers within 45 ps of the mean arrival | 26.7 ps (sign-off), 29.1 ps at SS (own) | 28.7 ps (sign-off) |
+| Clock slew at TT at most 60 ps | 50.8 ps (1.2: 55.5 ps) | 36.0 ps (1.2: 29.6 ps) |
+| Static IR drop, 3% shared 1% tile / 2% top | 0.45% (1.2: 0.41%) | 1.67% (1.2: 1.37%) |
 | Top channels at most 12 um | n/a | 2.538 um |
 | Routing layers: tile M1-M5, top M1-M7, M8-M9 power | M2-M5 | M2-M7, power on M8-M9 |
-| SLVT at most 28% of cells (own) | 7.9% | 7.6% of 334,387 cells, tiles included |
-| Idle power at most 15% of full load, TT (own) | 0.8% (tile alone) | block 3.5%: 5.82 of 166.6 mW (own estimate of full load) |
+| SLVT at most 28% of cells (own) | 9.3% | 9.0% of 344,365 cells, tiles included |
+| Idle power at most 15% of full load, TT (own) | 0.8% (tile alone) | block 3.4%: 5.75 of 170.4 mW (own estimate of full load) |
 | Region interval 12 cycles, latency at most 38 | 12, 32 cycles (bench) | 12, 32 cycles (bench) |
 | Slice placement within 1 um of site (own) | 0.000 um | n/a |
-| About 348,000 cells | 26,181 placed a tile | 291,259 logic cells in all levels (sign-off; 1.1: 348,936, since the gates replace hold multiplexers); 20,215 placed in the top |
+| About 348,000 cells | 26,806 placed a tile | 291,259 logic cells in all levels (sign-off; 1.2's netlist); 22,693 placed in the top |
 | DRC, LVS, antennas | 0 violations | 0 violations |
 | Coverage, mutants | 100% lines and branches, 93.3% mutants | 100% lines and branches, 96.7% mutants |
 | Scan chains (own shift simulation) | 4 chains of 1,560 | 52 chains pass |
-| Flat timing across the hierarchy (own) | n/a | SS setup +29.2 ps (registers) / +33.5 ps (ports); FF hold +8.9 / +17.6 ps; shift passes |
+| Flat timing across the hierarchy (own) | n/a | SS setup +29.0 ps (registers) / +46.9 ps (ports); FF hold +6.0 / +16.5 ps; shift passes (hold +4.0 ps) |
 | Reset, four-state (own) | pass | pass |
-| Equivalence of 1.2 with 1.1, register by register (own) | proved, 78 gates as enables | proved, 6 gates as enables |
+| Equivalence of 1.2 with 1.1, register by register (own) | proved, 78 gates as enables; 1.3 is 1.2's netlist | proved, 6 gates as enables |
 
-The outline for the limits: the tile at 58% utilization measures 38.070 by
-230.310 um (8,768 um2), which gives a top die of 508.140 by 254.070 um, a 2:1
-rectangle of 129,103 um2 (Specification, Floorplan). Both are die-area goals
-of the sign-off configuration and pass.
+The outlines: the tile at 58% of its core, with taps, measures 36.342 by
+219.780 um, which with two strips of 40 rows and 1.08 um margins gives a top
+of 487.080 by 243.540 um, a 2:1 rectangle (Specification, Floorplan of release
+1.3). The locked limits' die-area goals of 1.0 (8,768 and 129,104 um2) pass
+as well.
 
 ## Building
 
@@ -134,19 +166,21 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model tests, sign-off's function checks on both levels of 1.0, of ECO 1 and of 1.2, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
-| `make signoff` | rebuilds 1.0 from RTL to GDS and ECO 1 on it, checks their final DEFs against the released ones, lays out 1.2, and runs the sign-off command and the project's own checks, the equivalence with 1.1 among them, on both 1.2 levels; `SIGNOFF_FLAGS=--release` for the release bars, `RELEASE=1.1` or `RELEASE=1.0` to sign off an earlier release's levels instead |
+| `make test` | the CI suite: model tests, sign-off's function checks on both levels of 1.0, of ECO 1, of 1.2 and of 1.3, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
+| `make signoff` | the default release's levels (1.3): `RELEASE=1.3` rebuilds 1.0 from RTL to GDS, ECO 1 on it and 1.2, checks the six earlier final DEFs against their released sums, lays out 1.3, and runs the sign-off command and the project's own checks on both 1.3 levels; `RELEASE=1.2`, `1.1` or `1.0` signs off an earlier release's levels instead; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make bench` | the twelve testbench runs of 1.0 in Verilator |
 | `make final-tile`, `make final-top` | one level of 1.0 to GDS |
 | `make eco1-src`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis |
 | `make eco1-tile`, `make eco1-top` | the ECO stage on the released tile, and the top with the ECO tile merged, with their views |
 | `make r12-src`, `make r12-tile`, `make r12-top` | the copy of the sources with both patches in `build/r12/src`, and 1.2's levels to GDS with their views, in 1.1's die and pins |
+| `make r13-tile`, `make r13-top` | 1.3's levels to GDS with their views in `build/r13`, in the outline derived for 1.3, with 1.2's pins in their order |
+| `make r13-check-earlier`, `make r13-floorplan-selftest` | the six earlier final DEFs against `eco/r13_earlier.md5`, and the own floorplan check's 1.3 band failing on 1.2's tile |
 | `make r12-equivalence`, `make r12-equivalence-selftest` | the proof that 1.2 equals 1.1 register by register with the unit gates as enables, and its check on an enable without the reset |
 | `make eco1-paths` | the weight unit's paths before and after the ECO in both modes, and the slew of every touched net |
 | `make views-tile`, `make views-top` | LEF and Liberty of a level, one session a corner |
 | `make checks-final-tile`, `make checks-top` | the project's own checks on the routed 1.0 levels; `checks-eco1-tile`, `checks-eco1-top` on the ECO's |
 | `make eco-tile`, `make eco-top` | the routed ECO stage of a level, between route and final in the chain to GDS |
-| `make handoff` | the integrator's views of release 1.2 in `build/r12/handoff` (`RELEASE=1.1` for 1.1's in `build/eco1/handoff`, `RELEASE=1.0` for 1.0's in `build/handoff`), with each mode's SDC read back at SS and FF and the LEF and pin table compared with 1.0's; never rebuilds a level |
+| `make handoff` | the integrator's views of the default release (`RELEASE=1.3` into `build/r13/handoff`, `1.2` into `build/r12/handoff`, `1.1` into `build/eco1/handoff`, `1.0` into `build/handoff`), with each mode's SDC read back at SS and FF (and TT from 1.3); 1.3's LEF and pin table are compared with 1.2's (outline and positions may change, pin order and edges may not), earlier releases' with 1.0's line for line; never rebuilds a level |
 | `make handoff-selftest` | gives each of the hand-off's checks one faulty input, which it must fail |
 
 `.ci/run` installs what CI needs and runs `make test`.
@@ -158,4 +192,4 @@ Make `build/` a link to a folder outside the checkout (for example under
 - [Microarchitecture](doc/microarchitecture.rst): tile ports, reset tree and calibration bus.
 - [Design review](doc/design_review.rst): the review's failing cases and their fixes.
 - [Integration notes](doc/integration.rst): hand-off views and what the block expects.
-- [Runs](runs/README.rst): the table of runs and their records; [ECO 1](runs/eco1.rst) is the record of release 1.1, and [Release 1.2](runs/r12.rst) with [its power report](runs/r12_power.rst) the record of release 1.2.
+- [Runs](runs/README.rst): the table of runs and their records; [ECO 1](runs/eco1.rst) is the record of release 1.1, and [Release 1.2](runs/r12.rst) with [its power report](runs/r12_power.rst) the record of release 1.2, and [Release 1.3](runs/r13.rst) the record of release 1.3.
