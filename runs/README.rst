@@ -101,6 +101,7 @@ r13-fn-1             both   function     n/a       n/a     n/a     n/a       n/a
 tile-r13-signoff-3   tile   sign-off     +8.6      0       +4.1    n/a       0    4,465         r13.rst
 top-r13-signoff-3    top    sign-off     +46.9     0       +13.1   n/a       0    2,767         r13.rst
 handoff-1.3-3        top    hand-off     +45.2     n/a     +13.1   n/a       n/a  n/a           r13.rst
+ci-1.3-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -144,5 +145,10 @@ and top-r13-signoff-3: one ``make signoff RELEASE=1.3`` with the release bars
 from a clean clone of commit ``6ba41a5``, both levels ``SIGNOFF PASS``, which
 also rebuilt the six final DEFs of 1.0, 1.1 and 1.2 to their released sums,
 with the hand-off of 1.3 (handoff-1.3-3) in the same clone
-(r13_release_excerpt.txt). ci-1.3 is ``.ci/run`` in a fresh clone with an
-empty HOME.
+(r13_release_excerpt.txt). ci-1.3-1, ``.ci/run`` in a fresh clone of
+``a439ca6`` with an empty HOME, FAILED after 45 min: in 1.0's
+``function-top`` the sign-off command's mutants check stopped with its
+synthesis front end not finished after 45 minutes (patience 3); every other
+part that ran passed, the 1.3 function checks among them. It is a listed
+miss; a second CI run (ci-1.3-2) was started and its result is not in this
+record.
