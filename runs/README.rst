@@ -102,6 +102,7 @@ tile-r13-signoff-3   tile   sign-off     +8.6      0       +4.1    n/a       0  
 top-r13-signoff-3    top    sign-off     +46.9     0       +13.1   n/a       0    2,767         r13.rst
 handoff-1.3-3        top    hand-off     +45.2     n/a     +13.1   n/a       n/a  n/a           r13.rst
 ci-1.3-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+ci-1.3-3             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -149,6 +150,11 @@ with the hand-off of 1.3 (handoff-1.3-3) in the same clone
 ``a439ca6`` with an empty HOME, FAILED after 45 min: in 1.0's
 ``function-top`` the sign-off command's mutants check stopped with its
 synthesis front end not finished after 45 minutes (patience 3); every other
-part that ran passed, the 1.3 function checks among them. It is a listed
-miss; a second CI run (ci-1.3-2) was started and its result is not in this
-record.
+part that ran passed, the 1.3 function checks among them. A second run
+(ci-1.3-2, on ``33813bb``'s parent) was lost with its machine before it
+ended, so its result is unknown. ci-1.3-3, ``.ci/run`` in a fresh clone of
+``33813bb`` with an empty HOME on a newly installed machine, passed in 13 min
+50 s (exit 0). Every part of ``make test`` passed there, and the mutants
+check of 1.0's top took 823 s, under a third of the time-out that stopped
+ci-1.3-1. Why that run's front end was slower was not found. ci-1.2 took
+13 min on the same suite less the 1.3 checks.

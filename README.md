@@ -48,9 +48,10 @@ the same way to 700 pixels high.
   the weaknesses that the record lists stay listed (runs/r13.rst, Weaknesses
   and what stays open), among them the tile's 2.1% and the top's own cells' 3.5% more
   power than 1.2 and the strips kept at 1.2's height for the top's clock.
-  CI on the release documents (ci-1.3-1) FAILED: the sign-off command's
-  mutants check of 1.0's top timed out in its front end after 45 minutes;
-  this is open and listed in runs/README.rst.
+  CI on the release documents passed in a fresh clone (ci-1.3-3,
+  13 min 50 s). The first CI run (ci-1.3-1) failed when the sign-off
+  command's mutants check of 1.0's top timed out in its front end after
+  45 minutes, a time-out not met again in ci-1.3-3 (823 s, runs/README.rst).
 - **Release 1.2** is release 1.1 with unit clock gates that cut the workload
   power at the same clock, function, outline and pins. 78 gates below each
   tile's root gate replace the hold multiplexers of 3,202 of its 6,240
