@@ -49,7 +49,7 @@ model-test:
 STORE_CLEAR_DIR     := $(BUILD)/store_clear
 STORE_CLEAR_SRC     := $(BUILD)/r12/src
 STORE_CLEAR_BENCH   := tb/store_clear/store_clear_tb.sv
-STORE_CLEAR_MUTANTS := slot6 every_slot
+STORE_CLEAR_MUTANTS := slot6 slot9 every_slot
 store_clear_files = $(1)/tb/cells/ICGx1_ASAP7_75t_R.sv $(1)/tb/puw_ref_pkg.sv \
   $(addprefix $(1)/,$(sort $(wildcard rtl/*.sv))) $(STORE_CLEAR_BENCH)
 
@@ -69,14 +69,14 @@ $(STORE_CLEAR_DIR)/%/verilator/sim: $(STORE_CLEAR_DIR)/%/src/applied $(STORE_CLE
 	touch $@
 
 # Run $(1) in Verilator and poppy on the sources in $(2); each log's last line before the
-# simulator's report is the verdict. Region C's output lines are shown.
+# simulator's report is the verdict. The output lines of regions C and E are shown.
 define store_clear_runs
 	$(STORE_CLEAR_DIR)/$(1)/verilator/sim +period_ns=$(BENCH_PERIOD) > $(STORE_CLEAR_DIR)/$(1)/verilator-run.log 2>&1; \
 	$(POPPY) sim $(call store_clear_files,$(2)) --top store_clear_tb +period_ns=$(BENCH_PERIOD) \
 	  > $(STORE_CLEAR_DIR)/$(1)/poppy-run.log 2>&1; \
 	for simulator in verilator poppy; do \
 	  log=$(STORE_CLEAR_DIR)/$(1)/$$simulator-run.log; \
-	  grep "^region C" $$log | sed "s/^/$(1) $$simulator: /"; \
+	  grep "^region [CE]" $$log | sed "s/^/$(1) $$simulator: /"; \
 	  echo "$(1) $$simulator: $$(grep -v '^- ' $$log | tail -n 1)"; \
 	done
 endef
@@ -88,8 +88,10 @@ store-clear-test: $(STORE_CLEAR_DIR)/clean/verilator/sim
 	@echo "store-clear-test PASS"
 
 # Mutated copies of the 1.2 sources. The edit keeps the clear of the neutral valid bits and
-# takes the charged one away in bank 0 of every tile, from slot 6 alone or from every slot.
+# takes the charged one away in bank 0 of every tile, from slot 6 or slot 9 alone or from every
+# slot. Slot 9's form shows only in region E, whose first slot is 11.
 STORE_CLEAR_EDIT_slot6      := if (bank != 0 || slot != 6)
+STORE_CLEAR_EDIT_slot9      := if (bank != 0 || slot != 9)
 STORE_CLEAR_EDIT_every_slot := if (bank != 0)
 
 $(STORE_CLEAR_DIR)/%/src/applied: $(STORE_CLEAR_SRC)/applied tools/sim.mk
@@ -103,7 +105,7 @@ $(STORE_CLEAR_DIR)/%/src/applied: $(STORE_CLEAR_SRC)/applied tools/sim.mk
 
 .PRECIOUS: $(STORE_CLEAR_DIR)/%/src/applied
 
-# The clean run must pass and each mutant run must fail with a nonzero pT in region C.
+# The clean run must pass and each mutant run must fail with a nonzero pT in region C or E.
 store-clear-selftest: $(addprefix $(STORE_CLEAR_DIR)/,$(addsuffix /verilator/sim,clean $(STORE_CLEAR_MUTANTS)))
 	@$(call store_clear_runs,clean,$(STORE_CLEAR_SRC)) | tee $(STORE_CLEAR_DIR)/clean/verdicts.txt
 	@for mutant in $(STORE_CLEAR_MUTANTS); do \
@@ -114,7 +116,9 @@ store-clear-selftest: $(addprefix $(STORE_CLEAR_DIR)/,$(addsuffix /verilator/sim
 	for mutant in $(STORE_CLEAR_MUTANTS); do \
 	  test "$$(grep -c ': BENCH FAIL$$' $(STORE_CLEAR_DIR)/$$mutant/verdicts.txt)" -eq 2 \
 	    || { echo "FAIL $$mutant: not BENCH FAIL in both simulators"; failed=1; }; \
-	  test "$$(grep -c 'region C.*pT [1-9]' $(STORE_CLEAR_DIR)/$$mutant/verdicts.txt)" -eq 4 \
-	    || { echo "FAIL $$mutant: region C does not show a nonzero pT in both runs of both simulators"; failed=1; }; \
+	  for simulator in verilator poppy; do \
+	    grep -q "^$$mutant $$simulator: region [CE].*pT [1-9]" $(STORE_CLEAR_DIR)/$$mutant/verdicts.txt \
+	      || { echo "FAIL $$mutant: no nonzero pT in region C or E in $$simulator"; failed=1; }; \
+	  done; \
 	done; test $$failed -eq 0 || { echo "store-clear-selftest FAIL"; exit 1; }
 	@echo "store-clear-selftest PASS"
