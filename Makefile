@@ -454,7 +454,8 @@ check-bumps-top: $(TOP)/final/puw_top.gds
 	$(PYTHON) scripts/bump_sources.py --def $(TOP)/final/puw_top.def --toml signoff/puw_top.toml --check
 
 # Project targets
-# test is what CI runs: the model, sign-off's function checks on both levels of 1.0, of the
+# test is what CI runs: the model, the directed bench of the store's clear on 1.2's sources
+# with its self-test, sign-off's function checks on both levels of 1.0, of the
 # ECO, of 1.2 and of 1.3, the tile's flow through placement with its floorplan checks and equivalence, and
 # the early constraint checks of both levels. signoff rebuilds both levels to GDS and runs the
 # sign-off command and our own checks on each level of the release, and fails at the end if
@@ -480,8 +481,8 @@ ifeq ($(RELEASE_BUILD),)
 $(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
-test: model-test function-top function-tile function-eco1-tile function-eco1-top function-r12-tile function-r12-top \
-  function-r13-tile function-r13-top ci-tile early-tile early-top
+test: model-test store-clear-test store-clear-selftest function-top function-tile function-eco1-tile function-eco1-top \
+  function-r12-tile function-r12-top function-r13-tile function-r13-top ci-tile early-tile early-top
 
 function-top:
 	$(SIGNOFF) run signoff/puw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_top
