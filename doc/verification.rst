@@ -569,8 +569,38 @@ Top (top-r12-signoff-3):
   its 1.1 namesake and proves that it takes, keeps and clears the same value
   in every cycle, so the 1.2 RTL clears the charged valid bits below a
   region's first slot exactly as 1.1 does, within the limits listed under
-  Equivalence with 1.1. The sequence above is the test that a later bench
-  should carry.
+  Equivalence with 1.1.
+
+  The sequence is now a directed testbench of its own,
+  ``tb/store_clear/store_clear_tb.sv``, which runs on 1.2's sources in
+  Verilator and in the simulator (``make store-clear-test``, part of
+  ``make test``). It writes and reads back tile 9's calibration above and
+  sends regions A, B and C on lane 9 64 cycles apart and then back to back,
+  with a region in bank 1 ahead of them so that A and C land in bank 0
+  again. A last round sends A and then region E, whose one neutral is in
+  slot 11, so that the clears of slots 8 to 10 count too. Every output cycle
+  of the twelve lanes is checked. Regions C and E must give pT 0, which
+  follows from the weighting rules (no pair, so L = 0), and the other regions
+  must match the reference model. ``make store-clear-selftest`` takes the
+  charged clear away in bank 0 of every tile in copies of the sources, for
+  slot 6, for slot 9 and for every slot, and passes only if each copy ends in
+  ``BENCH FAIL`` with a nonzero pT in both simulators.
+
+  =============  ======================  ======================  ============
+  Sources        Region C (slot 8)       Region E (slot 11)      Verdict
+  =============  ======================  ======================  ============
+  1.2            0                       0                       BENCH PASS
+  slot 6 form    8639                    8639                    BENCH FAIL
+  slot 9 form    0                       8319                    BENCH FAIL
+  every slot     10495                   10623                   BENCH FAIL
+  =============  ======================  ======================  ============
+
+  These are the figures of store-clear-1, ``make store-clear-test
+  store-clear-selftest`` on commit ``9c69864``, and both simulators gave the
+  same. The mutated copies differ from the sign-off's
+  mutant, which sits in the netlist of tile 9 alone. We did not simulate
+  that netlist. The sign-off's mutants check still runs only the locked
+  bench, so mutant 24 still counts as a survivor there.
 
 Release 1.3: a derivative outline
 ---------------------------------
@@ -622,7 +652,8 @@ These were reasoned about and not tested, or survive as mutants:
 - A charged valid bit of the store kept below a region's first stored slot
   changes the output when it falls in a neutral's annulus (top survivor 24
   of 1.2), but the locked bench sends such regions rarely, and never on
-  purpose with the annulus open.
+  purpose with the annulus open. The directed bench of the store's clear
+  catches it, on lane 9 and bank 0 only (Surviving mutants of 1.2).
 
 Own checks
 ----------

@@ -103,6 +103,7 @@ top-r13-signoff-3    top    sign-off     +46.9     0       +13.1   n/a       0  
 handoff-1.3-3        top    hand-off     +45.2     n/a     +13.1   n/a       n/a  n/a           r13.rst
 ci-1.3-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
 ci-1.3-3             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+store-clear-1        top    function     n/a       n/a     n/a     n/a       n/a  n/a           verification.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``

@@ -73,7 +73,8 @@ the same way to 700 pixels high.
   only documents and records, and `.ci/run` passed on commit `15251ea`
   (ci-1.2). Open: nothing; the weaknesses that the record
   lists stay listed, among them one surviving mutant that the locked bench
-  cannot see (Verification, Surviving mutants of 1.2).
+  cannot see (Verification, Surviving mutants of 1.2). A directed bench of
+  its own now catches that mutant (`make store-clear-test`).
 - **Release 1.1** is release 1.0 with ECO 1, a full weight of 256 (Interface,
   Weighting). It was made as an ECO on the released layouts: the frozen RTL,
   constraints and flow still rebuild 1.0, the change is a patch in
@@ -170,7 +171,7 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model tests, sign-off's function checks on both levels of 1.0, of ECO 1, of 1.2 and of 1.3, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
+| `make test` | the CI suite: model tests, the directed bench of the store's clear and its self-test, sign-off's function checks on both levels of 1.0, of ECO 1, of 1.2 and of 1.3, the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
 | `make signoff` | the default release's levels (1.3): `RELEASE=1.3` rebuilds 1.0 from RTL to GDS, ECO 1 on it and 1.2, checks the six earlier final DEFs against their released sums, lays out 1.3, and runs the sign-off command and the project's own checks on both 1.3 levels; `RELEASE=1.2`, `1.1` or `1.0` signs off an earlier release's levels instead; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make bench` | the twelve testbench runs of 1.0 in Verilator |
 | `make final-tile`, `make final-top` | one level of 1.0 to GDS |
