@@ -104,6 +104,9 @@ handoff-1.3-3        top    hand-off     +45.2     n/a     +13.1   n/a       n/a
 ci-1.3-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
 ci-1.3-3             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
 store-clear-1        top    function     n/a       n/a     n/a     n/a       n/a  n/a           verification.rst
+tile-r13-signoff-4   tile   sign-off     +8.6      0       +4.1    n/a       0    4,465         r13.rst
+top-r13-signoff-4    top    sign-off     +46.9     0       +13.1   n/a       0    2,767         r13.rst
+ci-1.3-4             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -159,3 +162,13 @@ ended, so its result is unknown. ci-1.3-3, ``.ci/run`` in a fresh clone of
 check of 1.0's top took 823 s, under a third of the time-out that stopped
 ci-1.3-1. Why that run's front end was slower was not found. ci-1.2 took
 13 min on the same suite less the 1.3 checks.
+
+tile-r13-signoff-4 and top-r13-signoff-4 repeat the release run of 1.3 on a
+newly installed machine with the same tool versions: one ``make signoff
+RELEASE=1.3`` with the release bars in a clean clone of ``33813bb``, 03:10
+to 04:14 UTC. Both levels gave ``SIGNOFF PASS`` with the figures of the
+-3 runs, every own check passed, the six earlier final DEFs matched their
+sums, and the 1.3 DEFs came out at ``d9d57551`` and ``468a68ca`` again.
+ci-1.3-4 is ``.ci/run`` in a fresh clone of ``303c3d3``, which adds the
+directed bench of the store's clear to ``make test``. It passed in 15 min
+(04:15 to 04:31 UTC), with 890 s for the mutants check of 1.0's top.

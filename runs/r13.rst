@@ -225,6 +225,17 @@ clone (handoff-1.3-3) passed its compare with 1.2 (31 items), the compare's
 self-test (17 of 17) and the read-back at SS, TT and FF. The excerpt is
 ``runs/r13_release_excerpt.txt``.
 
+The release run was repeated on a newly installed machine with the same tool
+versions (tile-r13-signoff-4 and top-r13-signoff-4, a clean clone of
+``33813bb``). It gave the same verdicts and figures, the same eight final
+DEFs and the same own checks. In that build we also read the tile's timing
+views, which the top's sign-off uses for each tile. Each corner's view is
+written in a session of its own, so the fast view must hold fast delays.
+The first entries of the clock-to-output delay tables (rise and fall, on the
+tile's 90 outputs) span 241.4 to 608.8 ps in the slow view, 192.1 to 433.1 ps
+in the typical one and 166.6 to 336.7 ps in the fast one, so the fast view
+does not carry the slow delays.
+
 Weaknesses and what stays open
 ------------------------------
 
