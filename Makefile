@@ -40,6 +40,7 @@ synth-tile: $(TILE)/synth/puw_tile.v
 # empty for the releases that use config.mk alone, whose stamps they leave as they were.
 LAYOUT_RELEASE_FILES ?=
 LAYOUT_RELEASE_SETTINGS ?=
+TOP_GRT_RELEASE_FILES ?=
 $(TILE)/place.stamp: $(TILE)/synth/puw_tile.v FORCE
 	$(call stamp,$< $(TILE_PLACE_FLOW) $(TILE_SDC) $(TILE_SDC_PARTS) $(TOOL_FILES) $(TILE_KEEP_DEF) $(LAYOUT_RELEASE_FILES),$(call tile_settings,Clock tree)$(LAYOUT_RELEASE_SETTINGS))
 
@@ -324,7 +325,7 @@ cts-top: $(TOP)/cts/puw_top.odb
 # Top global route
 # No gcell edge may be short of tracks; we read the congestion here, before detailed routing.
 $(TOP)/grt.stamp: $(TOP)/cts/puw_top.odb FORCE
-	$(call stamp,$< flow/top/global_routed.tcl flow/top/port_registers.tcl tools/top_scan_routing.tcl tools/top.mk tools/global_route_check.py $(TOOL_FILES),$(call top_settings,Sign-off views))
+	$(call stamp,$< flow/top/global_routed.tcl flow/top/port_registers.tcl tools/top_scan_routing.tcl tools/top.mk tools/global_route_check.py $(TOOL_FILES) $(TOP_GRT_RELEASE_FILES),$(call top_settings,Sign-off views))
 
 $(TOP)/grt/puw_top.odb: $(TOP)/grt.stamp
 	cp $(TOP)/cts/puw_top.odb $(TOP_RESULTS)/4_cts.odb

@@ -21,20 +21,29 @@ R13_TOP_WEST_MIN_WIDTH := 5.4
 # BUFx2, which at 1.2's 120 um gave 324.7 ps of slew at SS against sign-off's 320 ps on
 # scan_in[24] (top-r13-signoff-1); at 100 um every stretch stays below the limit.
 R13_TOP_SCAN_REPEATER_STEP := 100
+# TOP_GRT_HOLD_SCOPE_TCL: the hold repair on the global routes pads ends that meet hold
+# narrowly, by an allowance that grows with clock skew. In 1.3 it padded about 1,900 paths
+# from the tiles' outputs into the collectors and bus stages, which met hold by 38 ps on the
+# global routes and by 55 ps at sign-off, so the top had 2,300 more hold buffers and
+# 0.42 mW more than 1.2's (hold-read-1). This script holds those nets out of the repair.
+# A margin just under zero for the whole repair removed them too, but left the candidate
+# inputs' hold to the routed ECO, whose buffers cost 42 ps of setup (r13-top-hold-1).
+R13_TOP_GRT_HOLD_SCOPE := flow/r13/grt_hold_scope.tcl
 R13_TILE_PIN_ORDER_DEF := $(CURDIR)/$(R12)/tile/final/puw_tile.def
 R13_TOP_PIN_ORDER_DEF := $(CURDIR)/$(R12)/top/final/puw_top.def
 R13_FLOW := $(addprefix flow/r13/,footprint.tcl pdn.tcl tile_pins.tcl tile_pdn.tcl top_floorplan.tcl post_pdn.tcl) \
   flow/tile/respace_pins.tcl
 R13_LAYOUT = TILE_AREA_GROWTH=$(R13_TILE_AREA_GROWTH) TILE_ASPECT_RATIO=$(R13_TILE_ASPECT_RATIO) \
   TOP_STRIP_ROWS=$(R13_TOP_STRIP_ROWS) TOP_WEST_MIN_WIDTH=$(R13_TOP_WEST_MIN_WIDTH) \
-  TOP_SCAN_REPEATER_STEP=$(R13_TOP_SCAN_REPEATER_STEP) \
+  TOP_SCAN_REPEATER_STEP=$(R13_TOP_SCAN_REPEATER_STEP) TOP_GRT_HOLD_SCOPE_TCL=$(CURDIR)/$(R13_TOP_GRT_HOLD_SCOPE) \
   FOOTPRINT_TCL=$(CURDIR)/flow/r13/footprint.tcl PDN_TCL=$(CURDIR)/flow/r13/pdn.tcl \
   POST_PDN_TCL=$(CURDIR)/flow/r13/post_pdn.tcl \
   TILE_PIN_ORDER_DEF=$(R13_TILE_PIN_ORDER_DEF) TOP_PIN_ORDER_DEF=$(R13_TOP_PIN_ORDER_DEF)
 R13_SETTINGS = BUILD=$(R13) TILE_SOURCES="$(R12_SOURCES)" TOP_SOURCES="$(R12_SOURCES)" \
   CHECK_SOURCE=$(R12_SRC) BUMP_TOML=signoff/puw_top_r13.toml TILE_ROUTED_UTILIZATION_BAND="-1 1" \
   $(R13_LAYOUT) LAYOUT_RELEASE_FILES="$(R13_FLOW) $(R13_TILE_PIN_ORDER_DEF) $(R13_TOP_PIN_ORDER_DEF)" \
-  LAYOUT_RELEASE_SETTINGS="r13 $(R13_TILE_AREA_GROWTH) $(R13_TILE_ASPECT_RATIO) $(R13_TOP_STRIP_ROWS) $(R13_TOP_WEST_MIN_WIDTH) $(R13_TOP_SCAN_REPEATER_STEP)"
+  LAYOUT_RELEASE_SETTINGS="r13 $(R13_TILE_AREA_GROWTH) $(R13_TILE_ASPECT_RATIO) $(R13_TOP_STRIP_ROWS) $(R13_TOP_WEST_MIN_WIDTH) $(R13_TOP_SCAN_REPEATER_STEP)" \
+  TOP_GRT_RELEASE_FILES=$(R13_TOP_GRT_HOLD_SCOPE)
 
 .PHONY: r13-tile r13-top r13-check-earlier function-r13-tile function-r13-top run-signoff-r13-tile \
   run-signoff-r13-top run-checks-r13-tile run-checks-r13-top check-bumps-r13-top r13-bumps-top \

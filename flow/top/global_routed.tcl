@@ -46,10 +46,18 @@ set_propagated_clock [all_clocks]
 # The routed ECO leaves the scan nets without new buffers, so their hold is repaired here
 # with the tiles' scan inputs taken to arrive early by a margin, as at the clock tree.
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(TOP_GRT_SCAN_HOLD_MARGIN)}] $tile_scan_inputs
+# A release's own script may hold some nets out of the repair.
+set grt_hold_scope [expr {[info exists ::env(TOP_GRT_HOLD_SCOPE_TCL)] ? $::env(TOP_GRT_HOLD_SCOPE_TCL) : ""}]
+if {$grt_hold_scope ne ""} {
+  source $::env(TOP_GRT_HOLD_SCOPE_TCL)
+}
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
+if {$grt_hold_scope ne ""} {
+  unset_dont_touch $grt_hold_held_nets
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
