@@ -134,16 +134,16 @@ puw_top-r13,bench_latency_cycles,32
 puw_top-r13,bench_region_interval_cycles,12
 puw_top-r13,bench_workload_end_ns,43417
 puw_top-r13,bench_workload_start_ns,42518
-puw_top-r13,cell_area_um2,2766.61
+puw_top-r13,cell_area_um2,2603.43
 puw_top-r13,core_area_um2,117050
 puw_top-r13,die_area_um2,118623
 puw_top-r13,excepted_endpoints,516
 puw_top-r13,exceptions,8
-puw_top-r13,hold_slack_ns,0.013063
+puw_top-r13,hold_slack_ns,0.013084
 puw_top-r13,max_delays_ns,0.891
 puw_top-r13,period_ns,0.891
-puw_top-r13,power_mw,167.969
-puw_top-r13,setup_slack_ns,0.046896
+puw_top-r13,power_mw,167.453
+puw_top-r13,setup_slack_ns,0.040128
 puw_top-r13,synth_cells,7477
 puw_top-r13,timed_endpoints,16886
-puw_top-r13,wire_length_um,181996
+puw_top-r13,wire_length_um,180718
