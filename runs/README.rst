@@ -107,6 +107,16 @@ store-clear-1        top    function     n/a       n/a     n/a     n/a       n/a
 tile-r13-signoff-4   tile   sign-off     +8.6      0       +4.1    n/a       0    4,465         r13.rst
 top-r13-signoff-4    top    sign-off     +46.9     0       +13.1   n/a       0    2,767         r13.rst
 ci-1.3-4             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+tile-r12-signoff-5   tile   sign-off     +4.2      0       +6.8    n/a       0    4,400         r12.rst
+top-r12-signoff-5    top    sign-off     +33.9     0       +13.1   n/a       0    2,573         r12.rst
+hold-read-1          top    analysis     n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+r13-top-hold-1       top    GDS, own     +4.5      0       +15.1   n/a       0    n/a           r13.rst
+r13-top-hold-2       top    GDS, own     +40.2     0       +15.1   1         0    n/a           r13.rst
+r13-checks-top-2     top    own checks   +29.0     n/a     +4.0    n/a       n/a  n/a           r13.rst
+top-r13-signoff-5    top    sign-off     +40.1     0       +13.1   n/a       0    2,603         r13.rst
+tile-r13-signoff-5   tile   sign-off     +8.6      0       +4.1    n/a       0    4,465         r13.rst
+top-r13-signoff-6    top    sign-off     +40.1     0       +13.1   n/a       0    2,603         r13.rst
+handoff-1.3-4        top    hand-off     +37.9     n/a     +13.1   n/a       n/a  n/a           r13.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -172,3 +182,19 @@ sums, and the 1.3 DEFs came out at ``d9d57551`` and ``468a68ca`` again.
 ci-1.3-4 is ``.ci/run`` in a fresh clone of ``303c3d3``, which adds the
 directed bench of the store's clear to ``make test``. It passed in 15 min
 (04:15 to 04:31 UTC), with 890 s for the mutants check of 1.0's top.
+tile-r12-signoff-5 and top-r12-signoff-5 are one ``make signoff RELEASE=1.2``
+with the release bars in the same clone, 04:32 to 05:32 UTC. Both levels of
+1.2 gave ``SIGNOFF PASS`` with the figures of tile-r12-signoff-4 and
+top-r12-signoff-4, and every own check passed.
+
+hold-read-1 traced the hold buffers of the 1.2 and 1.3 tops, and
+r13-top-hold-1 and -2 tried two fixes (r13.rst, The top's hold buffers).
+top-r13-signoff-5 wrote the new row of ``puw_top-r13`` with ``--record`` on
+r13-top-hold-2's top. The tile's own run that its ``levels`` check reads is
+tile-r13-signoff-4, on the same tile GDS. The release run of that top is
+tile-r13-signoff-5 and top-r13-signoff-6: one ``make signoff RELEASE=1.3``
+with the release bars in a clean clone of ``412edab``, fast-forwarded to
+``5a6d2b4`` (the record row alone) before its top sign-off, 06:29 to 07:30
+UTC. Both levels gave ``SIGNOFF PASS``, the six earlier final DEFs matched
+their sums, and the hand-off of 1.3 passed in the same clone
+(handoff-1.3-4).

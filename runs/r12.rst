@@ -144,6 +144,11 @@ configurations among its function runs. A first attempt in a folder that
 still held the files of a stopped CI run failed there (sign-off refuses an
 output folder with files it did not write) and is not counted.
 
+The release run was repeated on a newly installed machine with the same tool
+versions (tile-r12-signoff-5 and top-r12-signoff-5, ``make signoff
+RELEASE=1.2`` in a clean clone of ``33813bb`` after its 1.3 release run).
+Both levels passed with the same figures and every own check passed.
+
 Power before and after
 ----------------------
 

@@ -90,6 +90,24 @@ handoff-1.3-2           top    hand-off views, compare, read-back            com
                                                                              of 17; read-back at SS, TT and FF in both modes
 r13-fn-1                both   lock, design, bench on the 1.3                pass
                                configurations
+hold-read-1             top    hold buffers of 1.2's and 1.3's tops by       1,978 of the global-route stage's buffers pad the
+                               stage, each traced to the end it pads         tiles' outputs into collectors and bus stages
+r13-top-hold-1          top    hold margin -0.1 ps for the whole repair on   8,431 hold buffers; candidate inputs missed hold
+                               the global routes                             by 0.8 ps routed, the ECO stage's buffers took
+                                                                             setup to +4.5; rejected
+r13-top-hold-2          top    the nets behind the tiles' outputs held out   1,983 nets held; 8,861 hold buffers; ECO stage
+                               of that repair                                closed at +40.2 / +15.1; 1.0 and 1.2 top DEFs
+                                                                             unchanged; adopted
+r13-checks-top-2        top    own checks of r13-top-hold-2                  all pass; flat timing +29.0 / +6.0 (registers),
+                                                                             shift hold +4.0; top's own cells 12.39 mW (own)
+top-r13-signoff-5       top    whole sign-off of r13-top-hold-2,             SIGNOFF PASS, 29 passed; block 167.45 mW, own
+                               ``--record``                                  cells 11.80 mW, IR 1.67%
+tile-r13-signoff-5      tile   release run, clean clone of ``412edab``       SIGNOFF PASS, 27 passed; six earlier DEFs as
+                                                                             released; record check passes
+top-r13-signoff-6       top    the same run's top                            SIGNOFF PASS, 29 passed; top DEF 200549ef as
+                                                                             built in r13-top-hold-2; record check passes
+handoff-1.3-4           top    hand-off of the released top                  compare 31 items, self-test 17 of 17, read-back
+                                                                             at SS, TT and FF pass
 ======================  =====  ============================================  ===================================================
 
 The tile's power at 58%
@@ -135,15 +153,15 @@ By their cells the strips need 29 rows (Specification, Floorplan of release
 1.3), and the first two top layouts used 29. Both clocked the top's own
 registers later than 1.2 did:
 
-=============  ======  =======  =============  =========================  =============
-Layout         Strips  West     ``clk`` mean   Hold buffers, tree step    Hold buffers,
-                       block    arrival, WC    (func / shift / scan)      final
-=============  ======  =======  =============  =========================  =============
-1.2 (r12-top-4)  40    20.952   429.4 ps       4,081 / 127 / 50           8,375
-r13-top-1      29      8.856    456.3 ps       4,797 / 1,064 / 48         14,014
-r13-top-2      29      8.856    465.6 ps       5,113 / 159 / 71           n/a
-r13-top-3      40      20.520   421.8 ps       4,076 / 130 / 71           10,733
-=============  ======  =======  =============  =========================  =============
+===============  ======  =======  =============  =========================  =============
+Layout           Strips  West     ``clk`` mean   Hold buffers, tree step    Hold buffers,
+                         block    arrival, WC    (func / shift / scan)      final
+===============  ======  =======  =============  =========================  =============
+1.2 (r12-top-4)  40      20.952   429.4 ps       4,081 / 127 / 50           8,375
+r13-top-1        29      8.856    456.3 ps       4,797 / 1,064 / 48         14,014
+r13-top-2        29      8.856    465.6 ps       5,113 / 159 / 71           n/a
+r13-top-3        40      20.520   421.8 ps       4,076 / 130 / 71           10,733
+===============  ======  =======  =============  =========================  =============
 
 The later clock needs more hold buffering on every candidate input, and in
 r13-top-1 the top's own cells drew 13.01 mW against 1.2's 11.89 mW
@@ -169,11 +187,62 @@ top-r13-signoff-1 failed three checks besides the record:
   stretch below the limit.
 - ``levels``: the tile had not yet been signed off with a record row.
 
+The top's hold buffers
+----------------------
+
+The first 1.3 top (r13-top-3) had 10,733 hold buffers against 1.2's 8,375,
+and its own cells drew 0.42 mW more. We counted them stage by stage in both
+databases and traced each one to the end that it pads (hold-read-1):
+
+=========================  ==========  ===============  ==============
+Hold buffers after         1.2         1.3, r13-top-3   1.3, adopted
+=========================  ==========  ===============  ==============
+the clock tree step        4,258       4,277            4,277
+the global routes          6,920       9,392            7,539
+the routed ECO stage       8,375       10,733           8,861
+=========================  ==========  ===============  ==============
+
+All of the growth came from the repair on the global routes. Of its buffers
+in r13-top-3, 1,613 pad the paths from the tiles' ``out_data`` through one
+gate into the collectors' registers and 365 the paths from ``cal_rsp_rdata``
+into the bus stages, against 61 and 12 in 1.2. Those paths met hold by 38 ps
+on average on the global routes (15 ps at least) and by 55 ps at sign-off
+even without the buffers. The repair pads ends that meet hold narrowly by an
+allowance that grows with clock skew, and these paths have the largest skew
+in the top, because the tiles' clock pins are clocked early by the tiles' own
+tree of about 134 ps. In 1.2 that padding stopped early where rows were
+packed. Why it stopped there and not in 1.3 was not found.
+
+Two fixes were tried, each on the same tile and the same top up to the
+clock tree:
+
+- A hold margin just under zero for the whole repair on the global routes
+  (r13-top-hold-1) removed the padding everywhere: 8,431 hold buffers. The
+  candidate inputs' strip registers then missed hold by 0.8 ps after
+  routing, the routed ECO stage buffered them, and setup at SS fell from
+  +46.9 to +4.5 ps on ``cand_start`` into the strips. Rejected.
+- The nets behind the tiles' outputs held out of the repair
+  (``flow/r13/grt_hold_scope.tcl``, r13-top-hold-2). These are the nets of
+  every tile output except the scan outputs, and the net behind the one gate
+  that each output passes, 1,983 nets in all. They are held only for that
+  repair, so the routed ECO stage may still buffer them. The ECO stage closed at +40.2 ps
+  setup and +15.1 ps hold with 8,861 hold buffers. Adopted.
+
+The whole sign-off of the adopted top (top-r13-signoff-5) puts the top's own
+cells at 11.80 mW, 0.52 mW below r13-top-3's and 0.09 mW below 1.2's. The
+remaining 486 hold buffers over 1.2's sit on the candidate inputs' strip
+registers (392 more at the global routes in r13-top-3) and on scan links;
+their cause was not read. Setup at SS came out at +40.1 ps against
+r13-top-3's +46.9 ps, on ``scan_in[38]`` into tile 9, a scan path that the
+change does not touch. Its routing differs after the change, and the loss was
+not traced further.
+
 Before and after
 ----------------
 
 1.2 from tile-r12-signoff-3 and top-r12-signoff-3, 1.3 from
-tile-r13-signoff-2 and top-r13-signoff-2; "own" as above.
+tile-r13-signoff-2 and, for the top, top-r13-signoff-5 (r13-top-3's figures
+are in top-r13-signoff-2); "own" as above.
 
 ==============================  ========================  ========================  ========================  ========================
 Figure                          Tile 1.2                  Tile 1.3                  Top 1.2                   Top 1.3
@@ -182,36 +251,62 @@ die (um)                        38.070 x 230.310          36.342 x 219.780      
 die area (um2)                  8,767.9                   7,987.2 (-8.9%)           129,103.1                 118,623.5 (-8.1%)
 core area (um2)                 8,479.2                   7,711.8                   127,461.4                 117,050.0
 utilization                     52.6%                     58.7%                     85.1% (tiles included)    84.8% (tiles included)
-placed cells                    26,181                    26,806                    20,215                    22,693
-cell area (um2)                 4,399.9                   4,465.1                   2,573.4                   2,766.6
-wire length (um)                180,099                   200,159                   181,606                   181,996
-global-route overflow (own)     3 (r12-tile-3)            546 (r13-tile-1)          37 (r12-top-4)            1 (r13-top-3)
-setup SS, func / shift (ps)     +4.2 / +5,285.8           +8.6 / +5,246.7           +33.9 / +365.9            +46.9 / +300.4
+placed cells                    26,181                    26,806                    20,215                    20,821
+cell area (um2)                 4,399.9                   4,465.1                   2,573.4                   2,603.4
+wire length (um)                180,099                   200,159                   181,606                   180,718
+global-route overflow (own)     3 (r12-tile-3)            546 (r13-tile-1)          37 (r12-top-4)            1 (r13-top-hold-2)
+setup SS, func / shift (ps)     +4.2 / +5,285.8           +8.6 / +5,246.7           +33.9 / +365.9            +40.1 / +295.4
 hold FF, func / shift (ps)      +8.8 / +6.8               +6.1 / +4.1               +15.1 / +13.1             +15.1 / +13.1
-clock slew at TT (ps)           55.5                      50.8                      29.6                      36.0
+clock slew at TT (ps)           55.5                      50.8                      29.6                      36.2
 insertion at SS (own, ps)       231.6                     229.2                     n/a                       n/a
-clock latency at SS (ps)        216.0                     215.3                     382.4                     383.1
-port-register spread (ps)       23.0                      26.7                      20.4                      28.7
+clock latency at SS (ps)        216.0                     215.3                     382.4                     382.8
+port-register spread (ps)       23.0                      26.7                      20.4                      26.3
 IR drop                         0.41%                     0.45%                     1.37%                     1.67%
-power, clock tree (mW)          2.226                     2.327                     2.994 (own cells)         2.951 (own cells)
-power, registers (mW)           6.278                     6.268                     4.030                     4.041
-power, combinational (mW)       4.202                     4.376                     4.869                     5.320
-power, total (mW)               12.706                    12.971                    block 164.36              block 167.97
-hold buffers                    1,093                     1,388                     8,375                     10,733
+power, clock tree (mW)          2.226                     2.327                     2.994 (own cells)         2.942 (own cells)
+power, registers (mW)           6.278                     6.268                     4.030                     4.040
+power, combinational (mW)       4.202                     4.376                     4.869                     4.814
+power, total (mW)               12.706                    12.971                    block 164.36              block 167.45
+hold buffers                    1,093                     1,388                     8,375                     8,861
 chains                          4 x 1,560                 4 x 1,560                 52 pass; own 903, 903,    52 pass; own 903, 903,
                                                                                     901, 284                  901, 284
 ==============================  ========================  ========================  ========================  ========================
 
-The top's own cells drew 11.89 mW in 1.2 and 12.31 mW in 1.3, and the tiles
-152.47 and 155.66 mW. Both power goals of 1.3 are met: the tile at 12.97 mW
-(goal 13.09 mW) and the block at 167.97 mW (goal 169.3 mW).
+The top's own cells drew 11.89 mW in 1.2 and 11.80 mW in 1.3 (12.31 mW before
+the hold repair was narrowed), and the tiles 152.47 and 155.66 mW. Both power
+goals of 1.3 are met: the tile at 12.97 mW (goal 13.09 mW) and the block at
+167.45 mW (goal 169.3 mW).
 
-Release run (tile-r13-signoff-3, top-r13-signoff-3)
+Release run (tile-r13-signoff-5, top-r13-signoff-6)
 ---------------------------------------------------
 
-One ``make signoff RELEASE=1.3 SIGNOFF_FLAGS=--release SIGNOFF_CORES=7
-CHECK_THREADS=2`` in a clean clone of commit ``6ba41a5``, with ``build/``
-linked to an empty folder, ran from 21:50 to 22:51 UTC and ended::
+The release run of the adopted top is one ``make signoff RELEASE=1.3
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 CHECK_THREADS=2`` in a clean clone of
+commit ``412edab`` with ``build/`` linked to an empty folder, 06:29 to 07:30
+UTC. Its top sign-off needed the record row that top-r13-signoff-5 was
+still writing when the run began, so the clone was fast-forwarded to
+``5a6d2b4``, which adds only that row to ``runs/signoff.csv``, while its
+flows ran and before its top sign-off started. It ended::
+
+    SIGNOFF PASS puw_tile-r13: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS puw_top-r13: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    all parts passed
+
+The record check passed at both levels, every own check passed, and
+``r13-check-earlier`` found the six earlier final DEFs equal to their sums.
+The 1.3 DEFs came out at ``d9d57551`` (tile, as before) and ``200549ef``
+(top), the same as r13-top-hold-2's in the working checkout. ``make handoff``
+in the same clone (handoff-1.3-4) passed its compare with 1.2 (31 items),
+the compare's self-test (17 of 17) and the read-back at SS, TT and FF. The
+excerpt is ``runs/r13_release_excerpt.txt``.
+
+The first release run of 1.3
+----------------------------
+
+Before the hold repair was narrowed, tile-r13-signoff-3 and
+top-r13-signoff-3 signed off the first 1.3 top (r13-top-3). One ``make
+signoff RELEASE=1.3 SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 CHECK_THREADS=2``
+in a clean clone of commit ``6ba41a5``, with ``build/`` linked to an empty
+folder, ran from 21:50 to 22:51 UTC and ended::
 
     SIGNOFF PASS puw_tile-r13: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS puw_top-r13: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
@@ -220,10 +315,9 @@ linked to an empty folder, ran from 21:50 to 22:51 UTC and ended::
 Every own check passed in it, and ``r13-check-earlier`` found the six final
 DEFs of 1.0, 1.1 and 1.2 equal to their released sums. The 1.3 DEFs came out
 equal to the working checkout's (tile ``d9d57551``, top ``468a68ca``), whose
-figures the tables above give. ``make handoff RELEASE=1.3`` in the same
+figures top-r13-signoff-2 gives. ``make handoff RELEASE=1.3`` in the same
 clone (handoff-1.3-3) passed its compare with 1.2 (31 items), the compare's
-self-test (17 of 17) and the read-back at SS, TT and FF. The excerpt is
-``runs/r13_release_excerpt.txt``.
+self-test (17 of 17) and the read-back at SS, TT and FF.
 
 The release run was repeated on a newly installed machine with the same tool
 versions (tile-r13-signoff-4 and top-r13-signoff-4, a clean clone of
@@ -245,10 +339,10 @@ Weaknesses and what stays open
   nearly empty, as the picture shows.
 - The strips keep 1.2's height for the top's clock, though their cells need
   less; the cause was not separated between the strips and the west block.
-- The top's own cells drew 0.42 mW more than 1.2's. With 40-row strips the
-  tree step inserts as many hold buffers as 1.2's did (4,277 against 4,258),
-  but the repair on the global routes and the routed ECO stage add 6,456
-  against 1.2's 4,117, 10,733 in all (3.49 mW). The cause was not read.
+- The top still has 486 more hold buffers than 1.2's (8,861 against 8,375),
+  on the candidate inputs' strip registers and on scan links, whose cause
+  was not read. Why 1.2's repair on the global routes stopped padding where
+  1.3's did not was not found either (The top's hold buffers).
 - Tile setup is +8.6 ps and tile hold in shift mode +4.1 ps (1.2: +4.2 and
   +6.8 ps); flat hold in shift mode is +4.0 ps on the registers.
 - The top's IR drop rose from 1.37% to 1.67% of its 2% share: the smaller die
