@@ -403,7 +403,8 @@ met.
        by group of the first routed 1.3 tile against 1.2's before the top.
      - tile-r13-signoff-1 by group (``scripts/power_breakdown.py``): clock
        +0.10, combinational +0.17 mW, with the causes read in runs, Release
-       1.3; goals met in tile-r13-signoff-2 and top-r13-signoff-2
+       1.3; goals met in tile-r13-signoff-2 and top-r13-signoff-2, and
+       in top-r13-signoff-5 after the top's padding hold buffers were cut
    * - Utilization without the well taps reads about 0.8 points low, and the
        own floorplan check's band (56 to 66%) would pass a tile well away
        from 58%.

@@ -36,7 +36,8 @@ rectangle (Specification, Floorplan of release 1.3). The tiles stand in one
 row at a pitch of 38.880 um, the first at x = 21.600 um, y = 11.880 um.
 
 ``make handoff RELEASE=1.3`` compares the abstract and the pin table with
-1.2's (handoff-1.3-2): every one of the 1,939 signal pins keeps its name,
+1.2's (handoff-1.3-2, and with the same result handoff-1.3-4 on the
+released top): every one of the 1,939 signal pins keeps its name,
 direction, layer, shape, edge and order along the edge; 1,837 of them moved,
 by up to 26.8 um. On the south and north edges each lane's pins lie within
 its own tile's span, spaced evenly; on the west edge each pin keeps its place
@@ -51,14 +52,15 @@ is 1.2's.
 
 The supply bumps stay on the 45 um grids with 16 um pads: 55 VDD and 50 VSS
 bumps fit the smaller die (1.2: 55 and 55). Each mode's SDC reads back at SS,
-FF and, new in 1.3, TT with 3,007 of 3,007 registers clocked:
+FF and, new in 1.3, TT with 3,007 of 3,007 registers clocked
+(handoff-1.3-4):
 
 =====================  ===========================  ===========================
 Read-back (ps)         func setup / hold            shift setup / hold
 =====================  ===========================  ===========================
-SS                     +45.2 / +31.3                +300.4 / +29.3
-TT                     +176.9 / +22.5               +494.9 / +20.5
-FF                     +230.8 / +15.1               +602.1 / +13.1
+SS                     +37.9 / +30.6                +295.4 / +28.6
+TT                     +173.2 / +21.8               +491.8 / +19.8
+FF                     +220.4 / +15.1               +599.7 / +13.1
 =====================  ===========================  ===========================
 
 Chains are stitched again by location: every tile chain holds 1,560 flops

@@ -613,9 +613,12 @@ patches, synthesis and bench are 1.2's. What was run on it:
 - The whole sign-off of both levels (tile-r13-signoff-2, top-r13-signoff-2):
   coverage 100% of lines, mutants 93.3% (tile) and 96.7% (top), control
   100% and 95%, with the same survivors as 1.2 (top mutant 24 and control
-  91), since the RTL is the same.
+  91), since the RTL is the same. The sign-off of the top with the
+  narrower hold repair (top-r13-signoff-5) gave the same mutant and control
+  scores with the same survivors.
 - The own checks on the routed 1.3 levels (r13-checks-tile-1,
-  r13-checks-top-1): scan shift through the 4 tile chains of 1,560 flops and
+  r13-checks-top-1, and r13-checks-top-2 on the top with the narrower hold
+  repair): scan shift through the 4 tile chains of 1,560 flops and
   the 52 top chains, four-state reset, SLVT share (tile 9.3%, top 9.0% with
   the tiles), idle power (tile 0.8%, block 3.4%), the tile's clock tree and port spread
   at each corner, and flat timing across the hierarchy at SS and FF in both

@@ -15,8 +15,8 @@ node and the calibration bus.
 The picture is generated. `make r13-top` writes it at full size from the
 routed 1.3 top (`flow/top/picture.tcl`, into `build/r13/top/final/puw_top.png`);
 `make r12-top`, `make final-top` and their tile targets do the same for 1.2
-and 1.0. The copy shown here was made from the 1.3 top of r13-top-3, the
-layout that top-r13-signoff-2 judged, with ImageMagick, at 900 pixels wide and
+and 1.0. The copy shown here was made from the 1.3 top of r13-top-hold-2, the
+layout that top-r13-signoff-5 judged, with ImageMagick, at 900 pixels wide and
 32 colours: `magick build/r13/top/final/puw_top.png -resize 900x -dither None -colors 32 -strip PNG8:doc/images/puw_top.png`.
 The 1.3 tile (r13-tile-1, judged by tile-r13-signoff-2) is
 [doc/images/puw_tile_r13.png](doc/images/puw_tile_r13.png), drawn by
@@ -32,26 +32,34 @@ the same way to 700 pixels high.
   clocks, port budgets and every signal pin's name, layer, edge and order are
   1.2's; only the outline, the pin positions and the grid's shapes changed
   (Specification, Floorplan of release 1.3; the record is
-  [runs/r13.rst](runs/r13.rst)). Both 1.3 levels are signed off
-  from one `make signoff RELEASE=1.3` in a clean clone of commit `6ba41a5`
-  (build/ linked to an empty folder), with `SIGNOFF_FLAGS=--release`:
-  `SIGNOFF PASS puw_tile-r13` (tile-r13-signoff-3) and `SIGNOFF PASS
-  puw_top-r13` (top-r13-signoff-3), with every own check passing. The same
-  run rebuilt the six final DEFs of 1.0, 1.1 and 1.2 to their released sums
-  (`eco/r13_earlier.md5`), and the 1.3 DEFs came out equal to the working
-  checkout's. The tile is at 58.7% (goal band 57 to 59%), the tile draws
-  12.97 mW (goal 13.09 mW, 1.2: 12.71 mW) and the block 167.97 mW (goal
-  169.3 mW, 1.2: 164.36 mW). The hand-off of 1.3 (handoff-1.3-3, in the
-  release clone) keeps every pin's name, layer, edge and order and replaces
-  1.2's footprint; its SDC reads back at SS, TT and FF. Since that run
-  `make signoff` and `make handoff` default to 1.3. Open: nothing pending;
-  the weaknesses that the record lists stay listed (runs/r13.rst, Weaknesses
-  and what stays open), among them the tile's 2.1% and the top's own cells' 3.5% more
-  power than 1.2 and the strips kept at 1.2's height for the top's clock.
-  CI on the release documents passed in a fresh clone (ci-1.3-3,
-  13 min 50 s). The first CI run (ci-1.3-1) failed when the sign-off
+  [runs/r13.rst](runs/r13.rst)). The top's hold repair on the global routes
+  now leaves alone the nets behind the tiles' outputs, whose paths met hold
+  with room and had been padded for clock skew alone, so the top has 8,861
+  hold buffers instead of 10,733 (runs/r13.rst, The top's hold buffers).
+  Both 1.3 levels are signed off from one `make signoff RELEASE=1.3` in a
+  clean clone of commit `412edab`, fast-forwarded to `5a6d2b4` (which adds
+  only the top's record row) before its top sign-off, with build/ linked to
+  an empty folder and `SIGNOFF_FLAGS=--release`: `SIGNOFF PASS puw_tile-r13`
+  (tile-r13-signoff-5) and `SIGNOFF PASS puw_top-r13` (top-r13-signoff-6),
+  with every own check passing. The same run rebuilt the six final DEFs of
+  1.0, 1.1 and 1.2 to their released sums (`eco/r13_earlier.md5`). The tile
+  is at 58.7% (goal band 57 to 59%), the tile draws 12.97 mW (goal 13.09 mW,
+  1.2: 12.71 mW) and the block 167.45 mW (goal 169.3 mW, 1.2: 164.36 mW).
+  The hand-off of 1.3 (handoff-1.3-4, in the release clone) keeps every
+  pin's name, layer, edge and order and replaces 1.2's footprint; its SDC
+  reads back at SS, TT and FF. `make signoff` and `make handoff` default to
+  1.3. Open: nothing pending; the weaknesses that the record lists stay
+  listed (runs/r13.rst, Weaknesses and what stays open), among them the
+  tile's 2.1% more power than 1.2 and the strips kept at 1.2's height for the
+  top's clock. The first 1.3 top, without the narrower hold repair, was
+  signed off the same way (tile-r13-signoff-3, top-r13-signoff-3, and again
+  on a newly installed machine as tile-r13-signoff-4 and top-r13-signoff-4).
+  CI passed in fresh clones of `33813bb` (ci-1.3-3, 13 min 50 s) and of
+  `303c3d3` (ci-1.3-4, with the directed bench of the store's clear). The first CI run (ci-1.3-1) failed when the sign-off
   command's mutants check of 1.0's top timed out in its front end after
   45 minutes, a time-out not met again in ci-1.3-3 (823 s, runs/README.rst).
+  CI was not run again in a clone of the later commits, which change the
+  1.3 top's hold repair, the records and the documents.
 - **Release 1.2** is release 1.1 with unit clock gates that cut the workload
   power at the same clock, function, outline and pins. 78 gates below each
   tile's root gate replace the hold multiplexers of 3,202 of its 6,240
@@ -123,7 +131,7 @@ Figures below name the run that made them; the runs are listed in
 ## Targets and results
 
 Sign-off figures are release 1.3's, from tile-r13-signoff-2 and
-top-r13-signoff-2 (whole runs with `--record` on the layouts that the release
+top-r13-signoff-5 (whole runs with `--record` on the layouts that the release
 run rebuilt); "own" marks the project's own scripts on the same layouts. The
 figures of 1.2 follow in parentheses where 1.3 moved them; 1.2's, 1.1's and
 1.0's are in [runs/r12.rst](runs/r12.rst), [runs/eco1.rst](runs/eco1.rst) and
@@ -133,24 +141,24 @@ figures of 1.2 follow in parentheses where 1.3 moved them; 1.2's, 1.1's and
 |---|---|---|
 | Die area, goals of 1.3: tile at most 7,988 um2, top at most 118,624 um2 (the derived outlines) | 36.342 x 219.780 um, 7,987.2 um2 (1.2: 8,767.9 um2) | 487.080 x 243.540 um, 118,623.5 um2, a 2:1 rectangle (1.2: 129,103.1 um2) |
 | Tile utilization 58%, taps included; own band 57 to 59% | 58.7% (1.2: 52.6%) | n/a |
-| Workload power at TT, goals of 1.3: tile at most 13.09 mW, block at most 169.3 mW | 12.97 mW (1.2: 12.71 mW) | block 167.97 mW (1.2: 164.36 mW); the top's own cells 12.31 mW (1.2: 11.89 mW) |
-| Compute clock 891 ps, setup at SS with OCV | +8.6 ps (1.2: +4.2 ps) | +46.9 ps (1.2: +33.9 ps) |
+| Workload power at TT, goals of 1.3: tile at most 13.09 mW, block at most 169.3 mW | 12.97 mW (1.2: 12.71 mW) | block 167.45 mW (1.2: 164.36 mW); the top's own cells 11.80 mW (1.2: 11.89 mW) |
+| Compute clock 891 ps, setup at SS with OCV | +8.6 ps (1.2: +4.2 ps) | +40.1 ps (1.2: +33.9 ps) |
 | Hold at FF (func / shift) | +6.1 / +4.1 ps (1.2: +8.8 / +6.8 ps) | +15.1 / +13.1 ps |
 | Scan shift at 100 MHz | met (shift mode, sign-off) | met (shift mode, sign-off) |
-| Port registers within 45 ps of the mean arrival | 26.7 ps (sign-off), 29.1 ps at SS (own) | 28.7 ps (sign-off) |
-| Clock slew at TT at most 60 ps | 50.8 ps (1.2: 55.5 ps) | 36.0 ps (1.2: 29.6 ps) |
+| Port registers within 45 ps of the mean arrival | 26.7 ps (sign-off), 29.1 ps at SS (own) | 26.3 ps (sign-off) |
+| Clock slew at TT at most 60 ps | 50.8 ps (1.2: 55.5 ps) | 36.2 ps (1.2: 29.6 ps) |
 | Static IR drop, 3% shared 1% tile / 2% top | 0.45% (1.2: 0.41%) | 1.67% (1.2: 1.37%) |
 | Top channels at most 12 um | n/a | 2.538 um |
 | Routing layers: tile M1-M5, top M1-M7, M8-M9 power | M2-M5 | M2-M7, power on M8-M9 |
-| SLVT at most 28% of cells (own) | 9.3% | 9.0% of 344,365 cells, tiles included |
-| Idle power at most 15% of full load, TT (own) | 0.8% (tile alone) | block 3.4%: 5.75 of 170.4 mW (own estimate of full load) |
+| SLVT at most 28% of cells (own) | 9.3% | 9.0% of 342,493 cells, tiles included |
+| Idle power at most 15% of full load, TT (own) | 0.8% (tile alone) | block 3.4%: 5.74 of 169.9 mW (own estimate of full load) |
 | Region interval 12 cycles, latency at most 38 | 12, 32 cycles (bench) | 12, 32 cycles (bench) |
 | Slice placement within 1 um of site (own) | 0.000 um | n/a |
-| About 348,000 cells | 26,806 placed a tile | 291,259 logic cells in all levels (sign-off; 1.2's netlist); 22,693 placed in the top |
+| About 348,000 cells | 26,806 placed a tile | 291,259 logic cells in all levels (sign-off; 1.2's netlist); 20,821 placed in the top |
 | DRC, LVS, antennas | 0 violations | 0 violations |
 | Coverage, mutants | 100% lines and branches, 93.3% mutants | 100% lines and branches, 96.7% mutants |
 | Scan chains (own shift simulation) | 4 chains of 1,560 | 52 chains pass |
-| Flat timing across the hierarchy (own) | n/a | SS setup +29.0 ps (registers) / +46.9 ps (ports); FF hold +6.0 / +16.5 ps; shift passes (hold +4.0 ps) |
+| Flat timing across the hierarchy (own) | n/a | SS setup +29.0 ps (registers) / +40.2 ps (ports); FF hold +6.0 / +15.8 ps; shift passes (hold +4.0 ps) |
 | Reset, four-state (own) | pass | pass |
 | Equivalence of 1.2 with 1.1, register by register (own) | proved, 78 gates as enables; 1.3 is 1.2's netlist | proved, 6 gates as enables |
 
