@@ -225,14 +225,16 @@ clock tree:
   (``flow/r13/grt_hold_scope.tcl``, r13-top-hold-2). These are the nets of
   every tile output except the scan outputs, and the net behind the one gate
   that each output passes, 1,983 nets in all. They are held only for that
-  repair, so the routed ECO stage may still buffer them. The ECO stage closed at +40.2 ps
-  setup and +15.1 ps hold with 8,861 hold buffers. Adopted.
+  repair, so the routed ECO stage may still buffer them. The ECO stage
+  closed at +40.2 ps setup and +15.1 ps hold with 8,861 hold buffers.
+  Adopted.
 
 The whole sign-off of the adopted top (top-r13-signoff-5) puts the top's own
 cells at 11.80 mW, 0.52 mW below r13-top-3's and 0.09 mW below 1.2's. The
-remaining 486 hold buffers over 1.2's sit on the candidate inputs' strip
-registers (392 more at the global routes in r13-top-3) and on scan links;
-their cause was not read. Setup at SS came out at +40.1 ps against
+adopted top still has 486 hold buffers more than 1.2's. In r13-top-3 the
+other extra buffers of the global routes sat on the candidate inputs' strip
+registers (392) and on scan links (about 220). Where the 486 sit in the
+adopted top, and why, was not traced. Setup at SS came out at +40.1 ps against
 r13-top-3's +46.9 ps, on ``scan_in[38]`` into tile 9, a scan path that the
 change does not touch. Its routing differs after the change, and the loss was
 not traced further.
