@@ -117,6 +117,7 @@ top-r13-signoff-5    top    sign-off     +40.1     0       +13.1   n/a       0  
 tile-r13-signoff-5   tile   sign-off     +8.6      0       +4.1    n/a       0    4,465         r13.rst
 top-r13-signoff-6    top    sign-off     +40.1     0       +13.1   n/a       0    2,603         r13.rst
 handoff-1.3-4        top    hand-off     +37.9     n/a     +13.1   n/a       n/a  n/a           r13.rst
+ci-1.3-5             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -197,4 +198,5 @@ with the release bars in a clean clone of ``412edab``, fast-forwarded to
 ``5a6d2b4`` (the record row alone) before its top sign-off, 06:29 to 07:30
 UTC. Both levels gave ``SIGNOFF PASS``, the six earlier final DEFs matched
 their sums, and the hand-off of 1.3 passed in the same clone
-(handoff-1.3-4).
+(handoff-1.3-4). ci-1.3-5 is ``.ci/run`` in a fresh clone of ``8b33436``
+with an empty HOME: it passed in 14 min (07:36 to 07:50 UTC).

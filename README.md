@@ -58,8 +58,8 @@ the same way to 700 pixels high.
   `303c3d3` (ci-1.3-4, with the directed bench of the store's clear). The first CI run (ci-1.3-1) failed when the sign-off
   command's mutants check of 1.0's top timed out in its front end after
   45 minutes, a time-out not met again in ci-1.3-3 (823 s, runs/README.rst).
-  CI was not run again in a clone of the later commits, which change the
-  1.3 top's hold repair, the records and the documents.
+  CI also passed in a fresh clone of `8b33436` (ci-1.3-5), which holds the
+  narrower hold repair and the release records.
 - **Release 1.2** is release 1.1 with unit clock gates that cut the workload
   power at the same clock, function, outline and pins. 78 gates below each
   tile's root gate replace the hold multiplexers of 3,202 of its 6,240
