@@ -330,6 +330,86 @@ check-bumps-final-top:
 	$(call need,$(CHECKS)/bumps_top.txt,bump sources puw_top,$(BUMP_DEF) $(BUMP_TOML))
 	@$(call bump_check,$(BUMP_TOML)) > $(CHECKS)/bumps_top.txt 2>&1; status=$$?; cat $(CHECKS)/bumps_top.txt; exit $$status
 
+# Spare cells of the final DEFs against their plan
+# Only a layout whose step after global placement is spares.tcl holds spares, so the tile's
+# checks and both self-tests take these checks where POST_GLOBAL_PLACE_TCL names it.
+.PHONY: check-spares-tile check-spares-top check-selftest-spares-tile check-selftest-spares-top
+SPARE_STEP := $(filter %/spares.tcl,$(POST_GLOBAL_PLACE_TCL))
+SPARE_PLAN ?= flow/r14/spares.tsv
+TOP_FINAL_DEF ?= $(TOP_FINAL)/puw_top.def
+TOP_SPARE_LEFS = $(KIT_LEFS) $(TILE_VIEWS)/puw_tile.lef
+
+# $(call spares,TAG,LEVEL,DEF,LEFS)
+define spares
+$(call need,$(CHECKS)/spares_$(1).txt,spares $(2),$(3) $(SPARE_PLAN) $(4))
+@mkdir -p $(CHECKS)
+@$(PYTHON) scripts/check_spares.py $(3) --plan $(SPARE_PLAN) --level $(2) --lef $(4) \
+    > $(CHECKS)/spares_$(1).txt 2> $(CHECKS)/spares_$(1).log; \
+  status=$$?; $(call source_note,$(3),$(CHECKS)/spares_$(1).txt); cat $(CHECKS)/spares_$(1).txt; \
+  test $$status -eq 0 && tail -1 $(CHECKS)/spares_$(1).txt | grep -q ' PASS$$' \
+  || { reason="$$(tail -1 $(CHECKS)/spares_$(1).log)"; tail -1 $(CHECKS)/spares_$(1).txt | grep -q ' FAIL$$' \
+       || $(call verdict,$(CHECKS)/spares_$(1).txt,spares $(2)); exit 1; }
+endef
+
+check-spares-tile:
+	$(call spares,tile,puw_tile,$(TILE_FINAL_DEF),$(KIT_LEFS))
+
+check-spares-top:
+	$(call spares,top,puw_top,$(TOP_FINAL_DEF),$(TOP_SPARE_LEFS))
+
+# Faulty copies of a final DEF: one spare removed, one spare's input moved onto another
+# cluster's tie net and one spare cell copied under a cluster name that the plan lacks. Each
+# must fail on its own item, since a level with a spare fault of its own fails every copy.
+# SPARE_REMOVED: cluster and cell, SPARE_MOVED: cluster, cell, pin and the cluster whose tie
+# net takes it, SPARE_COPIED: cluster, cell and the unplanned cluster name.
+SPARE_REMOVED_tile := weight_out ao22x1_3
+SPARE_MOVED_tile := control nand2x1_1 B weight_out
+SPARE_COPIED_tile := input invx1_0 unplanned
+SPARE_REMOVED_top := south3 ao22x1_1
+SPARE_MOVED_top := ring nand2x1_1 B bridge
+SPARE_COPIED_top := north0 invx1_0 north9
+spare_cell = spare_$(word 1,$(1))_$(word 2,$(1))
+
+# $(call spares_selftest,TAG,DEF)
+define spares_selftest
+@sed -e '/^ *- $(call spare_cell,$(SPARE_REMOVED_$(1))) /d' -e 's/ ( $(call spare_cell,$(SPARE_REMOVED_$(1))) [A-Za-z0-9]* )//g' \
+  $(2) > $(SELFTEST)/spare_removed_$(1).def
+@sed -e 's/ ( $(call spare_cell,$(SPARE_MOVED_$(1))) $(word 3,$(SPARE_MOVED_$(1))) )//' \
+  -e 's/^\( *- spare_$(word 4,$(SPARE_MOVED_$(1)))_low \)/\1( $(call spare_cell,$(SPARE_MOVED_$(1))) $(word 3,$(SPARE_MOVED_$(1))) ) /' \
+  $(2) > $(SELFTEST)/spare_moved_$(1).def
+@sed -e '/^ *- $(call spare_cell,$(SPARE_COPIED_$(1))) /{p;s/spare_$(word 1,$(SPARE_COPIED_$(1)))_/spare_$(word 3,$(SPARE_COPIED_$(1)))_/}' \
+  $(2) > $(SELFTEST)/spare_copied_$(1).def
+$(call must_fail,spares_removed_$(1),check-spares-$(1) CHECKS=$(SELFTEST) $(spare_def_$(1))=$(SELFTEST)/spare_removed_$(1).def)
+$(call spares_item,spares_removed_$(1),$(word 1,$(SPARE_REMOVED_$(1))): [0-9]+ cells)
+$(call must_fail,spares_moved_$(1),check-spares-$(1) CHECKS=$(SELFTEST) $(spare_def_$(1))=$(SELFTEST)/spare_moved_$(1).def)
+$(call spares_item,spares_moved_$(1),$(word 1,$(SPARE_MOVED_$(1))): .* gate inputs on)
+$(call must_fail,spares_copied_$(1),check-spares-$(1) CHECKS=$(SELFTEST) $(spare_def_$(1))=$(SELFTEST)/spare_copied_$(1).def)
+$(call spares_item,spares_copied_$(1),no spare cell outside the plan)
+endef
+spare_def_tile := TILE_FINAL_DEF
+spare_def_top := TOP_FINAL_DEF
+
+# $(call spares_item,NAME,ITEM): the failure must be on that item
+define spares_item
+@grep -q -E '^  FAIL  $(2)' $(SELFTEST)/$(1).log \
+  && echo "$(1): $$(grep -h -m1 -E '^  FAIL  $(2)' $(SELFTEST)/$(1).log | sed 's/^ *//')" | tee -a $(SELFTEST)/result.txt \
+  || { echo "$(1): the check failed, but not on '$(2)'" | tee -a $(SELFTEST)/result.txt; exit 1; }
+endef
+
+check-selftest-spares-tile: SELFTEST := $(CHECKS)/selftest_spares_tile
+check-selftest-spares-tile:
+	$(call need,$(CHECKS)/selftest_spares_tile.txt,selftest_spares_tile,$(TILE_FINAL_DEF))
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	$(call spares_selftest,tile,$(TILE_FINAL_DEF))
+	@echo "selftest_spares_tile: 3 faulty inputs, 3 failures PASS" | tee $(CHECKS)/selftest_spares_tile.txt
+
+check-selftest-spares-top: SELFTEST := $(CHECKS)/selftest_spares_top
+check-selftest-spares-top:
+	$(call need,$(CHECKS)/selftest_spares_top.txt,selftest_spares_top,$(TOP_FINAL_DEF))
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	$(call spares_selftest,top,$(TOP_FINAL_DEF))
+	@echo "selftest_spares_top: 3 faulty inputs, 3 failures PASS" | tee $(CHECKS)/selftest_spares_top.txt
+
 # The checks on faulty inputs: each must fail, or the self-test does
 SELFTEST := $(CHECKS)/selftest
 
@@ -340,8 +420,10 @@ define must_fail
 else echo "$(1): failed as it must ($$(grep -h -m1 -E 'FAIL|broken|forks' $(SELFTEST)/$(1).log))" | tee -a $(SELFTEST)/result.txt; fi
 endef
 
+selftest_cases = $(if $(SPARE_STEP),8,5)
+
 check-selftest: $(CHECKS)/cells/liberty_cells.v
-	$(call need,$(CHECKS)/selftest.txt,selftest,$(TILE_CHECK_NETLIST))
+	$(call need,$(CHECKS)/selftest.txt,selftest,$(TILE_CHECK_NETLIST)$(if $(SPARE_STEP), $(TILE_FINAL_DEF)))
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/rtl
 	@cp $(TILE_CHECK_NETLIST) $(SELFTEST)/good.v
 	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST)/good.v $(SELFTEST)/cut_chain.v --cut-chain 700
@@ -355,7 +437,8 @@ check-selftest: $(CHECKS)/cells/liberty_cells.v
 	$(call must_fail,reset_rtl_ring_node,check-reset-rtl CHECKS=$(SELFTEST) \
 	  CHECK_RTL="$(filter-out $(call in_source,rtl/puw_ring_node.sv),$(CHECK_RTL)) $(SELFTEST)/rtl/puw_ring_node.sv")
 	$(call must_fail,slvt_all_slvt,check-slvt-tile CHECKS=$(SELFTEST) TILE_CHECK_NETLIST=$(SELFTEST)/all_slvt.v)
-	@echo "selftest: 5 faulty inputs, 5 failures PASS" | tee $(CHECKS)/selftest.txt
+	$(if $(SPARE_STEP),$(call spares_selftest,tile,$(TILE_FINAL_DEF)))
+	@echo "selftest: $(selftest_cases) faulty inputs, $(selftest_cases) failures PASS" | tee $(CHECKS)/selftest.txt
 
 # The top's own checks on faulty inputs
 # The flat check gets a register path slowed by an inverter chain and runs at the slow
@@ -376,9 +459,11 @@ define must_fail_command
 else echo "$(1): failed as it must ($$(grep -h -m1 'FAIL' $(SELFTEST)/$(1).log))" | tee -a $(SELFTEST)/result.txt; fi
 endef
 
+selftest_top_cases = $(if $(SPARE_STEP),5,2)
+
 check-selftest-top: SELFTEST := $(SELFTEST_TOP)
 check-selftest-top:
-	$(call need,$(CHECKS)/selftest_top.txt,selftest_top,$(TOP_CHECK_NETLIST) $(BUMP_DEF) $(BUMP_TOML))
+	$(call need,$(CHECKS)/selftest_top.txt,selftest_top,$(TOP_CHECK_NETLIST) $(BUMP_DEF) $(BUMP_TOML)$(if $(SPARE_STEP), $(TOP_FINAL_DEF)))
 	@rm -rf $(SELFTEST_TOP) && mkdir -p $(SELFTEST_TOP)
 	@$(PYTHON) scripts/bad_inputs.py $(TOP_CHECK_NETLIST) $(SELFTEST_TOP)/delay_chain.v --delay-chain '$(SELFTEST_FLOP)'
 	$(call must_fail,flat_delay_chain,check-flat-top CHECKS=$(SELFTEST_TOP) TOP_CHECK_NETLIST=$(SELFTEST_TOP)/delay_chain.v \
@@ -393,7 +478,8 @@ check-selftest-top:
 	       | tee -a $(SELFTEST_TOP)/result.txt; exit 1; }
 	@$(PYTHON) scripts/bad_inputs.py $(SELFTEST_TOP)/bumps_good.toml $(SELFTEST_TOP)/bumps_moved.toml --move-feed-point VDD
 	$(call must_fail_command,bumps_moved_feed_point,$(call bump_check,$(SELFTEST_TOP)/bumps_moved.toml))
-	@echo "selftest_top: 2 faulty inputs, 2 failures PASS" | tee $(CHECKS)/selftest_top.txt
+	$(if $(SPARE_STEP),$(call spares_selftest,top,$(TOP_FINAL_DEF)))
+	@echo "selftest_top: $(selftest_top_cases) faulty inputs, $(selftest_top_cases) failures PASS" | tee $(CHECKS)/selftest_top.txt
 
 # The busy tile's activity stands in for the idle window. Slow: the gate-level runs take minutes.
 check-selftest-power: $(CHECKS)/cells/liberty_cells.v
@@ -402,6 +488,7 @@ check-selftest-power: $(CHECKS)/cells/liberty_cells.v
 	$(call must_fail,power_busy_idle,check-power-tile CHECKS=$(SELFTEST) POWER_IDLE_TEST=workload)
 	@echo "selftest_power: 1 faulty input, 1 failure PASS" | tee $(CHECKS)/selftest_power.txt
 
-checks-tile: check-scan-tile check-reset-rtl check-reset-tile check-slvt-tile check-power-tile check-selftest
+checks-tile: check-scan-tile check-reset-rtl check-reset-tile check-slvt-tile check-power-tile check-selftest \
+  $(if $(SPARE_STEP),check-spares-tile)
 
 endif
