@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a release's abstract and pin table to a base release's: the same macro, pins, layers, shape
-sizes, edges and order along each edge, while the outline and the pin positions may change."""
+sizes, edges and order along each edge, while the outline and the pin positions may change, or with
+--exact the same files line for line."""
 
 import argparse
 import math
@@ -257,13 +258,19 @@ def listing(entries, limit=4):
 class Report:
     def __init__(self):
         self.lines = []
+        self.items = 0
         self.failed = 0
 
     def item(self, label, passed, detail):
         line = f"{label}: {detail} {'PASS' if passed else 'FAIL'}"
         print(line)
         self.lines.append(line)
+        self.items += 1
         self.failed += not passed
+
+    def note(self, line):
+        print(line)
+        self.lines.append(line)
 
 
 # Comparing the abstracts
@@ -436,6 +443,56 @@ def compare_obs(report, base, new, names):
                                      f"{len(old)} -> {len(now)} shapes")
 
 
+# Line for line
+
+def read_lines(path):
+    """Lines as written, so that a changed line ending or a lost last newline differs too."""
+    with open(path, newline="") as handle:
+        return handle.read().split("\n")
+
+
+def block_of(lines, index):
+    """The LEF statement that opens the block holding a line, or the port of a pin table row."""
+    if "\t" in lines[index]:
+        port = lines[index].split("\t", 1)[0]
+        return f"port {port}" if index else "the header"
+    for number in range(index, -1, -1):
+        words = lines[number].split()
+        if words[:1] in (["PIN"], ["VIA"], ["MACRO"], ["OBS"], ["UNITS"]):
+            return " ".join(words[:2])
+    return "the header"
+
+
+def shown(line):
+    text = line if line.replace("\t", "").isprintable() and line == line.rstrip() else repr(line)
+    return text if len(text) <= 160 else text[:157] + "..."
+
+
+def compare_lines(report, label, paths, names, limit=3):
+    try:
+        base, new = (read_lines(path) for path in paths)
+    except (OSError, UnicodeDecodeError) as error:
+        report.item(f"{label} lines", False, f"not compared: {error}")
+        return
+    counts = [len(lines) - (lines[-1] == "") for lines in (base, new)]
+    if base == new:
+        report.item(f"{label} lines", bool(counts[0]), f"{counts[0]} lines equal in {names[0]} and {names[1]}")
+        return
+
+    length = max(len(base), len(new))
+    differing = [index for index in range(length)
+                 if index >= len(base) or index >= len(new) or base[index] != new[index]]
+    first = differing[0]
+    place = block_of(base if first < len(base) else new, first)
+    report.item(f"{label} lines", False,
+                f"first difference at line {first + 1} in {place}, {len(differing)} of {max(counts)} lines "
+                f"differ in place ({counts[0]} lines in {names[0]}, {counts[1]} in {names[1]})")
+    for index in differing[:limit]:
+        for name, lines in zip(names, (base, new)):
+            text = shown(lines[index]) if index < len(lines) else "no such line"
+            report.note(f"  {label} line {index + 1} in {name}: {text}")
+
+
 # Reading and comparing the pin tables
 
 def read_table(path):
@@ -546,6 +603,8 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--base-name", required=True, help="label of the base release, such as 1.2")
     parser.add_argument("--name", required=True, help="label of the release compared, such as 1.3")
+    parser.add_argument("--exact", action="store_true",
+                        help="the abstract and pin table must repeat the base release's line for line")
     parser.add_argument("--result", help="file to write the summary lines to as well")
     arguments = parser.parse_args()
     names = (arguments.base_name, arguments.name)
@@ -564,7 +623,9 @@ def main():
             report.item(f"lef {name} read", False, f"{path}: {error}")
         abstracts.append(lef)
     base_lef, new_lef = abstracts
-    if base_lef and new_lef:
+    if arguments.exact:
+        compare_lines(report, "lef", (arguments.base_lef, arguments.lef), names)
+    elif base_lef and new_lef:
         compare_header(report, base_lef, new_lef, names)
         compare_macro(report, base_lef["macro"], new_lef["macro"], names)
         compare_pins(report, base_lef, new_lef, names)
@@ -579,16 +640,19 @@ def main():
             tables.append(None)
             continue
         report.item(f"pins {name} read", True, f"{path}: {len(pins)} pins")
-        check_order(report, pins, name)
-        check_against_lef(report, pins, lef, name)
+        if not arguments.exact:
+            check_order(report, pins, name)
+            check_against_lef(report, pins, lef, name)
         tables.append(pins)
-    if tables[0] and tables[1]:
+    if arguments.exact:
+        compare_lines(report, "pins", (arguments.base_pins, arguments.pins), names)
+    elif tables[0] and tables[1]:
         compare_tables(report, tables[0], tables[1], names)
 
-    compared = len(report.lines)
+    compared = report.items
     verdict = report.failed == 0 and all(abstracts) and all(tables)
     report.item(f"handoff compare release={names[1]} against={names[0]}", verdict,
-                f"{compared} items, {report.failed} failed")
+                f"{compared} items, {report.failed} failed" + (", line for line" if arguments.exact else ""))
     if arguments.result:
         with open(arguments.result, "w") as out:
             out.write("\n".join(report.lines) + "\n")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Edited copies of a released abstract and pin table, on which compare_handoff.py must pass a
-shrunk outline and fail a pin moved to another edge, a swapped order, a new layer or a lost pin."""
+shrunk outline and fail a pin moved to another edge, a swapped order, a new layer or a lost pin,
+or with --exact pass an unchanged copy and fail one pin moved by one routing track."""
 
 import argparse
 import re
@@ -10,6 +11,8 @@ from pathlib import Path
 
 RECT = re.compile(r"^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$")
 SIZE = re.compile(r"^(\s*SIZE\s+)(\S+)(\s+BY\s+)(\S+)(\s*;.*)$")
+TRACKS = re.compile(r"^\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)"
+                    r"(?:\s+MASK\s+\d+(?:\s+SAMEMASK)?)?\s+LAYER\s+([^;]+);")
 
 
 def number(value):
@@ -219,9 +222,86 @@ def drop_column(lef, table, column="order"):
     return lef, table, [("read", f"no column {column}")], f"column {column} taken out of the table"
 
 
+# One routing track
+
+def read_tracks(path):
+    """Track grids of a DEF by layer and axis, in database units, from the lines ahead of its components."""
+    units, tracks = None, {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                break
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            match = TRACKS.match(line)
+            if match:
+                axis, start, count, step = match.group(1), *(int(value) for value in match.group(2, 3, 4))
+                for layer in match.group(5).split():
+                    tracks.setdefault((layer, axis), set()).add((start, count, step))
+    if units is None or not tracks:
+        raise ValueError(f"{path} has no UNITS or no TRACKS ahead of its components")
+    return units, tracks
+
+
+def move_one_track(lef, table, units, tracks, edge):
+    """Move the middle pin of an edge to the next track of its layer along that edge, in both files."""
+    header, rows = read_rows(table)
+    members = edge_rows(rows, edge)
+    if len(members) < 3:
+        raise ValueError(f"{len(members)} pins on the {edge} edge")
+    index = len(members) // 2
+    row, following = members[index], members[index + 1]
+    along, axis = ("x_um", "X") if edge in ("south", "north") else ("y_um", "Y")
+    grids = tracks.get((row["layer"], axis), set())
+    if len(grids) != 1:
+        raise ValueError(f"{row['layer']} has {len(grids)} track grids along {axis}, the move needs one")
+    start, count, step = next(iter(grids))
+
+    # The pin must sit on a track in both files, and the next track must be free and inside the grid.
+    position = round(float(row[along]) * units)
+    rect = pin_rect(lef, row["port"])
+    box = [float(value) for value in RECT.match(rect).group(2, 3, 4, 5)]
+    centre = round((box[0] + box[2]) / 2 * units) if axis == "X" else round((box[1] + box[3]) / 2 * units)
+    if centre != position or (position - start) % step:
+        raise ValueError(f"{row['port']} at {position} in the table, {centre} in the abstract, "
+                         f"off the {row['layer']} tracks from {start} by {step}")
+    moved = position + step
+    if moved >= round(float(following[along]) * units) or moved > start + (count - 1) * step:
+        raise ValueError(f"no free {row['layer']} track after {row['port']}")
+
+    pitch = step / units
+    row[along] = f"{moved / units:.3f}"
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    shifted = centred_rect(rect, x + pitch, y) if axis == "X" else centred_rect(rect, x, y + pitch)
+    lef = replace_in_pin(lef, row["port"], rect, shifted)
+    note = f"{row['port']} moved one {row['layer']} track ({pitch:g} um) along the {edge} edge"
+    return lef, write_rows(header, rows), row["port"], pitch, note
+
+
+def exact_cases(arguments, lef, table):
+    units, tracks = read_tracks(arguments.def_path)
+    count = len(read_rows(table)[1])
+    unchanged = [("lef lines", "lines equal"), ("pins lines", "lines equal")]
+    cases = [("unchanged", lef, table, True, unchanged, "copy of the base files", True)]
+    for edge in ("south", "west"):
+        moved_lef, moved_table, port, pitch, note = move_one_track(lef, table, units, tracks, edge)
+        found = [("lef lines", f"in PIN {port}, 1 of "), ("pins lines", f"in port {port}, 1 of ")]
+        cases.append((f"track_{edge}", moved_lef, moved_table, False, found, note, True))
+
+        # The same copy must pass the compare that lets pins move, and report exactly this move,
+        # so that the line compare is seen to fail on the move alone.
+        moves = [("pins positions", f"1 of {count} pins moved, largest move {pitch:.3f} um ({port})"),
+                 ("lef signal pin edges", "keep their edge and order")]
+        cases.append((f"track_{edge}_free", moved_lef, moved_table, True, moves, note + ", positions free", False))
+    cases.append(("empty_both", "", "", False, [("read", "empty file"), ("lef lines", "0 lines equal")],
+                  "empty abstract and pin table in both releases", True, ("", "")))
+    return cases
+
+
 # Running the comparison
 
-def run_case(arguments, case, lef, table, expect_pass, expected, note, base_name):
+def run_case(arguments, case, lef, table, expect_pass, expected, note, exact=False, base=None):
     folder = Path(arguments.scratch) / case
     folder.mkdir(parents=True, exist_ok=True)
     lef_path, table_path = folder / "puw_top.lef", folder / "puw_top_pins.tsv"
@@ -230,9 +310,16 @@ def run_case(arguments, case, lef, table, expect_pass, expected, note, base_name
             path.unlink(missing_ok=True)
         else:
             path.write_text(text)
-    command = [sys.executable, arguments.compare, "--base-lef", arguments.base_lef, "--lef", str(lef_path),
-               "--base-pins", arguments.base_pins, "--pins", str(table_path),
-               "--base-name", base_name, "--name", case, "--result", str(folder / "result.txt")]
+    base_lef, base_pins = arguments.base_lef, arguments.base_pins
+    if base:
+        base_lef, base_pins = folder / "base_puw_top.lef", folder / "base_puw_top_pins.tsv"
+        base_lef.write_text(base[0])
+        base_pins.write_text(base[1])
+    command = [sys.executable, arguments.compare, "--base-lef", str(base_lef), "--lef", str(lef_path),
+               "--base-pins", str(base_pins), "--pins", str(table_path),
+               "--base-name", arguments.base_name, "--name", case, "--result", str(folder / "result.txt")]
+    if exact:
+        command.append("--exact")
     run = subprocess.run(command, capture_output=True, text=True)
     (folder / "compare.txt").write_text(run.stdout + run.stderr)
     failures = [line for line in run.stdout.splitlines() if line.endswith(" FAIL")]
@@ -268,35 +355,44 @@ def main():
     parser.add_argument("--scale", type=float, default=0.93, help="outline of the good copy against the base")
     parser.add_argument("--compare", default=str(Path(__file__).with_name("compare_handoff.py")),
                         help="comparison script to test")
+    parser.add_argument("--exact", action="store_true", help="test the line for line compare")
+    parser.add_argument("--def", dest="def_path", help="routed DEF of the base release, for its tracks")
     arguments = parser.parse_args()
+    if arguments.exact and not arguments.def_path:
+        parser.error("--exact needs --def")
 
     try:
         base_lef = Path(arguments.base_lef).read_text()
         base_table = Path(arguments.base_pins).read_text()
-        shrunk_lef, shrunk_table, shrink_note = shrink(base_lef, base_table, arguments.scale)
-        count = len(read_rows(base_table)[1])
-        reported = [("lef SIZE", "->"), ("lef supply pins", "->"), ("pins positions", f"{count} of {count} pins moved")]
-        cases = [("good", shrunk_lef, shrunk_table, True, reported, shrink_note)]
-        for label, lef, table in (("base", base_lef, base_table), ("shrunk", shrunk_lef, shrunk_table)):
-            for name, fault in (("edge_move", move_to_edge), ("order_swap", swap_order),
-                                ("stale_order", stale_order), ("layer_change", change_layer),
-                                ("pin_removed", remove_pin), ("unknown_statement", unknown_statement)):
-                bad_lef, bad_table, expected, note = fault(lef, table)
-                cases.append((f"{name}_{label}", bad_lef, bad_table, False, expected, note))
+        if arguments.exact:
+            cases = exact_cases(arguments, base_lef, base_table)
+        else:
+            shrunk_lef, shrunk_table, shrink_note = shrink(base_lef, base_table, arguments.scale)
+            count = len(read_rows(base_table)[1])
+            reported = [("lef SIZE", "->"), ("lef supply pins", "->"),
+                        ("pins positions", f"{count} of {count} pins moved")]
+            cases = [("good", shrunk_lef, shrunk_table, True, reported, shrink_note)]
+            for label, lef, table in (("base", base_lef, base_table), ("shrunk", shrunk_lef, shrunk_table)):
+                for name, fault in (("edge_move", move_to_edge), ("order_swap", swap_order),
+                                    ("stale_order", stale_order), ("layer_change", change_layer),
+                                    ("pin_removed", remove_pin), ("unknown_statement", unknown_statement)):
+                    bad_lef, bad_table, expected, note = fault(lef, table)
+                    cases.append((f"{name}_{label}", bad_lef, bad_table, False, expected, note))
 
         lines = base_lef.splitlines()
         cut = "\n".join(lines[:len(lines) // 2]) + "\n"
-        cases += [("empty_lef", "", base_table, False, [("read", "empty file")], "empty abstract"),
-                  ("cut_lef", cut, base_table, False, [("read", "file ends early")],
-                   "abstract cut after half its lines"),
-                  ("missing_table", base_lef, None, False, [("read", "No such file")], "no pin table")]
         bad_lef, bad_table, expected, note = drop_column(base_lef, base_table)
-        cases.append(("no_order_column", bad_lef, bad_table, False, expected, note))
+        unreadable = [("empty_lef", "", base_table, False, [("read", "empty file")], "empty abstract"),
+                      ("cut_lef", cut, base_table, False, [("read", "file ends early")],
+                       "abstract cut after half its lines"),
+                      ("missing_table", base_lef, None, False, [("read", "No such file")], "no pin table"),
+                      ("no_order_column", bad_lef, bad_table, False, expected, note)]
+        cases += [case + (arguments.exact,) for case in unreadable]
     except (OSError, ValueError, StopIteration, IndexError) as error:
         print(f"compare selftest: could not build the copies: {error!r} FAIL")
         return 1
 
-    results = [run_case(arguments, *case, arguments.base_name) for case in cases]
+    results = [run_case(arguments, *case) for case in cases]
     expected = sum(1 for _, good in results if good)
     verdict = "PASS" if expected == len(results) else "FAIL"
     summary = f"compare selftest: {len(results)} cases, {expected} as expected {verdict}"

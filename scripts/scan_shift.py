@@ -138,11 +138,13 @@ class Tracer:
         return result
 
     def scan_flops(self, name):
+        # A flop counts by its scan input alone, so that one whose output is open, such as a
+        # spare taken out of its chain, is missing from the chains and fails the count.
         count = 0
         for instance in self.modules[name].instances:
             if instance.master in self.modules:
                 count += self.scan_flops(instance.master)
-            elif self.scan_flop(instance):
+            elif instance.pins.get("SI"):
                 count += 1
         return count
 
