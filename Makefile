@@ -457,7 +457,7 @@ check-bumps-top: $(TOP)/final/puw_top.gds
 # Project targets
 # test is what CI runs: the model, the directed bench of the store's clear on 1.2's sources
 # with its self-test, sign-off's function checks on both levels of 1.0, of the
-# ECO, of 1.2 and of 1.3, the tile's flow through placement with its floorplan checks and equivalence, and
+# ECO, of 1.2, of 1.3 and, in full since its bench differs, of 1.4, the tile's flow through placement with its floorplan checks and equivalence, and
 # the early constraint checks of both levels. signoff rebuilds both levels to GDS and runs the
 # sign-off command and our own checks on each level of the release, and fails at the end if
 # any of them failed.
@@ -471,19 +471,22 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # RELEASE picks the levels that signoff and handoff judge: 1.3, the default since its release
 # run passed (tile-r13-signoff-3, top-r13-signoff-3), is 1.2's netlist in a smaller outline,
 # 1.2 has the unit clock gates and is laid out again, 1.1 is ECO 1 on the released layouts, and 1.0 the release as signed
-# off. Each later release's build folder holds its levels as build/ holds 1.0's.
+# off. 1.4 lays out 1.3's netlist again in its outline and pins, with spare cells. Each later
+# release's build folder holds its levels as build/ holds 1.0's.
 RELEASE ?= 1.3
 RELEASE_BUILD_1.0 := $(BUILD)
 RELEASE_BUILD_1.1 := $(BUILD)/eco1
 RELEASE_BUILD_1.2 := $(BUILD)/r12
 RELEASE_BUILD_1.3 := $(BUILD)/r13
+RELEASE_BUILD_1.4 := $(BUILD)/r14
 RELEASE_BUILD := $(RELEASE_BUILD_$(RELEASE))
 ifeq ($(RELEASE_BUILD),)
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
 
-test: model-test store-clear-test store-clear-selftest function-top function-tile function-eco1-tile function-eco1-top \
-  function-r12-tile function-r12-top function-r13-tile function-r13-top ci-tile early-tile early-top
+test: function-top function-r14-top model-test store-clear-test store-clear-selftest function-tile function-r14-tile \
+  function-eco1-tile function-eco1-top function-r12-tile function-r12-top function-r13-tile function-r13-top ci-tile \
+  early-tile early-top
 
 function-top:
 	$(SIGNOFF) run signoff/puw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_top
@@ -551,6 +554,12 @@ SIGNOFF_TILE_FLOW_1.3 := $(SIGNOFF_TILE_FLOW_1.2) r13-tile
 SIGNOFF_TILE_JUDGES_1.3 := run-signoff-r13-tile run-checks-r13-tile r12-equivalence-all
 SIGNOFF_TOP_FLOW_1.3 := $(SIGNOFF_TOP_FLOW_1.1) r12-top r13-check-earlier r13-top check-bumps-r13-top
 SIGNOFF_TOP_JUDGES_1.3 := run-signoff-r13-top run-checks-r13-top
+# Release 1.4 rebuilds 1.0 to 1.3 in the same flows, checks the eight earlier final DEFs
+# against their released sums, and lays out 1.3's netlist again with the spare cells.
+SIGNOFF_TILE_FLOW_1.4 := $(SIGNOFF_TILE_FLOW_1.2) r13-tile r14-tile
+SIGNOFF_TILE_JUDGES_1.4 := run-signoff-r14-tile run-checks-r14-tile r12-equivalence-all
+SIGNOFF_TOP_FLOW_1.4 := $(SIGNOFF_TOP_FLOW_1.1) r12-top r13-top r14-check-earlier r14-top check-bumps-r14-top
+SIGNOFF_TOP_JUDGES_1.4 := run-signoff-r14-top run-checks-r14-top
 
 PARTS := $(BUILD)/parts
 part = { $(MAKE) --no-print-directory $(1) > $(PARTS)/$(1).log 2>&1 && echo "passed $(1)" || echo "FAILED $(1)"; } | tee -a $(PARTS)/result.txt
@@ -580,3 +589,5 @@ include eco/eco1_checks.mk
 include eco/r12.mk
 include tools/r12_equivalence.mk
 include eco/r13.mk
+include eco/r14.mk
+include eco/r14_trial.mk

@@ -70,11 +70,12 @@ r14_sources = @test -f $(R14_SRC)/applied || { echo "$(1) FAIL: no patched sourc
 
 run-checks-r14-tile:
 	$(call r14_sources,checks puw_tile)
-	$(MAKE) --no-print-directory -k run-checks-final-tile $(R14_SETTINGS)
+	$(MAKE) --no-print-directory -k run-checks-final-tile $(R14_SETTINGS); status=$$?; \
+	  $(MAKE) --no-print-directory r13-floorplan-selftest || status=1; exit $$status
 
 run-checks-r14-top:
 	$(call r14_sources,checks puw_top)
-	$(MAKE) --no-print-directory run-checks-top $(R14_SETTINGS)
+	$(MAKE) --no-print-directory -k run-checks-top check-spares-top $(R14_SETTINGS)
 
 check-bumps-r14-top:
 	$(MAKE) --no-print-directory check-bumps-final-top $(R14_SETTINGS)

@@ -1,4 +1,4 @@
-"""Faulty copies of a netlist or configuration, on which the project's checks must fail."""
+"""Faulty copies of a netlist, layout or configuration, on which the project's checks must fail."""
 
 import argparse
 import re
@@ -53,9 +53,27 @@ def move_feed_point(text, net, shift):
     return text[:point.start()] + moved + text[point.end():], note
 
 
+def move_cell(text, pattern, shift):
+    """Move the first placed component whose name matches the shell pattern."""
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    if not units:
+        raise ValueError("no UNITS line")
+    components = text.find("\nCOMPONENTS ")
+    if components < 0:
+        raise ValueError("no COMPONENTS section")
+    name = re.escape(pattern).replace(r"\*", r"\S*")
+    place = re.compile(rf"^\s*-\s+({name})\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+-?\d+\s*\)", re.MULTILINE)
+    found = place.search(text, components)
+    if not found:
+        raise ValueError(f"no placed component named like {pattern}")
+    x = int(found.group(2)) + round(shift * int(units.group(1)))
+    note = f"{found.group(1)} moved by {shift:g} um along x"
+    return text[:found.start(2)] + str(x) + text[found.end(2):], note
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("source", help="netlist, or the sign-off configuration for --move-feed-point")
+    parser.add_argument("source", help="netlist, a DEF for --move-cell, or the sign-off configuration for --move-feed-point")
     parser.add_argument("output")
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--cut-chain", type=int, metavar="N", help="tie the scan input of the Nth scan flop low")
@@ -64,8 +82,9 @@ def main():
     fault.add_argument("--all-slvt", action="store_true", help="make every cell SLVT")
     fault.add_argument("--delay-chain", metavar="NAME", help="put an inverter chain in front of the D pin of the flop NAME")
     fault.add_argument("--move-feed-point", metavar="NET", help="move the first feed point of NET along x")
+    fault.add_argument("--move-cell", metavar="PATTERN", help="move the first component of a DEF named like PATTERN along x")
     parser.add_argument("--stages", type=int, default=64, help="inverters in the delay chain, an even number")
-    parser.add_argument("--shift", type=float, default=1.0, help="how far the feed point moves, um")
+    parser.add_argument("--shift", type=float, default=1.0, help="how far the feed point or cell moves, um")
     arguments = parser.parse_args()
 
     text = Path(arguments.source).read_text()
@@ -96,6 +115,8 @@ def main():
             note = f"D of {found[0].group(2)} behind {arguments.stages} inverters"
         elif arguments.move_feed_point:
             text, note = move_feed_point(text, arguments.move_feed_point, arguments.shift)
+        elif arguments.move_cell:
+            text, note = move_cell(text, arguments.move_cell, arguments.shift)
         else:
             text, count = re.subn(r"_ASAP7_75t_(R|L)\b", "_ASAP7_75t_SL", text)
             note = f"{count} cells made SLVT"
