@@ -71,6 +71,24 @@ puw_tile-r13,setup_slack_ns,0.00858
 puw_tile-r13,synth_cells,23654
 puw_tile-r13,timed_endpoints,25292
 puw_tile-r13,wire_length_um,200159
+puw_tile-r14,bench_idle_end_ns,805
+puw_tile-r14,bench_idle_start_ns,252
+puw_tile-r14,bench_latency_cycles,32
+puw_tile-r14,bench_region_interval_cycles,12
+puw_tile-r14,bench_workload_end_ns,43417
+puw_tile-r14,bench_workload_start_ns,42518
+puw_tile-r14,cell_area_um2,4471.82
+puw_tile-r14,core_area_um2,7711.8
+puw_tile-r14,die_area_um2,7987.24
+puw_tile-r14,excepted_endpoints,0
+puw_tile-r14,exceptions,2
+puw_tile-r14,hold_slack_ns,0.006904
+puw_tile-r14,period_ns,0.891
+puw_tile-r14,power_mw,12.9717
+puw_tile-r14,setup_slack_ns,0.01213
+puw_tile-r14,synth_cells,23654
+puw_tile-r14,timed_endpoints,25304
+puw_tile-r14,wire_length_um,200526
 puw_top,bench_idle_end_ns,805
 puw_top,bench_idle_start_ns,252
 puw_top,bench_latency_cycles,32
