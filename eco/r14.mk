@@ -37,11 +37,12 @@ R14_SETTINGS = BUILD=$(R14) TILE_SOURCES="$(R12_SOURCES)" TOP_SOURCES="$(R12_SOU
   run-signoff-r14-top run-checks-r14-tile run-checks-r14-top check-bumps-r14-top
 
 # Layouts of 1.4
-# 1.2's final DEFs give the pins' order, so 1.2 is built first.
-r14-tile: r12-tile
+# 1.2's final DEFs give the pins' order, so 1.2 is built first. The patched sources hold the
+# bench that 1.4's sign-off runs.
+r14-tile: r12-tile $(R14_SRC)/applied
 	$(MAKE) --no-print-directory final-tile views-tile $(R14_SETTINGS)
 
-r14-top: r12-top
+r14-top: r12-top $(R14_SRC)/applied
 	$(MAKE) --no-print-directory final-top views-top $(R14_SETTINGS)
 
 # Release record: the eight earlier final DEFs that this commit rebuilds, by their full MD5

@@ -165,3 +165,22 @@ puw_top-r13,setup_slack_ns,0.040128
 puw_top-r13,synth_cells,7477
 puw_top-r13,timed_endpoints,16886
 puw_top-r13,wire_length_um,180718
+puw_top-r14,bench_idle_end_ns,805
+puw_top-r14,bench_idle_start_ns,252
+puw_top-r14,bench_latency_cycles,32
+puw_top-r14,bench_region_interval_cycles,12
+puw_top-r14,bench_workload_end_ns,43417
+puw_top-r14,bench_workload_start_ns,42518
+puw_top-r14,cell_area_um2,2662.02
+puw_top-r14,core_area_um2,117050
+puw_top-r14,die_area_um2,118623
+puw_top-r14,excepted_endpoints,516
+puw_top-r14,exceptions,8
+puw_top-r14,hold_slack_ns,0.013094
+puw_top-r14,max_delays_ns,0.891
+puw_top-r14,period_ns,0.891
+puw_top-r14,power_mw,167.641
+puw_top-r14,setup_slack_ns,0.021421
+puw_top-r14,synth_cells,7477
+puw_top-r14,timed_endpoints,16914
+puw_top-r14,wire_length_um,183700
