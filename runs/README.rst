@@ -118,6 +118,12 @@ tile-r13-signoff-5   tile   sign-off     +8.6      0       +4.1    n/a       0  
 top-r13-signoff-6    top    sign-off     +40.1     0       +13.1   n/a       0    2,603         r13.rst
 handoff-1.3-4        top    hand-off     +37.9     n/a     +13.1   n/a       n/a  n/a           r13.rst
 ci-1.3-5             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r13.rst
+tile-r14-signoff-1   tile   sign-off     +5.5      0       +6.7    n/a       0    4,463         r14.rst
+top-r14-signoff-1    top    sign-off     +3.5      0       +13.0   n/a       0    2,685         r14.rst
+tile-r14-signoff-2   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r14.rst
+top-r14-signoff-2    top    sign-off     +21.4     0       +13.1   n/a       0    2,662         r14.rst
+metal-trial-1        tile   trial        n/a       n/a     n/a     n/a       0    n/a           r14.rst
+rel-r14-1            both   release      n/a       n/a     n/a     n/a       n/a  n/a           r14.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``

@@ -25,6 +25,15 @@ the same way to 700 pixels high.
 
 ## Status
 
+- **Release 1.4** (in progress, not signed off) lays out 1.3's netlist
+  again in 1.3's outline and pins with planned clusters of spare cells for
+  metal-only changes: 6 clusters, 129 cells and 13.1 um2 a tile, 14 clusters
+  and 294 cells at the top. Both 1.4 levels pass the sign-off command with
+  `--record` (tile-r14-signoff-2: 12.97 mW, setup +12.1 ps; top-r14-signoff-2:
+  block 167.64 mW, setup +21.4 ps), the top's mutant 24 is caught by the 1.4
+  bench, and a metal-only trial passed the frozen check, DRC and LVS. The
+  release run, CI on 1.4 and the 1.4 hand-off have not passed yet, so 1.3
+  stays the default release ([runs/r14.rst](runs/r14.rst)).
 - **Release 1.3** lays out release 1.2's netlist again in a smaller outline:
   the tile sized at 58% for 1.2's cells, 36.342 x 219.780 um (1.2: 38.070 x
   230.310 um), and the top's 2:1 outline following from it, 487.080 x
