@@ -591,3 +591,4 @@ include tools/r12_equivalence.mk
 include eco/r13.mk
 include eco/r14.mk
 include eco/r14_trial.mk
+include tools/spares.mk

@@ -344,3 +344,126 @@ tile ports             set from the top's floorplan (see the constraints)
 =====================  =================================================
 
 SLVT cells are used only on paths that need them, at most 28% of cells.
+
+Spare cells
+-----------
+
+From release 1.4 every tile and the top carry planned clusters of spare cells,
+so that a small functional change found after the base layers are made can be
+wired in metal alone. A change that needs a new cell needs every mask again,
+while one that only rewires cells already placed needs the metal and via masks. The plan
+(``flow/r14/spares.tsv``) names each cluster's kind and its anchor, the cells
+it would serve. A step after global placement (``flow/r14/spares.tcl``) puts
+the cluster at the centroid of its anchor, inside the anchor's fenced region
+at the top, and the flow then places and routes around it.
+
+*Mix.* We sized the clusters from the changes a metal-only fix would make
+here. ECO 1 is the one we measured: 31 cells and about 3.2 um2 beside the
+weight unit's output, one scan flop, an AND3 and a NOR3 for the condition,
+and 14 inverters and 14 AO22 for a select of 14 bits. The changes this
+specification can foresee are a gate into a condition (a load, clear or wake
+term), an inverted select, a word's multiplexer and a register stage. So
+every cluster holds a scan flop, gates of two and three inputs, inverters, a
+buffer for a longer wire and the two ties. A word cluster adds the select of
+a byte (eight AO22, six inverters) where words change.
+
+=========  =====  ====  ==============
+Type       logic  word  Area each, um2
+=========  =====  ====  ==============
+SDFHx1     1      1     0.365
+AO22x1     2      8     0.131
+INVx1      4      6     0.044
+NAND2x1    2      2     0.087
+NOR2x1     2      2     0.087
+AND3x1     1      1     0.087
+NOR3x1     1      1     0.160
+OAI21x1    1      1     0.117
+AOI22x1    1      0     0.146
+BUFx2      1      1     0.073
+TIELOx1    1      1     0.044
+TIEHIx1    1      1     0.044
+cluster    18     25    1.82 / 2.55
+=========  =====  ====  ==============
+
+*Reach.* A spare can only join a path that has the slack to pay for the gate
+and for the wire to it and back. Run spare-reach-1 (``make spare-reach``)
+timed the 1.3 layouts of tile-r13-signoff-5 and top-r13-signoff-5 on their own
+extractions, setup at SS and hold at FF in functional mode, into the anchors'
+data pins and clock gate enables. At SS a spare with one x1 input as load
+takes 11.5 ps (INVx1), 17.8 ps (NAND2x1) or 32.8 ps (AO22x1). Each micron of
+minimum-width wire on M2 to M5 adds 1.6 to 2.0 ps, nearly all of it the x1
+driver charging the wire, so the figure hardly changes from 10 to 50 um. The
+reach is the slack less the gate, divided by the slowest layer's cost (M4,
+2.02 ps/um behind an AO22 and 1.97 ps/um behind a NAND2), with an AO22 for a
+word cluster and a NAND2 for a logic cluster. It counts both legs of the
+detour.
+
+===========  =====  ==============================================  ========  =======  =========
+Cluster      Kind   Anchor                                          Setup ps  Hold ps  Reach um
+===========  =====  ==============================================  ========  =======  =========
+input        logic  tile input register                             +324.4    +14.4    155.6
+control      word   control unit, the banks' valid bits and gates   +205.9    +32.2    85.7
+cal_control  logic  error counters, annulus bounds and their gates  +179.7    +47.6    82.1
+cal_slope    logic  slope registers of the calibration              +174.8    +28.0    79.7
+cal_read     word   calibration request and answer registers        +62.0     +15.3    14.5
+weight_out   word   weight unit's output register                   +52.7     +39.3    9.9
+north0-5     word   collectors of lanes 2k and 2k+1, bus stage k    +120.6    +28.5    43.4-68.4
+south0-5     logic  strip of lane 2k                                +51.2     +32.6    17.0-30.5
+ring         logic  ring node and the ring half of the crossing     +684.0    +17.8    338.1
+bridge       logic  compute half of the crossing                    +295.4    +30.0    140.9
+===========  =====  ==============================================  ========  =======  =========
+
+The north and south rows give the worst of six clusters, whose setup lies
+between +120.6 and +171.1 ps (north3 the least) and between +51.2 and
++77.8 ps (south2 the least). Paths that start at an anchor have as much room
+or more, but for the control unit's (+113.8 ps). The grid's registers, which
+have no cluster, have +33.9 ps and the store's data registers +308.2 ps.
+
+*Totals.* A tile holds three logic and three word clusters, 129 cells and
+13.1 um2. That is 0.17% of its core (7,711.8 um2) against the band of 57 to
+59%, and tile-r14-signoff-2 read 58.75% against 1.3's 58.67%. The top holds
+eight logic and six word clusters, 294 cells and 29.9 um2.
+
+*Vt.* Every spare is RVT, the design's bulk Vt. The SLVT share counts every
+cell, so the spares lower it a little without making any path faster: 2,495
+SLVT cells of 26,936 in r14-tile-2, 9.26%, or 9.31% without the spares.
+
+*Ties.* Each cluster's TIELO drives every gate input and the flop's D through
+``spare_<cluster>_low``, and its TIEHI is left open as a constant one a wire
+away. Gate outputs stay open. Gates and ties are dont_touch, so that no
+repair step sizes or removes them.
+
+*Flops and chains.* In the tile a spare flop is clocked from the root clock
+gate's tree, below no unit gate, so it runs whenever the tile does. At the top
+it takes the clock net that most of its anchor's flops use (``ring_clk`` for
+the ring cluster). Its SE is on ``scan_en``'s net, and it joins the chain
+ahead of its nearest scan flop on the same clock. In r14-tile-2 the tile's
+chains are 1,560, 1,563, 1,563 and 1,560 flops long. The clock pin of an
+SDFHx1 is 0.477 fF in the TT liberty, so at 0.7 V and 1.122 GHz it draws
+0.26 uW, 1.6 uW for a tile's six flops and 3.4 uW for the top's fourteen
+(one on the 100 MHz ``ring_clk``). This leaves out the flop's own internal
+energy on each edge, which the liberty gives separately and which is larger
+than the pin's. The whole is in the sign-off figure: the tile drew 12.971 mW
+in 1.3, 0.12 mW below its goal of 13.09 mW, and 12.972 mW with its spares
+(tile-r14-signoff-2).
+
+*Names.* A spare is ``spare_<cluster>_<cell>_<n>``, the cell in lower case
+without the kit's suffix (``spare_weight_out_nand2x1_1``). The tie net is
+``spare_<cluster>_low`` and the chain link after the flop
+``spare_<cluster>_scan``.
+
+These changes cannot be made in metal alone:
+
+- A word multiplexer on a path whose slack barely covers an AO22 (32.8 ps
+  at SS before any wire), such as the grid's sums (+33.9 ps), or any change
+  on a path with single-digit slack.
+- A change that needs more cells than a cluster within reach holds. ECO 1's
+  select needs 14 AO22. The weight unit's cluster has eight with a reach of
+  9.9 um, and the next word cluster sits about 23 um away (r14-tile-2), so
+  ECO 1 could not be made on 1.4 in metal alone.
+- A new clock gate. There is no spare one, and a gate in the tree changes
+  the tree's balance, which only the tree builder can restore.
+- A new register with a reset pin, as in the reset synchronizers. The spare
+  flops have none, and a synchronous clear costs a spare gate in front of D.
+- More than one new register in a cluster's reach.
+- A change of Vt, since the implant layers are base layers.
