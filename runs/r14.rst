@@ -113,9 +113,9 @@ What stays open
   is commit 6997f2c, and the second pass was stopped at its start for want
   of time. CI has not been run on 1.4's commits, and the 1.4 hand-off has not
   been made.
-- The Specification's section on spare cells, with the measured slack and
-  reach of each cluster, is not written; ``scripts/spare_reach.tcl`` was not
-  run.
+- The Specification's section on spare cells (spare-reach-1) landed after
+  this record; runs/r14.rst does not yet give its figures, and its script
+  was not seen to fail on a bad plan.
 - The top's setup is +21.4 ps against 1.3's +40.1 ps; the worst path runs
   from ``cand_start`` into a strip's region register, after the routed ECO's
   hold buffers. Not traced further.
