@@ -354,7 +354,15 @@ def check_cluster(netlist, cluster, names, level, chains, report, figures):
     name = cluster["name"]
     prefix = f"spare_{name}"
     components = netlist.components
-    print(f"Cluster {name} ({cluster['kind']})")
+    spots = [(components[cell]["x"], components[cell]["y"]) for cell in names
+             if components[cell]["x"] is not None]
+    where = ""
+    if spots:
+        unit = float(netlist.units)
+        xs = [x / unit for x, _ in spots]
+        ys = [y / unit for _, y in spots]
+        where = f", cell origins x {min(xs):.3f} to {max(xs):.3f} um, y {min(ys):.3f} to {max(ys):.3f} um"
+    print(f"Cluster {name} ({cluster['kind']}){where}")
 
     # Cells against the plan
     found = Counter(components[cell]["master"] for cell in names)
