@@ -124,6 +124,13 @@ tile-r14-signoff-2   tile   sign-off     +12.1     0       +6.9    n/a       0  
 top-r14-signoff-2    top    sign-off     +21.4     0       +13.1   n/a       0    2,662         r14.rst
 metal-trial-1        tile   trial        n/a       n/a     n/a     n/a       0    n/a           r14.rst
 rel-r14-1            both   release      n/a       n/a     n/a     n/a       n/a  n/a           r14.rst
+spare-reach-1        both   analysis     n/a       n/a     n/a     n/a       n/a  n/a           r14.rst
+r14-checks-tile-1    tile   own checks   n/a       n/a     n/a     n/a       n/a  n/a           r14.rst
+r14-checks-top-1     top    own checks   +15.0     n/a     +6.9    n/a       n/a  n/a           r14.rst
+ci-1.4-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r14.rst
+tile-r14-signoff-3   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r14.rst
+top-r14-signoff-3    top    sign-off     +21.4     0       +13.1   n/a       0    2,662         r14.rst
+handoff-1.4-1        top    hand-off     +21.3     n/a     +13.1   n/a       n/a  n/a           r14.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -206,3 +213,14 @@ UTC. Both levels gave ``SIGNOFF PASS``, the six earlier final DEFs matched
 their sums, and the hand-off of 1.3 passed in the same clone
 (handoff-1.3-4). ci-1.3-5 is ``.ci/run`` in a fresh clone of ``8b33436``
 with an empty HOME: it passed in 14 min (07:36 to 07:50 UTC).
+
+rel-r14-2 is the release run of 1.4: one ``make signoff RELEASE=1.4
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 CHECK_THREADS=2`` in a clean clone of
+``3530427`` with build/ linked to an empty folder, from 15:09 to 16:23 UTC.
+It rebuilt every layout, matched the eight earlier final DEFs to their sums,
+gave the 1.4 DEFs of the working checkout again (tile ``5a139367``, top
+``04f7af6a``), and signed off both levels (tile-r14-signoff-3,
+top-r14-signoff-3), with every own check passing. handoff-1.4-1 is ``make
+handoff RELEASE=1.4`` in the same clone. ci-1.4-1 is ``.ci/run`` in a fresh
+clone of ``3530427`` with an empty HOME: it passed in 19 min 28 s (15:10 to
+15:30 UTC), with 1,029 s for the mutants check of 1.4's top.
