@@ -429,3 +429,80 @@ met.
      - runs, Release 1.3: r13-tile-1 (546 tracks over the derated capacity,
        none without a free track, setup +11.9 ps) and r13-top-3
 
+
+Review of release 1.4
+---------------------
+
+Release 1.4 lays out 1.3's netlist again in 1.3's outline and pins and adds
+planned clusters of spare cells, so that a small functional change found
+after the base layers are made can be wired in metal alone (Specification,
+Spare cells). The first row is the case that started the release. One
+reading of its plan found five more cases in which that plan would fail. The
+last column names the run or check that shows each met; the runs are in
+runs, Release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Failing case
+     - Fix
+     - Covered by
+   * - No release held a spare cell. A fix found after the base layers are
+       made would need every mask again.
+     - Six clusters a tile and fourteen at the top, 129 and 294 cells, placed
+       by query after global placement and kept through every later step.
+     - the own spare check on both final DEFs (count by type and cluster,
+       ties, open outputs, clock, scan enable and chain), and its failure on
+       a removed spare, a moved tie and an unplanned spare
+   * - Top mutant 24 (a charged valid bit of the store kept past a region's
+       first slot) survives the sign-off command's mutants check, which runs
+       only the testbench, and the directed bench that catches it is not a
+       testbench run. ``tb/`` cannot take the case, since one added line
+       there stops ECO 1's bench patch and every release after 1.0.
+     - The case goes into 1.4's copy of the bench as a patch of its own
+       (``eco/r14_bench.patch``, applied after ECO 1's), inside the gaps
+       run, whose figures no record row holds. No run, check or case is
+       taken out.
+     - bench-r14-1 (the 1.4 bench passes on 1.2's sources), top-r14-signoff-2
+       (mutants 100%, mutant 24 caught)
+   * - A spare flop left without a clock makes the placed design's setup
+       check, the sign-off command's constraint check and the hand-off
+       read-back each fail on a register without a clock; with dont_touch it
+       stops the clock tree builder.
+     - Each cluster's flop is a scan flop with its data input tied, clocked
+       from a leaf below the tile's root gate (at the top, from the clock of
+       the logic that it serves), its scan enable on ``scan_en``, no
+       dont_touch, and spliced into the chain ahead of its nearest flop. The
+       spare gates keep dont_touch.
+     - the own scan shift (tile chains 1,560, 1,563, 1,563, 1,560; 52 top
+       chains traced port to port), the sign-off command's constraint checks
+       in tile-r14-signoff-2 and top-r14-signoff-2, and the hand-off
+       read-back with 3,021 of 3,021 registers clocked (handoff-1.4-1)
+   * - The spares' area could push the tile out of its band of 57.0 to 59.0%
+       (about 23 um2 of room at 1.3's 58.7%), and a cluster placed on an even
+       pattern could sit where no path has slack to reach it.
+     - The mix is sized to about half the room (13.1 um2 a tile). Clusters go
+       where fixes are likely and slack allows them; the reach of each
+       cluster is measured on 1.3's layouts and written into the
+       Specification with the classes of change that metal alone cannot
+       make.
+     - the own floorplan check on the routed tile (58.75%), spare-reach-1
+       (reach 9.9 to 155.6 um in the tile), Specification, Spare cells
+   * - A metal-only change that was never tried can be found impossible only
+       when it is needed: a spare whose pins the router cannot reach, a step
+       that moves a cell or a fill, or a frozen check that cannot read the
+       database.
+     - A trial on a copy of the final tile that sign-off judged connects two
+       spares by incremental routing alone, with no placement step and no
+       fill touched, and is judged by the sign-off command's frozen check of
+       the base layers with DRC and LVS. Its change is not released.
+     - metal-trial-1 (frozen, DRC and LVS pass; 0 of 28,547 other nets
+       routed again), and frozen failing on a fill cell moved by one site
+   * - 1.3's hand-off compare lets positions change, so a 1.4 that moved a
+       pin by one track would pass it and break the integrator's footprint.
+     - A 1.4 branch of the compare requires the LEF and pin table to equal
+       1.3's line for line.
+     - handoff-1.4-1 (``make handoff RELEASE=1.4``): 153,374 LEF lines and
+       1,940 pin-table lines equal to 1.3's, and the self-test, which fails
+       on a pin moved by a single track

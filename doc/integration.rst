@@ -9,7 +9,9 @@ resets, scan and power, and what was checked.
 
 Two footprints exist. Release 1.2's block is 508.140 by 254.070 um; release
 1.3 lays out the same netlist in a smaller outline of 487.080 by 243.540 um
-and, once signed off, replaces 1.2's footprint (What changed in 1.3). Release
+and replaces 1.2's footprint (What changed in 1.3). Release 1.4 keeps 1.3's
+footprint and pins and adds spare cells for metal-only changes (What
+changed in 1.4). Release
 1.2 is release 1.1 with unit clock gates that save power (Clocks, clock
 gating and scan). Release 1.1 is release 1.0 with ECO 1, which lets a weight
 reach 256 so that a full weight passes a neutral's pT unchanged (Interface,
@@ -17,13 +19,97 @@ Weighting). ``make handoff`` writes every hand-off file of the default
 release from the routed layouts of both levels: ``RELEASE=1.3`` into
 ``build/r13/handoff``, ``RELEASE=1.2`` into ``build/r12/handoff``,
 ``RELEASE=1.1`` into ``build/eco1/handoff`` and ``RELEASE=1.0`` into
-``build/handoff``. It never rebuilds a level: it reads the routed top and tile
-and their views as they are. The figures of 1.3 and 1.2 that differ from the
-release before are given under What changed in 1.3 and What changed in 1.2.
+``build/handoff``, and ``RELEASE=1.4`` into ``build/r14/handoff``. It never
+rebuilds a level: it reads the routed top and tile and their views as they
+are. The figures of 1.4, 1.3 and 1.2 that differ from the release before are
+given under What changed in 1.4, 1.3 and 1.2.
 The other figures below are from the release runs of 1.1, built by one ``make
 signoff`` from a clean clone and signed off with the release bars in
 tile-eco1-signoff-1 and top-eco1-signoff-1, and from ``make handoff`` on those
 layouts (handoff-1.1), unless a row names another source.
+
+What changed in 1.4
+-------------------
+
+1.4 lays out 1.3's netlist again in 1.3's outline, with 1.3's pins, and adds
+spare cells for metal-only changes (Specification, Spare cells). The function,
+clocks, port budgets and constraints are 1.3's. ``make handoff RELEASE=1.4``
+(handoff-1.4-1) compares the abstract and the pin table with 1.3's line for
+line and finds them equal: the footprint, every pin and the supply pins are
+1.3's, and the block drops into a 1.3 floorplan unchanged. The compare's
+self-test fails on a pin moved by one track of its layer.
+
+What an integrator sees change:
+
+- The netlists (``puw_top.v``, ``puw_tile.v``) hold the spares: 129 cells in
+  each tile and 294 in the top. Their gates have open outputs and inputs on a
+  tie cell, so they drive nothing; each level's sign-off proves the final
+  netlist equal to the synthesized one (runs, Release 1.4).
+- Each cluster's spare flop is a scan flop on a chain, so chain lengths
+  and polarities changed (Scan): in each tile two chains of 1,560 flops and
+  two of 1,563, inverted (1.3: four of 1,560), the top's compute chains 908
+  (true), 907 and 905 (inverted) and the ring chain 285 (inverted), against
+  1.3's 903, 903 and 901 (inverted) and 284 (true). Patterns written for 1.3
+  do not fit 1.4: take lengths and polarities from ``puw_top_chains.tsv``.
+- The read-back of each mode's SDC finds 3,021 of 3,021 registers clocked
+  (1.3: 3,007; the fourteen more are the top's spare flops), with func
+  setup / hold +21.3 / +34.4 ps at SS, +179.2 / +24.7 ps at TT and +243.4 /
+  +15.1 ps at FF, and shift +312.6 / +32.4, +505.7 / +22.7 and +605.4 /
+  +13.1 ps (handoff-1.4-1).
+- Power: the block draws 167.64 mW at TT against 1.3's 167.45 mW
+  (top-r14-signoff-2); the tile 12.972 mW against 12.971 mW.
+- Timing: the block's setup margin at SS is +21.4 ps (1.3: +40.1 ps), on an
+  input path from ``cand_start`` into a strip register; hold at FF is 1.3's.
+
+Where the spares are, as cell origins in each level's own coordinates (from
+the own spare check, ``make r14-check-spares-tile`` and ``-top``, on the
+final DEFs of r14-tile-2 and r14-top-2, which the release run rebuilt to the
+same sums). In the block, tile *t*'s
+clusters lie at the tile's origin, x = 21.600 + 38.880 *t* um, y = 11.880 um.
+
+===========  =====  =====  ===================  ===================  ==========================================
+Cluster      Level  Kind   x (um)               y (um)               Serves
+===========  =====  =====  ===================  ===================  ==========================================
+input        tile   logic  18.576 to 21.600     9.990 to 10.530      tile input registers
+control      tile   word   15.822 to 19.386     60.210 to 61.560     control unit, the store's load conditions
+cal_control  tile   logic  23.652 to 27.594     86.130 to 87.480     error counters, annulus bounds
+cal_slope    tile   logic  24.840 to 29.322     158.220 to 160.650   calibration slopes
+cal_read     tile   word   22.302 to 26.082     188.730 to 190.350   calibration request and answer
+weight_out   tile   word   15.066 to 19.818     205.200 to 207.090   weight unit's output register
+north0-5     top    word   47.0 to 441.7        237.060 to 238.410   collectors of lanes 2k, 2k+1, bus stage k
+south0-5     top    logic  38.2 to 430.8        5.670 to 7.560       strip of lane 2k
+ring         top    logic  9.774 to 13.500      220.050 to 221.130   ring node, ring half of the crossing
+bridge       top    logic  11.502 to 13.770     225.990 to 227.340   compute half of the crossing
+===========  =====  =====  ===================  ===================  ==========================================
+
+The north and south clusters stand one a lane pair, about 78 um apart, near
+the x of lanes 2k and 2k+1 (north k from x 47.0 to 441.7 um, south k from
+38.2 to 430.8 um, in steps of about 78 um).
+
+Names: a spare is ``spare_<cluster>_<cell>_<n>``, the cell in lower case
+without the kit's suffix, such as ``spare_weight_out_ao22x1_3``; in the block
+a tile's spares are under ``u_tile[t].u_core``. Each cluster's tie net is
+``spare_<cluster>_low``, driven by ``spare_<cluster>_tielox1_0``; its
+``spare_<cluster>_tiehix1_0`` is a constant one with its output open; the
+chain link after its flop is ``spare_<cluster>_scan``.
+
+How a metal-only change uses them. The change starts from the final
+database of the level, never from an earlier stage, and makes no placement
+step and takes out or puts back no fill. It moves the chosen spares' inputs
+from ``spare_<cluster>_low`` onto the signals, gives their outputs the loads
+(taking each load off its old driver), routes only the touched nets again,
+and is judged by the sign-off command's frozen check of the base layers with
+DRC, LVS, timing and the function checks. Inputs left unused stay on the tie
+net, and a constant one comes from the cluster's TIEHI. A spare flop keeps
+its clock, scan enable and chain link; its D moves to the new data and its
+output gains the new load, so the chains keep their order. The slack within
+reach of each cluster, and the kinds of change that metal alone cannot make,
+are in Specification, Spare cells. The trial of this flow on a copy of the
+final tile (metal-trial-1) wired ``spare_weight_out_nand2x1_1`` and
+``spare_weight_out_invx1_1`` into ``u_weight.out_data[19]`` and routed five
+nets with 0 of 28,547 other nets routed again; the frozen check, DRC and LVS
+passed. A change made in the tile is made once in the tile's layout and
+appears in all twelve copies.
 
 What changed in 1.3
 -------------------
@@ -461,15 +547,20 @@ from its first and last flops back to a clock port. The trace fails on a chain
 that forks or breaks, or whose first and last flops are not on the same one
 of the level's clocks.
 
+The table gives 1.4's chains (``puw_top_chains.tsv`` of handoff-1.4-1). A
+tile's six spare flops lie on its chains 4t+1 and 4t+2, three on each, and
+the top's fourteen on chains 48 to 51, five, four, four and one (What
+changed in 1.4).
+
 ==========  =====================  ======  ========  ============  =====
 Chains      Through                Length  Output    Clock         Count
 ==========  =====================  ======  ========  ============  =====
-4t, 4t+2    tile t                 1,560   true      ``clk``       24
-4t+1        tile t                 1,561   inverted  ``clk``       12
-4t+3        tile t                 1,559   inverted  ``clk``       12
-48, 49      top compute registers  903     inverted  ``clk``       2
-50          top compute registers  901     inverted  ``clk``       1
-51          ring registers         284     true      ``ring_clk``  1
+4t, 4t+3    tile t                 1,560   true      ``clk``       24
+4t+1, 4t+2  tile t                 1,563   inverted  ``clk``       24
+48          top compute registers  908     true      ``clk``       1
+49          top compute registers  907     inverted  ``clk``       1
+50          top compute registers  905     inverted  ``clk``       1
+51          ring registers         285     inverted  ``ring_clk``  1
 ==========  =====================  ======  ========  ============  =====
 
 The scan flops' outputs are inverting, so a chain of odd length delivers the

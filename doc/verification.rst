@@ -627,6 +627,53 @@ patches, synthesis and bench are 1.2's. What was run on it:
   netlist is 1.2's synthesis, and the release run repeats
   ``r12-equivalence-all``.
 
+Release 1.4: spare cells and the store's first-slot case
+--------------------------------------------------------
+
+Release 1.4 lays out 1.3's netlist again with spare cells (Specification,
+Spare cells); its RTL, patches and synthesis are 1.2's. Its bench is 1.3's
+with one patch more, ``eco/r14_bench.patch``, applied after ECO 1's bench
+patch to 1.4's copy of the sources (``build/r14/src``), which the 1.4
+configurations read. ``tb/`` is unchanged.
+
+The patch adds ``store_clear_directed`` to the gaps run, the run whose
+figures no record row holds, after its random regions and before its ceiling
+case. On lane 9 it first checks in the bench's own model that a neutral
+with no pair gives pT 0 and that each charged slot left valid would show in
+that neutral's annulus, then sends seven regions in bank 0 whose first
+stored slots are 0, 8 and 11, each after a region with every charged slot
+valid, and counts the seven weighted neutrals. No run, check or case was
+taken out, and the twelve runs stay twelve.
+
+=====================  =================================================  ==========================================
+Run                    What was run                                       Result
+=====================  =================================================  ==========================================
+bench-r14-1            the 1.4 bench with the first-slot case at both     pass; on the top's mutant 24, caught
+                       levels
+ci-1.4-1               ``function-r14-tile`` and ``-top`` in CI (lock,    see runs, Release 1.4
+                       design, bench, coverage, mutants)
+top-r14-signoff-2      the whole sign-off of the 1.4 top                  mutants 100% (30 of 30 caught, 3 proved
+                                                                          equivalent), control 95% (19 of 20,
+                                                                          survivor 91); coverage 100% of lines
+tile-r14-signoff-2     the whole sign-off of the 1.4 tile                 mutants 93.3% (28 of 30, survivors 4
+                                                                          and 18, as 1.3), control 100%
+=====================  =================================================  ==========================================
+
+Top mutant 24, the survivor of 1.2 and 1.3, is caught by the sign-off
+command's mutants check on 1.4. The case covers lane 9 and bank 0 only, and
+the tile's mutants figure is unchanged. The own checks know the spares: scan
+shift counts a spare flop (data input tied, output open) as a scan flop in
+its chain, and the spare check counts every spare by type and cluster with
+its ties, open outputs, clock, scan enable and chain link; it fails on a
+removed spare, a moved tie and an unplanned spare (``make
+r14-check-selftest-spares-tile`` and ``-top``). Equivalence of 1.4 with 1.3
+is not proved on its own: 1.4's netlist is 1.3's synthesis with spare cells
+added by the layout flow, inputs tied and outputs open. The sign-off
+command's equiv check of each 1.4 level proves the final netlist equal to the
+synthesized one, with 6,246 registers in the tile (6,240 and six spare
+flops) and 3,009 at the top (2,995 and fourteen), in tile-r14-signoff-2 and
+top-r14-signoff-2.
+
 Known gaps
 ----------
 
@@ -656,7 +703,8 @@ These were reasoned about and not tested, or survive as mutants:
   changes the output when it falls in a neutral's annulus (top survivor 24
   of 1.2), but the locked bench sends such regions rarely, and never on
   purpose with the annulus open. The directed bench of the store's clear
-  catches it, on lane 9 and bank 0 only (Surviving mutants of 1.2).
+  catches it, on lane 9 and bank 0 only (Surviving mutants of 1.2), and
+  from 1.4 the bench's gaps run does the same (Release 1.4).
 
 Own checks
 ----------
