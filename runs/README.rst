@@ -128,6 +128,7 @@ spare-reach-1        both   analysis     n/a       n/a     n/a     n/a       n/a
 r14-checks-tile-1    tile   own checks   n/a       n/a     n/a     n/a       n/a  n/a           r14.rst
 r14-checks-top-1     top    own checks   +15.0     n/a     +6.9    n/a       n/a  n/a           r14.rst
 ci-1.4-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r14.rst
+ci-1.4-2             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r14.rst
 tile-r14-signoff-3   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r14.rst
 top-r14-signoff-3    top    sign-off     +21.4     0       +13.1   n/a       0    2,662         r14.rst
 handoff-1.4-1        top    hand-off     +21.3     n/a     +13.1   n/a       n/a  n/a           r14.rst
@@ -223,4 +224,6 @@ gave the 1.4 DEFs of the working checkout again (tile ``5a139367``, top
 top-r14-signoff-3), with every own check passing. handoff-1.4-1 is ``make
 handoff RELEASE=1.4`` in the same clone. ci-1.4-1 is ``.ci/run`` in a fresh
 clone of ``3530427`` with an empty HOME: it passed in 19 min 28 s (15:10 to
-15:30 UTC), with 1,029 s for the mutants check of 1.4's top.
+15:30 UTC), with 1,029 s for the mutants check of 1.4's top. ci-1.4-2
+is the same on ``ff14797``, which makes 1.4 the default and adds the
+documents: it passed in 1,017 s (16:26 to 16:43 UTC).

@@ -69,6 +69,7 @@ ci-1.4-1            both   ``.ci/run`` in a fresh clone of 3530427 with an empty
 rel-r14-2           both   the release run in a clean clone of 3530427: eight earlier DEFs to their sums,
                            both 1.4 DEFs again, tile-r14-signoff-3 and top-r14-signoff-3 SIGNOFF PASS
                            with the release bars, every own check passing
+ci-1.4-2            both   ``.ci/run`` in a fresh clone of ff14797 (1.4 the default): pass in 1,017 s
 handoff-1.4-1       top    ``make handoff RELEASE=1.4`` in that clone: LEF and pin table equal to 1.3's
                            line for line, self-test 10 of 10, read-back at SS, TT and FF with 3,021 of
                            3,021 registers clocked
@@ -206,7 +207,8 @@ registers clocked (Integration notes, What changed in 1.4).
 ci-1.4-1 is ``.ci/run`` in a fresh clone of ``3530427`` with an empty HOME:
 it passed in 1,168 s, with 1.4's function checks in full (lock, design,
 bench, coverage, mutants) at both levels; the top's mutants check took
-1,029 s, and only control mutant 91 survived it.
+1,029 s, and only control mutant 91 survived it. ci-1.4-2 repeated it on
+``ff14797``, which makes 1.4 the default release: pass in 1,017 s.
 
 What stays open
 ---------------

@@ -40,7 +40,7 @@ with every own check passing; the same run rebuilt the eight final DEFs of
 tried once on a copy of the final tile: two spares wired by incremental
 routing alone passed the sign-off command's frozen check of the base layers,
 DRC and LVS (metal-trial-1). The hand-off (handoff-1.4-1) repeats 1.3's LEF
-and pin table line for line. CI passed in a fresh clone (ci-1.4-1). `make
+and pin table line for line. CI passed in fresh clones of the release commit and of the commit that made 1.4 the default (ci-1.4-1, ci-1.4-2). `make
 signoff` and `make handoff` default to 1.4. The record is
 [runs/r14.rst](runs/r14.rst), with what stays open: the top's setup margin
 fell from +40.1 to +21.4 ps, and a word multiplexer on the weight unit's
