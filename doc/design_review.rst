@@ -102,7 +102,8 @@ Second reading
      - high
      - The compute half answers an error at once for tiles 12 to 15, and a
        tile answers every address of its range, with an error where no
-       register is.
+       register is (from 1.5 for a write alone, and a read there returns
+       zero).
      - ``ring`` (unmapped tiles and registers, then good accesses)
    * - The strobe was defined on byte 0 in one place and on all eight bytes in
        another, and back-to-back frames were never executed.
@@ -155,8 +156,8 @@ each set can also be run alone (``+test=compute_reset_access``,
        reset causes can only refuse the access.
      - ``compute_reset``, access probes (toggle at 1 and at 0, ``rst_n`` at eight
        phases of the ring period at four points from 10 ns before the access
-       starts to 30 ns after it, a read-only write, an unmapped read, a read
-       and a write of tile 11)
+       starts to 30 ns after it, a read-only write, an unmapped read (from
+       1.5 an unmapped write), a read and a write of tile 11)
    * - A ring reset alone that falls in the cycle of a write frame's byte 7
        still lets the frame end start the access. The node's reset stage is
        low only from the next cycle, and the crossing's ready one cycle later
@@ -191,9 +192,12 @@ more edge, so the cleared toggle arrived while the ring half still took
 answers. Its answer registers then loaded the compute half's answer
 registers, which held the previous answer because they had no reset. Since
 the change no probe is answered wrongly. The run requires the error flag where
-no acknowledge can be right (a read-only write, an unmapped read) or where
-``rst_n`` fell more than four compute cycles before the access started, and
-otherwise requires that an acknowledge carry the access's own answer.
+no acknowledge can be right (a read-only write, and up to 1.4 an unmapped
+read) or where ``rst_n`` fell more than four compute cycles before the access
+started, and otherwise requires that an acknowledge carry the access's own
+answer. From 1.5 an unmapped read that is answered before the reset reaches
+the tile is acknowledged with zero data, so the 1.5 bench probes a write to
+the same address (0xB0FF), which can still never be acknowledged.
 
 Before the change, the frame-end trials wrote the register in all 8 trials
 with the reset in the cycle of byte 7, and in none with the reset one cycle

@@ -530,12 +530,20 @@ while the two halves of the crossing wait for each other.
 Calibration and the register ring
 ---------------------------------
 
-The block is one node of the register ring, at address 0x50, and forwards the
-ring with a fixed latency of 16 ring cycles (Interface, Register ring).
-Software loads ``ANNULUS_MIN``, ``ANNULUS_MAX`` and the four calibration
-groups of every tile before data taking (Interface, Register map), and names
-the group of each region with ``cand_region``. Until it does, every weight is
-zero.
+The block is one node of the register ring and forwards the ring with a
+fixed latency of 16 ring cycles (Interface, Register ring). Its node address
+is 0x52 from release 1.5 and 0x50 in releases 1.0 to 1.4, and a 1.5 block
+forwards a frame for 0x50 as it came. Software loads ``ANNULUS_MIN``,
+``ANNULUS_MAX`` and the four calibration groups of every tile before data
+taking (Interface, Register map), and names the group of each region with
+``cand_region``. Until it does, every weight is zero.
+
+From 1.5 a read of an address in a tile's range that holds no register is
+answered with zero data and no error, so a read-back can sweep a tile's whole
+window (0x000 to 0xFFF). Releases 1.0 to 1.4 answer such a read with the
+error flag. In every release a write to such an address or to a counter, and
+any access to tile selects 12 to 15, is answered with the error flag and
+changes nothing.
 
 Scan
 ----

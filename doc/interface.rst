@@ -188,14 +188,23 @@ Byte  Contents
 
 The node forwards every byte and strobe with a latency of exactly 16 ring
 cycles: what is at ``ring_in_*`` in ring cycle k is at ``ring_out_*`` in ring
-cycle k+16, changed only as below. The node's address is 0x50.
+cycle k+16, changed only as below.
+
+=======================  ============
+Release                  Node address
+=======================  ============
+1.5 and later            0x52
+1.0 to 1.4               0x50
+=======================  ============
 
 The node executes a frame when all of these hold: the strobe was low in the
 cycle before byte 0 and in the cycle after byte 7 (so it was high for exactly
-eight cycles), byte 0 is 0x50, and bits 7:6 of byte 1 are zero. A frame cut
-short by a reset anywhere upstream is therefore forwarded as it came and
-executed by nobody, and so are back-to-back frames with no low cycle between
-them.
+eight cycles), byte 0 is the node's address, and bits 7:6 of byte 1 are zero.
+A frame cut short by a reset anywhere upstream is therefore forwarded as it
+came and executed by nobody, and so are back-to-back frames with no low cycle
+between them. From 1.5 a frame whose byte 0 is 0x50 belongs to another node
+of the chip's ring, and this block forwards it as it came without executing
+it.
 
 For an executed frame whose byte 7 is in ring cycle a, the node starts the
 access after cycle a+1, once it has seen the strobe fall. Byte 1 of the frame
@@ -203,7 +212,8 @@ leaves in ring cycle a+10 and bytes 4 to 7 in cycles a+13 to a+16. The access
 must be answered before byte 1 leaves:
 
 - answered with no error: byte 1 leaves with bit 6 set. For a read, bytes 4
-  to 7 leave carrying the register's value.
+  to 7 leave carrying the register's value, or zero for an address that
+  holds no register (Register map).
 - answered with an error, or not answered in time, or refused: byte 1 leaves
   with bit 7 set and bit 6 clear, and bytes 4 to 7 pass unchanged.
 
@@ -217,8 +227,8 @@ Register map
 
 Register addresses are 16 bits. Bits 15:12 select tile 0 to 11, and bits 11:0
 the register within the tile. Values 12 to 15 of bits 15:12 select nothing,
-and an access there is answered with an error. Every tile holds the same set
-of registers.
+and a read or write there is answered with an error. Every tile holds the same
+set of registers.
 
 ========================  ======  ====  ===========================================
 Address (bits 11:0)       Bits    Kind  Contents
@@ -236,9 +246,25 @@ Address (bits 11:0)       Bits    Kind  Contents
 ========================  ======  ====  ===========================================
 
 g is the calibration group (0 to 3) and k the \|eta\| bin (0 to 3). Unused bits
-read as zero and ignore writes. A read or write of any other address in a
-tile's range, and a write to a read-only register, is answered with an error
-and changes nothing. All registers reset to zero.
+read as zero and ignore writes. All registers reset to zero.
+
+The other addresses of a tile's range hold no register: 0x004 to 0x0FF,
+0x108 to 0x10F, 0x118 to 0x11F, 0x128 to 0x12F and 0x138 to 0xFFF. The
+table below gives the answer to every kind of access. Release 1.5 changed
+one row, so that software can read a tile's whole window in one sweep: a
+read of an address that holds no register is now answered with zero data
+and no error. An access answered with an error changes nothing.
+
+===========================================  ======================  ======================
+Access                                       1.5 and later           1.0 to 1.4
+===========================================  ======================  ======================
+read of a register, counters included        its value, no error     its value, no error
+write of a read-write register               written, no error       written, no error
+write of ``COUNT_START`` or ``COUNT_STRAY``  error                   error
+read of an address that holds no register    zero, no error          error
+write of an address that holds no register   error                   error
+read or write with bits 15:12 from 12 to 15  error                   error
+===========================================  ======================  ======================
 
 Calibration timing
 ------------------
@@ -318,4 +344,5 @@ flight
 counter read while an event is counted         the read returns the value before or after
 frame for this node without the low cycle      not executed, forwarded as it came
 before or after it
+frame whose byte 0 is 0x50, from 1.5           not executed, forwarded as it came
 ============================================  ====================================================

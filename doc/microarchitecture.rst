@@ -36,8 +36,9 @@ Port                   Width  Dir  Meaning
 ``cal_req_addr``       12     in   register address within the tile
 ``cal_req_wdata``      32     in   write data
 ``cal_rsp_valid``      1      out  answer, one cycle
-``cal_rsp_error``      1      out  the access failed
-``cal_rsp_rdata``      32     out  read data, zero for writes and errors
+``cal_rsp_error``      1      out  a write that hits no writable register, and up to
+                                   1.4 a read that hits no register
+``cal_rsp_rdata``      32     out  read data, zero unless a register is read
 ``out_valid``          1      out  output slot holds a weighted neutral
 ``out_data``           48     out  weighted neutral word, zero when not valid
 ``scan_en``            1      in   scan shift enable, also the clock gates' test enable

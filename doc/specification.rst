@@ -467,3 +467,31 @@ These changes cannot be made in metal alone:
   flops have none, and a synchronous clear costs a spare gate in front of D.
 - More than one new register in a cluster's reach.
 - A change of Vt, since the implant layers are base layers.
+
+Release 1.5
+-----------
+
+Release 1.5 changes two answers at the interface after 1.4's base layers
+were made (Interface, Register ring and Register map):
+
+- A read of an address in a tile's range that holds no register returns zero
+  with no error, because the calibration software reads each tile's whole
+  window in one sweep and logs every error flag as a fault. A write there,
+  a write to either counter and any access to tile selects 12 to 15 are still
+  answered with an error.
+- The ring node moves from address 0x50 to 0x52, which the chip's ring map
+  gives this block since 0x50 belongs to another node. A frame addressed to
+  0x50 is forwarded as it came.
+
+In the RTL the first is the write condition added to the error flag of the
+calibration answer in ``puw_tile_cal`` (``request_q && write_q && failed``),
+and the second the node's address in ``puw_ring_node``. Both are the kind of
+change that the spare plan of 1.4 expected, a gate into a condition, and
+each touches the anchor of one cluster, ``cal_read`` in the tile and
+``ring`` at the top (Spare cells). So 1.5 is made as a metal-only ECO on
+1.4's final layouts of both levels, with spares of those clusters alone. Every cell
+keeps its place, fill and taps included, and only metal and via layers
+change, so that a chip built on 1.4's base layers takes 1.5 by new metal
+masks. Outline, pins, placement and clock tree are 1.4's. The goals are
+1.4's power and die-area goals, and at most 40 nets routed again at each
+level, the touched ones included.
