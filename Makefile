@@ -455,10 +455,11 @@ check-bumps-top: $(TOP)/final/puw_top.gds
 	$(PYTHON) scripts/bump_sources.py --def $(TOP)/final/puw_top.def --toml signoff/puw_top.toml --check
 
 # Project targets
-# test is what CI runs: the model, the directed bench of the store's clear on 1.2's sources
-# with its self-test, sign-off's function checks on both levels of 1.0, of the
-# ECO, of 1.2, of 1.3 and, in full since its bench differs, of 1.4, the tile's flow through placement with its floorplan checks and equivalence, and
-# the early constraint checks of both levels. signoff rebuilds both levels to GDS and runs the
+# test is what CI runs: the model's tests on model/ and on 1.5's copy, the directed bench of
+# the store's clear on 1.2's sources with its self-test, sign-off's function checks on both
+# levels of 1.0, of the ECO, of 1.2, of 1.3, of 1.4 and, in full since its bench differs, of
+# 1.5, the tile's flow through placement with its floorplan checks and equivalence, and the
+# early constraint checks of both levels. signoff rebuilds both levels to GDS and runs the
 # sign-off command and our own checks on each level of the release, and fails at the end if
 # any of them failed.
 SIGNOFF ?= signoff
@@ -479,12 +480,14 @@ RELEASE_BUILD_1.1 := $(BUILD)/eco1
 RELEASE_BUILD_1.2 := $(BUILD)/r12
 RELEASE_BUILD_1.3 := $(BUILD)/r13
 RELEASE_BUILD_1.4 := $(BUILD)/r14
+RELEASE_BUILD_1.5 := $(BUILD)/r15
 RELEASE_BUILD := $(RELEASE_BUILD_$(RELEASE))
 ifeq ($(RELEASE_BUILD),)
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
 endif
 
-test: function-top function-r14-top model-test store-clear-test store-clear-selftest function-tile function-r14-tile \
+test: function-r15-top function-top function-r14-top model-test r15-model-test store-clear-test store-clear-selftest \
+  function-r15-tile function-tile function-r14-tile \
   function-eco1-tile function-eco1-top function-r12-tile function-r12-top function-r13-tile function-r13-top ci-tile \
   early-tile early-top
 
@@ -560,6 +563,13 @@ SIGNOFF_TILE_FLOW_1.4 := $(SIGNOFF_TILE_FLOW_1.2) r13-tile r14-tile
 SIGNOFF_TILE_JUDGES_1.4 := run-signoff-r14-tile run-checks-r14-tile r12-equivalence-all
 SIGNOFF_TOP_FLOW_1.4 := $(SIGNOFF_TOP_FLOW_1.1) r12-top r13-top r14-check-earlier r14-top check-bumps-r14-top
 SIGNOFF_TOP_JUDGES_1.4 := run-signoff-r14-top run-checks-r14-top
+# Release 1.5 rebuilds 1.0 to 1.4 in the same flows, checks the ten earlier final DEFs against
+# their released sums, and makes ECO 2 in metal on 1.4's final layouts. The model's tests and
+# the 1.5 bench's runs on 1.4's sources with one RTL patch each are among the tile's judges.
+SIGNOFF_TILE_FLOW_1.5 := $(SIGNOFF_TILE_FLOW_1.4) r15-synth r15-tile
+SIGNOFF_TILE_JUDGES_1.5 := run-signoff-r15-tile run-checks-r15-tile r12-equivalence-all r15-model-test r15-bench-one-patch
+SIGNOFF_TOP_FLOW_1.5 := $(SIGNOFF_TOP_FLOW_1.4) r15-check-earlier r15-top check-bumps-r15-top
+SIGNOFF_TOP_JUDGES_1.5 := run-signoff-r15-top run-checks-r15-top
 
 PARTS := $(BUILD)/parts
 part = { $(MAKE) --no-print-directory $(1) > $(PARTS)/$(1).log 2>&1 && echo "passed $(1)" || echo "FAILED $(1)"; } | tee -a $(PARTS)/result.txt
@@ -591,4 +601,7 @@ include tools/r12_equivalence.mk
 include eco/r13.mk
 include eco/r14.mk
 include eco/r14_trial.mk
+include eco/r15.mk
+include eco/r15_bench.mk
 include tools/spares.mk
+include eco/r15_checks.mk

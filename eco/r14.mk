@@ -54,12 +54,14 @@ r14-check-earlier:
 	  || { echo "earlier_layouts FAIL: the 1.0 to 1.3 layouts are not the released ones"; exit 1; }
 
 # Sign-off and own checks of 1.4, which build nothing
-# The bench of 1.4 differs from every earlier one, so its function checks run in full.
+# 1.4's bench ran its function checks in full while it was the latest (ci-1.4-2). From 1.5,
+# whose bench runs them in full, 1.4 keeps the lock, design and bench checks.
+R14_FUNCTION_CHECKS := lock,design,bench
 function-r14-tile: r14-src
-	$(SIGNOFF) run signoff/puw_tile_r14.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_r14_tile
+	$(SIGNOFF) run signoff/puw_tile_r14.toml --only $(R14_FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_r14_tile
 
 function-r14-top: r14-src
-	$(SIGNOFF) run signoff/puw_top_r14.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_r14_top
+	$(SIGNOFF) run signoff/puw_top_r14.toml --only $(R14_FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_r14_top
 
 run-signoff-r14-tile:
 	$(SIGNOFF) run signoff/puw_tile_r14.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw_tile-r14

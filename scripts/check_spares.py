@@ -63,6 +63,22 @@ def read_plan(path, level):
     return clusters
 
 
+def read_used(path):
+    names = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 1:
+                raise CheckError(f"{path}:{number}: unparsed line: {line.strip()}")
+            name = plain(words[0])
+            if name in names:
+                raise CheckError(f"{path}:{number}: {name} listed twice")
+            names.append(name)
+    return names
+
+
 # Kit and block views
 def read_lefs(paths):
     macros = {}
@@ -139,10 +155,10 @@ def read_def(path):
             if len(parts) < 2 or parts[0] != "-":
                 continue
             if section == "COMPONENTS":
-                place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", joined)
+                place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", joined)
                 design["components"][plain(parts[1])] = {
                     "master": parts[2], "x": int(place.group(1)) if place else None,
-                    "y": int(place.group(2)) if place else None}
+                    "y": int(place.group(2)) if place else None, "orient": place.group(3) if place else None}
             elif section == "PINS":
                 direction = re.search(r"\+ DIRECTION (\S+)", joined)
                 design["pins"][plain(parts[1])] = direction.group(1) if direction else ""
@@ -349,7 +365,83 @@ def clock_source(netlist, owner):
     return root, port, f"{len(path)} buffers below the gate"
 
 
-def check_cluster(netlist, cluster, names, level, chains, report, figures):
+def placement(components, cell):
+    part = components[cell]
+    return part["master"], part["x"], part["y"], part["orient"]
+
+
+def place_text(components, cell, units):
+    master, x, y, orient = placement(components, cell)
+    return f"{master} at {x / units:.3f} {y / units:.3f} um {orient}" if x is not None else f"{master} unplaced"
+
+
+def check_places(netlist, reference, name, names, report):
+    earlier = reference["members"].get(name, [])
+    missing = [cell for cell in earlier if cell not in names]
+    added = [cell for cell in names if cell not in earlier]
+    moved = [cell for cell in names if cell in earlier
+             and placement(netlist.components, cell) != placement(reference["components"], cell)]
+    report.expect(earlier and not missing and not added and not moved,
+                  f"{name}: {len(earlier) - len(missing) - len(moved)} of {len(earlier)} spares of the reference "
+                  "with the same cell, place and orientation"
+                  + "".join(f" ({label} {short(cells)})" for label, cells in
+                            (("missing", missing), ("unplanned", added), ("changed", moved)) if cells))
+
+
+def pin_text(netlist, owner, pin):
+    return f"port {pin}" if owner == "PIN" else f"{owner}/{pin}"
+
+
+def check_used(netlist, name, cell, low, reference, report):
+    """A used spare: in its place, taken off the tie net, and driving logic."""
+    earlier = reference["components"].get(cell) if reference else None
+    same = earlier is not None and placement(reference["components"], cell) == placement(netlist.components, cell)
+    report.expect(same, f"{name}: {cell} used, {place_text(netlist.components, cell, netlist.units)}, "
+                  + ("as in the reference" if same else
+                     f"the reference has {place_text(reference['components'], cell, netlist.units)}"
+                     if earlier else "not in the reference"))
+
+    # Inputs and their drivers
+    flop = bool(SCAN_FLOP.match(netlist.master(cell)))
+    pins = ["D"] if flop else netlist.cell_pins(cell, "INPUT")
+    parts = []
+    faults = []
+    tied = 0
+    for pin in pins:
+        net = netlist.net_of.get((cell, pin))
+        drivers = netlist.drivers.get(net, [])
+        if net is None:
+            faults.append(f"{pin} open")
+            parts.append(f"{pin} open")
+            continue
+        if net == low:
+            tied += 1
+            parts.append(f"{pin} still on {low}")
+            continue
+        parts.append(f"{pin} on {net} from {short(pin_text(netlist, *driver) for driver in drivers) or 'nothing'}")
+        if len(drivers) != 1:
+            faults.append(f"{len(drivers)} drivers on {net}")
+    if pins and tied == len(pins):
+        faults.insert(0, "every input still tied")
+    if pins:
+        report.expect(not faults, f"{name}: {cell} inputs: " + "; ".join(parts)
+                      + (f" ({'; '.join(faults)})" if faults else ""))
+
+    # Loads, past the scan chain for a flop
+    parts = []
+    driven = 0
+    for pin in netlist.cell_pins(cell, "OUTPUT"):
+        net = netlist.net_of.get((cell, pin))
+        loads = [load for load in netlist.loads.get(net, []) if not (flop and chain_step(netlist, *load))]
+        driven += len(loads)
+        listed = sorted(pin_text(netlist, *load) for load in loads)
+        more = f" and {len(listed) - 12} more" if len(listed) > 12 else ""
+        parts.append(f"{pin} on {net} to {', '.join(listed[:12]) + more}" if loads
+                     else f"{pin} on {net}, no load" if net else f"{pin} open")
+    report.expect(driven > 0, f"{name}: {cell} output: " + "; ".join(parts) + ("" if driven else " (drives nothing)"))
+
+
+def check_cluster(netlist, cluster, names, level, chains, report, figures, used=frozenset(), reference=None):
     placed = chains[0]
     name = cluster["name"]
     prefix = f"spare_{name}"
@@ -385,6 +477,9 @@ def check_cluster(netlist, cluster, names, level, chains, report, figures):
     flops = [cell for cell in names if SCAN_FLOP.match(components[cell]["master"])]
     gates = [cell for cell in names if cell not in ties + highs + flops]
     low = f"{prefix}_low"
+    taken = [cell for cell in names if cell in used and cell not in ties]
+    if reference is not None:
+        check_places(netlist, reference, name, names, report)
 
     # Tie net
     drivers = netlist.drivers.get(low, [])
@@ -392,28 +487,33 @@ def check_cluster(netlist, cluster, names, level, chains, report, figures):
     report.expect(low in netlist.nets and drivers == [(f"{prefix}_tielox1_0", "L")] and not strangers,
                   f"{name}: {low} driven by {short(f'{o}/{p}' for o, p in drivers) or 'nothing'}"
                   + (f", also feeding {short(strangers)}" if strangers else ", feeding this cluster's spares alone"))
-    loaded = [f"{cell}/{pin}" for cell in highs for pin in netlist.cell_pins(cell, "OUTPUT")
+    loaded = [f"{cell}/{pin}" for cell in highs if cell not in used for pin in netlist.cell_pins(cell, "OUTPUT")
               if len(netlist.nets.get(netlist.net_of.get((cell, pin)), [])) > 1]
     report.expect(len(highs) == 1 and not loaded,
-                  f"{name}: {short(highs) or 'no tie-high cell'} with its output open"
+                  f"{name}: {short(highs) or 'no tie-high cell'} "
+                  + ("used" if set(highs) <= used and highs else "with its output open")
                   + (f" (not so: {short(loaded)})" if loaded else ""))
 
     # Gate inputs and outputs
-    inputs = [(cell, pin) for cell in gates for pin in netlist.cell_pins(cell, "INPUT")]
+    spare = "unused gate" if used else "gate"
+    inputs = [(cell, pin) for cell in gates if cell not in used for pin in netlist.cell_pins(cell, "INPUT")]
     untied = [f"{cell}/{pin} on {netlist.net_of.get((cell, pin), 'no net')}"
               for cell, pin in inputs if netlist.net_of.get((cell, pin)) != low]
-    report.expect(inputs and not untied,
-                  f"{name}: {len(inputs) - len(untied)} of {len(inputs)} gate inputs on {low}"
+    report.expect((inputs or taken) and not untied,
+                  f"{name}: {len(inputs) - len(untied)} of {len(inputs)} {spare} inputs on {low}"
                   + (f" ({short(untied)})" if untied else ""))
-    outputs = [(cell, pin) for cell in gates for pin in netlist.cell_pins(cell, "OUTPUT")]
+    outputs = [(cell, pin) for cell in gates if cell not in used for pin in netlist.cell_pins(cell, "OUTPUT")]
     driving = [f"{cell}/{pin} on {netlist.net_of[(cell, pin)]}" for cell, pin in outputs
                if len(netlist.nets.get(netlist.net_of.get((cell, pin)), [])) > 1]
-    report.expect(outputs and not driving,
-                  f"{name}: {len(outputs) - len(driving)} of {len(outputs)} gate outputs open"
+    report.expect((outputs or taken) and not driving,
+                  f"{name}: {len(outputs) - len(driving)} of {len(outputs)} {spare} outputs open"
                   + (f" ({short(driving)})" if driving else ""))
+    for cell in taken:
+        check_used(netlist, name, cell, low, reference, report)
 
     figure = figures[name]
-    figure.update(cells=len(names), plan=sum(cluster["plan"].values()), clock="-", after="-")
+    figure.update(cells=len(names), plan=sum(cluster["plan"].values()), clock="-", after="-",
+                  used=len(taken), left=len(names) - len(taken))
     if len(flops) != 1:
         report.expect(False, f"{name}: {len(flops)} spare scan flops, 1 planned")
         return
@@ -421,7 +521,8 @@ def check_cluster(netlist, cluster, names, level, chains, report, figures):
 
     # Flop data and clock
     data = netlist.net_of.get((flop, "D"))
-    report.expect(data == low, f"{name}: {flop}/D on {data or 'no net'}")
+    if flop not in used:
+        report.expect(data == low, f"{name}: {flop}/D on {data or 'no net'}")
     root, port, note = clock_source(netlist, flop)
     leaf = netlist.net_of.get((flop, "CLK"), "no net")
     if level == "puw_tile":
@@ -473,11 +574,20 @@ def main():
     parser.add_argument("--plan", required=True, help="spares.tsv")
     parser.add_argument("--level", required=True, choices=sorted(CLOCK_PORTS))
     parser.add_argument("--lef", nargs="+", required=True, help="kit LEFs, and the tile's for the top")
+    parser.add_argument("--used", help="spare cells that a metal-only change has taken, one name a line")
+    parser.add_argument("--reference", help="the final DEF that the change started from")
     arguments = parser.parse_args()
 
     try:
+        if arguments.used and not arguments.reference:
+            raise CheckError("--used needs --reference, the layout before the change")
         clusters = read_plan(arguments.plan, arguments.level)
         netlist = Netlist(read_def(arguments.def_path), read_lefs(arguments.lef))
+        used = set(read_used(arguments.used)) if arguments.used else set()
+        reference = None
+        if arguments.reference:
+            earlier = read_def(arguments.reference)["components"]
+            reference = {"components": earlier, "members": assign(earlier, clusters)[0]}
     except (CheckError, OSError, ValueError) as error:
         print(f"check_spares: {error}", file=sys.stderr)
         return 2
@@ -488,9 +598,18 @@ def main():
     chain_verdicts = chains[1]
     figures = {cluster["name"]: {} for cluster in clusters}
     for cluster in clusters:
-        check_cluster(netlist, cluster, members[cluster["name"]], arguments.level, chains, report, figures)
+        check_cluster(netlist, cluster, members[cluster["name"]], arguments.level, chains, report, figures,
+                      used, reference)
     print("Level")
     report.expect(not outside, f"no spare cell outside the plan ({short(outside) or 'none'})")
+    if arguments.used:
+        spares = {cell for names in members.values() for cell in names}
+        strays = sorted(used - spares)
+        ties = sorted(cell for cell in used & spares if TIE_LOW.match(netlist.components[cell]["master"]))
+        report.expect(used and not strays and not ties,
+                      f"{len(used)} used spares listed, each a spare cell of the plan in this layout"
+                      + (f" (not so: {short(strays)})" if strays else "")
+                      + (f" (tie-low cells, which hold the unused inputs: {short(ties)})" if ties else ""))
     broken = [start for start, verdict in chain_verdicts.items() if not verdict[0]]
     report.expect(chain_verdicts and not broken,
                   f"{len(chain_verdicts)} scan chains traced port to port"
@@ -522,9 +641,18 @@ def main():
         print(f"{cluster['name']:<12} {cluster['kind']:<6} {len(names):>5} {figure.get('plan', 0):>5} "
               f"{len(anchor):>6} {offset:>9}  {figure.get('clock', '-')}; {figure.get('after', '-')}")
     total = sum(len(names) for names in members.values())
+    if arguments.used:
+        print()
+        print(f"{'cluster':<12} {'cells':>5} {'used':>4} {'left':>4}  used spares")
+        for cluster in clusters:
+            names = members[cluster["name"]]
+            taken = sorted(cell for cell in names if cell in used)
+            print(f"{cluster['name']:<12} {len(names):>5} {len(taken):>4} {len(names) - len(taken):>4}  "
+                  f"{', '.join(taken) or '-'}")
     print()
     print(f"spares {arguments.level} clusters={len(clusters)} cells={total} plan={sum(planned.values())} "
-          f"outside={len(outside)} items={report.items} failed={len(report.failures)} "
+          + (f"used={len(used)} " if arguments.used else "")
+          + f"outside={len(outside)} items={report.items} failed={len(report.failures)} "
           f"{'FAIL' if report.failures else 'PASS'}")
     return 1 if report.failures else 0
 
