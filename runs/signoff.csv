@@ -89,6 +89,24 @@ puw_tile-r14,setup_slack_ns,0.01213
 puw_tile-r14,synth_cells,23654
 puw_tile-r14,timed_endpoints,25304
 puw_tile-r14,wire_length_um,200526
+puw_tile-r15,bench_idle_end_ns,2176
+puw_tile-r15,bench_idle_start_ns,1622
+puw_tile-r15,bench_latency_cycles,32
+puw_tile-r15,bench_region_interval_cycles,12
+puw_tile-r15,bench_workload_end_ns,44787
+puw_tile-r15,bench_workload_start_ns,43888
+puw_tile-r15,cell_area_um2,4471.82
+puw_tile-r15,core_area_um2,7711.8
+puw_tile-r15,die_area_um2,7987.24
+puw_tile-r15,excepted_endpoints,0
+puw_tile-r15,exceptions,2
+puw_tile-r15,hold_slack_ns,0.006904
+puw_tile-r15,period_ns,0.891
+puw_tile-r15,power_mw,12.8322
+puw_tile-r15,setup_slack_ns,0.01213
+puw_tile-r15,synth_cells,23732
+puw_tile-r15,timed_endpoints,25304
+puw_tile-r15,wire_length_um,200546
 puw_top,bench_idle_end_ns,805
 puw_top,bench_idle_start_ns,252
 puw_top,bench_latency_cycles,32
@@ -184,3 +202,22 @@ puw_top-r14,setup_slack_ns,0.021421
 puw_top-r14,synth_cells,7477
 puw_top-r14,timed_endpoints,16914
 puw_top-r14,wire_length_um,183700
+puw_top-r15,bench_idle_end_ns,2176
+puw_top-r15,bench_idle_start_ns,1622
+puw_top-r15,bench_latency_cycles,32
+puw_top-r15,bench_region_interval_cycles,12
+puw_top-r15,bench_workload_end_ns,44787
+puw_top-r15,bench_workload_start_ns,43888
+puw_top-r15,cell_area_um2,2662.02
+puw_top-r15,core_area_um2,117050
+puw_top-r15,die_area_um2,118623
+puw_top-r15,excepted_endpoints,516
+puw_top-r15,exceptions,8
+puw_top-r15,hold_slack_ns,0.013094
+puw_top-r15,max_delays_ns,0.891
+puw_top-r15,period_ns,0.891
+puw_top-r15,power_mw,165.98
+puw_top-r15,setup_slack_ns,0.021421
+puw_top-r15,synth_cells,7478
+puw_top-r15,timed_endpoints,16914
+puw_top-r15,wire_length_um,183712
