@@ -311,3 +311,18 @@ endef
 r15-record: $(R15_TILE)/final/puw_tile.def $(R15_TOP)/final/puw_top.def scripts/metal_change.py scripts/check_route.py
 	$(call r15_record,tile,puw_tile)
 	$(call r15_record,top,puw_top)
+
+# Pictures of the 1.5 levels, drawn as each level's own target draws them
+.PHONY: r15-pictures
+$(R15_TILE)/final/puw_tile.png: $(R15_TILE)/final/puw_tile.def flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_LEFS)" \
+	  openroad -no_init -exit flow/tile/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+$(R15_TOP)/final/puw_top.png: $(R15_TOP)/final/puw_top.def $(R15_TILE)/final/puw_tile.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_TILE_DEF=$(R15_TILE)/final/puw_tile.def PICTURE_PNG=$@ \
+	  PICTURE_LEFS="$(KIT_LEFS) $(R15_TILE_VIEWS)/puw_tile.lef" PICTURE_FULL=$(@D)/picture_full.png \
+	  openroad -no_init -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	magick $(@D)/picture_full.png -resize 1200x $@
+	rm $(@D)/picture_full.png
+
+r15-pictures: $(R15_TILE)/final/puw_tile.png $(R15_TOP)/final/puw_top.png

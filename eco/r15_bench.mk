@@ -1,10 +1,20 @@
 # Release 1.5: the model's tests, the function checks and the bench on one RTL patch
 # Every target reads the patched copies that eco/r15.mk makes and builds nothing else.
 
-.PHONY: r15-model-test function-r15-tile function-r15-top r15-bench-one-patch
+.PHONY: r15-model-test function-r15-tile function-r15-top r15-bench-one-patch run-r15-model-test \
+  run-r15-bench-one-patch
 
 # Model tests on 1.5's copy of the model, as model-test runs them on model/
+# The release run's judges run side by side on copies that its tile flow made, so their
+# run- targets build nothing: two of them remaking the copies' stamp at once would race.
 r15-model-test: r15-src
+	$(MAKE) --no-print-directory run-r15-model-test
+
+r15_copies = @for copy in $(R15_SRC) $(R15)/tile_only $(R15)/node_only; do \
+  test -f $$copy/applied || { echo "$(1) FAIL: no patched copy in $$copy yet"; exit 1; }; done
+
+run-r15-model-test:
+	$(call r15_copies,model tests 1.5)
 	$(PYTHON) -m pytest -q $(R15_SRC)/model
 
 # Function checks
@@ -65,6 +75,10 @@ endef
 
 # Both copies run even when the first fails.
 r15-bench-one-patch: r15-src
+	$(MAKE) --no-print-directory run-r15-bench-one-patch
+
+run-r15-bench-one-patch:
+	$(call r15_copies,bench_one_patch)
 	$(call r15_one_patch,node_only)
 	$(call r15_one_patch,tile_only)
 	@for copy in node_only tile_only; do tail -n 1 $(R15)/checks/bench_$$copy.txt | grep -q "^bench_one_patch $$copy PASS" || exit 1; done
