@@ -510,3 +510,61 @@ runs, Release 1.4.
      - handoff-1.4-1 (``make handoff RELEASE=1.4``): 153,374 LEF lines and
        1,940 pin-table lines equal to 1.3's, and the self-test, which fails
        on a pin moved by a single track
+
+Review of release 1.5
+---------------------
+
+Release 1.5 is ECO 2, made in metal alone on 1.4's final layouts with 1.4's
+spares: a read of an address in a tile's range that holds no register is
+answered with zero data and no error, and the ring node moves from 0x50 to
+0x52 (Interface, Register map and Register ring). One reading of the change
+found five faults in its plan. The last column names the run that shows each
+met; the runs are in runs, Release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Finding
+     - Fix
+     - Covered by
+   * - Existing bench cases expect an error for an unmapped read: the
+       compute reset run's probe of 0xB0FF, and three of the ring run's
+       eleven errors (0x0004, 0xB108, 0x0FFF). Kept as they are, they fail
+       correct 1.5 RTL.
+     - The 1.5 bench patch changes them and drops none: the probe becomes a
+       write to 0xB0FF, which must still be refused, and the ring run
+       expects eight errors and checks the three reads for zero data and no
+       error. The bus-stage reads of 0x0FF in that run become named cases
+       with zero data, each followed by a write that must be refused.
+     - bench-r15-1 (the 1.5 bench passes on 1.5's sources at both levels),
+       tile-r15-signoff-2 and top-r15-signoff-1
+   * - A run of the 1.5 bench on 1.4's sources fails at the node address
+       before any unmapped case runs, so it shows nothing of them.
+     - The bench names every new case and lists each failing one ahead of
+       its verdict. Its node cases open every run; when they find the node
+       executing at 0x50 and not 0x52, the run's other traffic goes to 0x50,
+       so the tile's cases still show what they would on their own.
+     - bench-one-patch-1: on 1.4 with the node patch alone, 133 failing
+       cases in 4 runs, every one an unmapped case; with the tile patch
+       alone, 64 in 12 runs, every one a node case
+   * - A wrong 1.5 model patch would pass, since ``make test`` runs the
+       model's tests on ``model/`` alone.
+     - ``make r15-model-test`` runs them on 1.5's copy of the model, in
+       ``make test`` (CI) and among the tile's judges of the 1.5 release run.
+     - model-r15-1 (41 tests pass on 1.5's copy, 13 of them fail on 1.4's
+       model), ci-1.5-1, rel-r15-2
+   * - The integration notes would still give the node at 0x50.
+     - Every statement of the two old outcomes in the documents is corrected
+       or given its release: the Interface, the Specification, the
+       integration notes' ring section, the microarchitecture's tile ports
+       and this review's reset-access rows.
+     - the documents of 1.5 (Integration notes, Calibration and the
+       register ring, and What changed in 1.5)
+   * - The unmapped addresses at the ends of the group gaps, 0x10F to
+       0x138, would go unread, as would the far end of the window.
+     - New cases read both ends of every gap (0x004 and 0x0FF, 0x108 and
+       0x10F, 0x118 and 0x11F, 0x128 and 0x12F, 0x138 and 0xFFF) in tiles 0
+       and 11, after every reset and each as the first access after one.
+     - bench-r15-1, and bench-one-patch-1, where each of these cases
+       fails on 1.4's tile

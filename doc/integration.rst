@@ -11,7 +11,9 @@ Two footprints exist. Release 1.2's block is 508.140 by 254.070 um; release
 1.3 lays out the same netlist in a smaller outline of 487.080 by 243.540 um
 and replaces 1.2's footprint (What changed in 1.3). Release 1.4 keeps 1.3's
 footprint and pins and adds spare cells for metal-only changes (What
-changed in 1.4). Release
+changed in 1.4). Release 1.5 changes 1.4's metal and via layers alone, with
+1.4's spares: an unmapped read is answered with zero and no error, and the
+ring node is at 0x52 (What changed in 1.5). Release
 1.2 is release 1.1 with unit clock gates that save power (Clocks, clock
 gating and scan). Release 1.1 is release 1.0 with ECO 1, which lets a weight
 reach 256 so that a full weight passes a neutral's pT unchanged (Interface,
@@ -19,14 +21,85 @@ Weighting). ``make handoff`` writes every hand-off file of the default
 release from the routed layouts of both levels: ``RELEASE=1.3`` into
 ``build/r13/handoff``, ``RELEASE=1.2`` into ``build/r12/handoff``,
 ``RELEASE=1.1`` into ``build/eco1/handoff`` and ``RELEASE=1.0`` into
-``build/handoff``, and ``RELEASE=1.4`` into ``build/r14/handoff``. It never
-rebuilds a level: it reads the routed top and tile and their views as they
-are. The figures of 1.4, 1.3 and 1.2 that differ from the release before are
-given under What changed in 1.4, 1.3 and 1.2.
+``build/handoff``, ``RELEASE=1.4`` into ``build/r14/handoff`` and
+``RELEASE=1.5`` into ``build/r15/handoff``. It never rebuilds a level: it
+reads the routed top and tile and their views as they are. The figures of
+1.5, 1.4, 1.3 and 1.2 that differ from the release before are given under
+What changed in 1.5, 1.4, 1.3 and 1.2.
 The other figures below are from the release runs of 1.1, built by one ``make
 signoff`` from a clean clone and signed off with the release bars in
 tile-eco1-signoff-1 and top-eco1-signoff-1, and from ``make handoff`` on those
 layouts (handoff-1.1), unless a row names another source.
+
+What changed in 1.5
+-------------------
+
+1.5 is ECO 2, made in the metal and via layers alone on 1.4's final layouts
+with 1.4's spares. Every cell of 1.4, fill and taps included, keeps its
+cell and place, so a chip built on 1.4's base layers takes 1.5 by new metal
+masks. The clocks, port budgets and constraints are 1.4's. ``make handoff
+RELEASE=1.5`` (handoff-1.5-1) compares the abstract and the pin table with
+1.4's line for line and finds them equal, and the compare's self-test fails
+on a pin moved by one track of its layer.
+
+What software sees change (Interface, Register map and Register ring):
+
+- A read of an address in a tile's range that holds no register (0x004 to
+  0x0FF, 0x108 to 0x10F, 0x118 to 0x11F, 0x128 to 0x12F and 0x138 to 0xFFF)
+  is answered with zero data and no error, so a read-back can sweep a tile's
+  whole window. A write there, a write to ``COUNT_START`` or
+  ``COUNT_STRAY``, and any access with tile select 12 to 15, are still
+  answered with the error flag and change nothing.
+- The block's ring node is at 0x52. A frame whose byte 0 is 0x50 is
+  forwarded as it came and executed by nobody in this block.
+
+What an integrator sees change:
+
+- The netlists gain the spares' new connections and nothing else: in each
+  tile the answer's error flag takes its D from ``spare_cal_read_nor2x1_0``,
+  fed by ``spare_cal_read_invx1_0``, and at the top the address compare's
+  bit 1 goes through ``spare_ring_invx1_0`` (runs, Release 1.5). The cell
+  count, the scan chains and their polarities are 1.4's.
+- The read-back of each mode's SDC finds 3,021 of 3,021 registers clocked,
+  with func setup / hold +21.3 / +34.4 ps at SS, +179.2 / +24.7 ps at TT and
+  +243.4 / +15.1 ps at FF, and shift +313.9 / +32.4, +506.2 / +22.7 and
+  +605.7 / +13.1 ps (handoff-1.5-1), as 1.4's within 1.3 ps.
+- Power: the block draws 165.98 mW at TT (top-r15-signoff-1; 1.4: 167.64 mW), the tile
+  12.832 mW (1.4: 12.972 mW), each on its own release's bench workload.
+- Timing: the block's setup and hold margins are 1.4's (+21.4 ps setup at SS, +15.1 ps hold
+  at FF in func), and the changed paths keep +216.0 ps (the tile's error flag)
+  and +9,025.4 ps (the node's compare, on ``ring_clk``) of setup at SS.
+
+Spares used and left, by cluster. A tile's counts hold in each of the twelve
+tiles; every cluster not listed uses none.
+
+==========  =====  =====  ====  ====  ===============================================
+Cluster     Level  Cells  Used  Left  Used spares
+==========  =====  =====  ====  ====  ===============================================
+cal_read    tile   25     2     23    ``spare_cal_read_invx1_0``, ``spare_cal_read_nor2x1_0``
+ring        top    18     1     17    ``spare_ring_invx1_0``
+all         tile   129    2     127
+all         top    294    1     293
+==========  =====  =====  ====  ====  ===============================================
+
+cal_read keeps 5 INVx1 and 1 NOR2x1 of its 6 and 2, and ring 3 INVx1 of its
+4; the other types are as in 1.4 (What changed in 1.4).
+
+Mask layers that change, read from 1.4's and 1.5's GDS layer by layer at
+each level (``make r15-mask-layers``, through the hierarchy; the block's GDS
+holds the twelve tiles):
+
+=====  =================================  ==================================================
+Level  Changed                            Unchanged
+=====  =================================  ==================================================
+tile   M2, M3, M4, M5; V1, V2, V3, V4     well, fin, Gate, GCut, Active, Nselect, Pselect,
+                                          LIG, LISD, V0, M1, V5, M6, SDT, SLVT, LVT, the
+                                          boundary and every pin and label layer
+block  M2 to M7; V1 to V6                 well, fin, Gate, GCut, Active, Nselect, Pselect,
+                                          LIG, LISD, V0, M1, V7, M8, V8, M9, SDT, SLVT, LVT,
+                                          layer 31/0, the boundary and every pin and label
+                                          layer
+=====  =================================  ==================================================
 
 What changed in 1.4
 -------------------

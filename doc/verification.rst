@@ -674,6 +674,58 @@ synthesized one, with 6,246 registers in the tile (6,240 and six spare
 flops) and 3,009 at the top (2,995 and fourteen), in tile-r14-signoff-2 and
 top-r14-signoff-2.
 
+Release 1.5: unmapped reads and the node at 0x52
+------------------------------------------------
+
+Release 1.5 changes two outcomes (Interface, Register map and Register
+ring). Its RTL is 1.4's with two patches, ``eco/r15_tile_rtl.patch`` (the
+answer's error flag in ``puw_tile_cal``) and ``eco/r15_node_rtl.patch`` (the
+address in ``puw_ring_node``), and its model and bench are 1.4's with
+``eco/r15_model.patch`` and ``eco/r15_bench.patch``, all applied after 1.4's
+patches to 1.5's copy of the sources (``build/r15/src``), which the 1.5
+configurations read.
+
+The bench patch keeps the twelve runs. Cases whose outcome the change moves
+are changed: the compute reset run's probe of 0xB0FF is a write, which must
+still be refused, the ring run's error list expects eight errors and reads
+0x0004, 0xB108 and 0x0FFF as named cases with zero data and no error, and the
+bus-stage reads of 0x0FF are named cases with zero data, each followed by a
+write there that must be refused. The new cases are named by kind (unmapped,
+counter, select, node) and a failing run lists each of them ahead of its
+verdict:
+
+- reads at both ends of every gap of the map (0x004 and 0x0FF, 0x108 and
+  0x10F, 0x118 and 0x11F, 0x128 and 0x12F, 0x138 and 0xFFF) in tiles 0 and
+  11, with zero data and no error;
+- a write to an unmapped address and to each counter, answered with an
+  error, with a read-back that shows nothing changed;
+- reads of tile selects 12 and 15, answered with an error;
+- frames to 0x52 executed, and frames to 0x50 and to 0x52 with each one bit
+  flipped forwarded unchanged.
+
+Every new case runs after start-up, after both compute resets and after the
+ring reset, and each of the 35 single cases is also the first access after a
+compute reset of its own and after a ring reset of its own.
+
+=======================  =================================================  ==========================================
+Run                      What was run                                       Result
+=======================  =================================================  ==========================================
+model-r15-1              the model's tests on 1.5's copy, and on            41 pass (13 of them fail on 1.4's model);
+                         ``model/``                                         17 pass
+bench-r15-1              ``function-r15-tile`` and ``-top`` (lock, design,  pass at both levels; tile mutants 93.3%
+                         bench, coverage, mutants)                          (survivors 4 and 18), top 100%
+bench-one-patch-1        the 1.5 bench on 1.4 with the node patch alone,    133 failing cases in 4 runs, all
+                         then with the tile patch alone                     unmapped; 64 in 12 runs, all node
+tile-r15-signoff-2       the whole sign-off of the 1.5 tile                 bench, coverage, mutants pass (28 of 30,
+                                                                            control 20 of 20)
+=======================  =================================================  ==========================================
+
+Only one drawn mutant touches the changed error logic (tile mutant 90,
+caught), and none touches the node's address compare, so the one-patch runs
+are what show that the new cases see each change. The sign-off command's
+equiv check proves each ECO's netlist equal to a synthesis of 1.5's RTL
+(tile-r15-signoff-2, top-r15-signoff-1).
+
 Known gaps
 ----------
 
@@ -705,6 +757,13 @@ These were reasoned about and not tested, or survive as mutants:
   purpose with the annulus open. The directed bench of the store's clear
   catches it, on lane 9 and bank 0 only (Surviving mutants of 1.2), and
   from 1.4 the bench's gaps run does the same (Release 1.4).
+- The 1.5 read-backs after a refused write to an unmapped address or a
+  counter read registers that are zero after reset, so they show a write
+  that lands with nonzero data, not one that lands as zero.
+- When the 1.5 bench finds the node at 0x50 after start-up, it sends the
+  run's other traffic there, so that the tile's cases still run. A node at
+  any other wrong address is found by the node cases, and every other ring
+  case of the run then fails with it.
 
 Own checks
 ----------
