@@ -567,7 +567,7 @@ SIGNOFF_TOP_JUDGES_1.4 := run-signoff-r14-top run-checks-r14-top
 # their released sums, and makes ECO 2 in metal on 1.4's final layouts. The model's tests and
 # the 1.5 bench's runs on 1.4's sources with one RTL patch each are among the tile's judges.
 # The proofs of 1.2 run in turn after the tile's flow, not beside the sign-off: there the
-# checker's search for the self-test's bad netlist ran out of time and answered INCONCLUSIVE,
+# checker's search for the self-test's bad netlist ran out of time and gave no answer,
 # where alone it finds the difference in 47 s (rel-r15-2).
 SIGNOFF_TILE_FLOW_1.5 := $(SIGNOFF_TILE_FLOW_1.4) r15-src r15-synth r15-tile r12-equivalence-all
 SIGNOFF_TILE_JUDGES_1.5 := run-signoff-r15-tile run-checks-r15-tile run-r15-model-test run-r15-bench-one-patch

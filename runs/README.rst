@@ -132,6 +132,27 @@ ci-1.4-2             both   CI           n/a       n/a     n/a     n/a       n/a
 tile-r14-signoff-3   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r14.rst
 top-r14-signoff-3    top    sign-off     +21.4     0       +13.1   n/a       0    2,662         r14.rst
 handoff-1.4-1        top    hand-off     +21.3     n/a     +13.1   n/a       n/a  n/a           r14.rst
+eco2-tile-1          tile   ECO, own     -223.3    -223.3  n/a     n/a       0    4,472         r15.rst
+eco2-tile-2          tile   ECO, own     +6.5      0       n/a     n/a       0    4,472         r15.rst
+eco2-top-1           top    ECO          n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+eco2-top-2           top    ECO          n/a       n/a     n/a     n/a       0    2,662         r15.rst
+eco2-repeat-1        both   ECO          n/a       n/a     n/a     n/a       0    n/a           r15.rst
+model-r15-1          both   function     n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+bench-r15-1          both   function     n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+bench-one-patch-1    both   function     n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+tile-r15-signoff-1   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r15.rst
+changed-paths-1      both   analysis     n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+r15-checks-tile-1    tile   own checks   n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+tile-r15-signoff-2   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r15.rst
+r15-checks-top-1     top    own checks   +15.0     n/a     +6.9    n/a       n/a  n/a           r15.rst
+top-r15-signoff-1    top    sign-off     +21.4     0       +13.1   n/a       0    2,662         r15.rst
+handoff-1.5-1        top    hand-off     +21.3     n/a     +13.1   n/a       n/a  n/a           r15.rst
+rel-r15-1            both   release      n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+tile-r15-signoff-3   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r15.rst
+top-r15-signoff-2    top    sign-off     +21.4     0       +13.1   n/a       0    2,662         r15.rst
+rel-r15-2            both   release      n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+r12-eq-r15-1         both   equivalence  n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+ci-1.5-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -227,3 +248,16 @@ clone of ``3530427`` with an empty HOME: it passed in 19 min 28 s (15:10 to
 15:30 UTC), with 1,029 s for the mutants check of 1.4's top. ci-1.4-2
 is the same on ``ff14797``, which makes 1.4 the default and adds the
 documents: it passed in 1,017 s (16:26 to 16:43 UTC).
+
+rel-r15-2 is the release run of 1.5: one ``make signoff RELEASE=1.5
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 CHECK_THREADS=2`` in a clean clone of
+``7f206cd`` with build/ linked to an empty folder, from 21:50 to 23:38 UTC. It
+rebuilt every layout, matched the ten earlier final DEFs to their sums, gave
+the 1.5 DEFs of the working checkout again (tile ``edf3211c``, top
+``323cd854``) and signed off both levels (tile-r15-signoff-3,
+top-r15-signoff-2), with every own check passing, but failed in one part:
+the self-test of the 1.2 proofs gave no answer beside the sign-offs, and
+passed when run alone in the same clone (r12-eq-r15-1). 1.4 stays the
+default until a release run of 1.5 passes (runs, Release 1.5). ci-1.5-1 is
+``.ci/run`` in a fresh clone of ``74f7e94`` with an empty HOME: it passed in
+1,523 s beside the release run.

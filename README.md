@@ -12,44 +12,56 @@ node and the calibration bus.
 
 ![Layout of puw_top](doc/images/puw_top.png)
 
-The pictures are generated: `make r14-top` and `make r14-tile` draw them at
-full size from the routed 1.4 levels (`flow/top/picture.tcl`,
-`flow/tile/picture.tcl`, into `build/r14/*/final/`), and the copies here were
-reduced with ImageMagick, the top to 900 pixels wide and the tile
-([doc/images/puw_tile_r14.png](doc/images/puw_tile_r14.png)) to 700 pixels
+The pictures are generated: `make r15-pictures` draws them at full size from
+the routed 1.5 levels (`flow/top/picture.tcl`, `flow/tile/picture.tcl`, into
+`build/r15/*/final/`), and the copies here were reduced with ImageMagick, the
+top to 900 pixels wide and the tile
+([doc/images/puw_tile_r15.png](doc/images/puw_tile_r15.png)) to 700 pixels
 high, both at 32 colours (`magick IN -resize 900x -dither None -colors 32
--strip PNG8:OUT`). They show the layouts that tile-r14-signoff-2 and
-top-r14-signoff-2 judged (DEF MD5 5a139367 and 04f7af6a).
+-strip PNG8:OUT`). They show the layouts that tile-r15-signoff-2 and
+top-r15-signoff-1 judged (DEF MD5 edf3211c and 323cd854). ECO 2 changed a few
+wires alone, so they look as 1.4's
+([doc/images/puw_tile_r14.png](doc/images/puw_tile_r14.png)).
 
 ## Status
 
-**Release 1.4** is the current release. It lays out 1.3's netlist again in
-1.3's outline and pins and adds planned clusters of spare cells, so that a
-small functional change found after the base layers are made can be wired in
-metal alone (Specification, Spare cells): 6 clusters, 129 cells and 13.1 um2
-a tile, 14 clusters, 294 cells and 29.9 um2 at the top, every spare gate with
-its inputs tied and its output open, and each cluster's spare flop clocked and
-on a scan chain. The top's mutant 24 is now caught by the bench, whose gaps
-run carries the store's first-slot case as a patch of its own in
-[eco/](eco/). Both levels are signed off from one `make signoff RELEASE=1.4
-SIGNOFF_FLAGS=--release` in a clean clone of commit `3530427` with build/
-linked to an empty folder (rel-r14-2): `SIGNOFF PASS puw_tile-r14`
-(tile-r14-signoff-3) and `SIGNOFF PASS puw_top-r14` (top-r14-signoff-3),
-with every own check passing; the same run rebuilt the eight final DEFs of
-1.0 to 1.3 to their sums (`eco/r14_earlier.md5`). A metal-only change was
-tried once on a copy of the final tile: two spares wired by incremental
-routing alone passed the sign-off command's frozen check of the base layers,
-DRC and LVS (metal-trial-1). The hand-off (handoff-1.4-1) repeats 1.3's LEF
-and pin table line for line. CI passed in fresh clones of the release commit and of the commit that made 1.4 the default (ci-1.4-1, ci-1.4-2). `make
-signoff` and `make handoff` default to 1.4. The record is
-[runs/r14.rst](runs/r14.rst), with what stays open: the top's setup margin
-fell from +40.1 to +21.4 ps, and a word multiplexer on the weight unit's
-output (ECO 1's change) cannot be made again in metal alone
-(Specification, Spare cells).
+**Release 1.5** is the newest release. It is ECO 2, made in the metal and
+via layers alone on 1.4's final layouts with 1.4's spares, so that a chip
+built on 1.4's base layers takes it by new metal masks: a read of an address
+in a tile's range that holds no register is answered with zero data and no
+error (writes there and to the counters are still refused), and the ring node
+moves from 0x50 to 0x52 (Interface, Register map and Register ring). In each
+tile `spare_cal_read_invx1_0` and `spare_cal_read_nor2x1_0` give the answer's
+error flag the write condition, and at the top `spare_ring_invx1_0` inverts
+bit 1 of the node's address compare; the stage routes only the touched nets
+again, 5 nets at each level, with no cell added, moved or resized and the
+base layers, placement, clock tree and pins of 1.4 kept (the sign-off
+command's frozen check, and the own mask-layer compare: tile M2 to M5 and V1
+to V4, block M2 to M7 and V1 to V6). The RTL, model and bench changes are
+patches in [eco/](eco/); the 1.5 bench fails on 1.4's sources with either RTL
+patch alone in the other change's cases only (bench-one-patch-1). Both
+levels are signed off with `--record` (tile-r15-signoff-2, top-r15-signoff-1).
+One `make signoff RELEASE=1.5 SIGNOFF_FLAGS=--release` in a clean clone of
+commit `7f206cd` (rel-r15-2) rebuilt 1.0 to 1.4, matched the ten earlier final
+DEFs to their sums (`eco/r15_earlier.md5`), made the same 1.5 DEFs again and
+gave `SIGNOFF PASS puw_tile-r15` and `SIGNOFF PASS puw_top-r15` with every own
+check passing, but failed in one part: the self-test of 1.2's proofs gave no
+answer while it shared the machine with both sign-offs, and passed alone in
+the same clone (r12-eq-r15-1). The release flow now runs those proofs in turn
+(`74f7e94`), and until a release run of 1.5 passes as a whole, `make signoff`
+and `make handoff` default to **1.4**. The hand-off (handoff-1.5-1) repeats
+1.4's LEF and pin table line for line, and CI passed in a fresh clone
+(ci-1.5-1, 1,523 s beside the release run, over the 20 minutes aimed at). The
+record is [runs/r15.rst](runs/r15.rst), with what stays open: the release run
+above, the top's setup margin, still 1.4's +21.4 ps, and no drawn mutant on
+the node's address compare, whose cases the one-patch runs show instead.
 
 Earlier releases, each still built and signed off by `make signoff
 RELEASE=...` with its own bench and record:
 
+- **1.4** ([runs/r14.rst](runs/r14.rst)): 1.3's netlist again with 129
+  spare cells a tile and 294 at the top; tile-r14-signoff-3 and
+  top-r14-signoff-3.
 - **1.3** ([runs/r13.rst](runs/r13.rst)): 1.2's netlist in a smaller
   outline, tile 36.342 x 219.780 um at 58.7%, top 487.080 x 243.540 um
   (-8.1%); tile-r13-signoff-5 and top-r13-signoff-6.
@@ -63,43 +75,44 @@ RELEASE=...` with its own bench and record:
 - **1.0** ([runs/signoff_release.rst](runs/signoff_release.rst)): the first
   release from the frozen RTL; tile-signoff-8 and top-signoff-4.
 
-`rtl/` is unchanged since 1.0; ECO 1, the unit clock gates and 1.4's bench
-case are patches in [eco/](eco/). [signoff/pending](signoff/pending) is
+`rtl/` and `tb/` are unchanged since 1.0; ECO 1, the unit clock gates, 1.4's
+bench case and 1.5's RTL, model and bench changes are patches in [eco/](eco/). [signoff/pending](signoff/pending) is
 empty, and `signoff lock` passes in the working checkout. Figures name the
 run that made them; the runs are listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-Sign-off figures of release 1.4, from tile-r14-signoff-2 and
-top-r14-signoff-2 (whole runs with `--record` on the layouts that the release
-run rebuilt); "own" marks the project's own scripts on the same layouts
-(r14-checks-tile-1, r14-checks-top-1). 1.3's figures follow in parentheses
-where 1.4 moved them; the full comparison is in runs/r14.rst, Before and
-after.
+Sign-off figures of release 1.5, from tile-r15-signoff-2 and
+top-r15-signoff-1 (whole runs with `--record`, on the layouts that the
+release run rebuilt); "own" marks the project's own scripts on the same
+layouts (r15-checks-tile-1, r15-checks-top-1). 1.4's figures follow in
+parentheses where 1.5 moved them; the full comparison is in runs/r15.rst,
+Before and after.
 
 | Target (specification) | Tile (`puw_tile`) | Top (`puw_top`) |
 |---|---|---|
 | Die area, goals of 1.3: tile at most 7,988 um2, top at most 118,624 um2 | 36.342 x 219.780 um, 7,987.2 um2 | 487.080 x 243.540 um, 118,623.5 um2 |
-| Tile utilization 58%, taps and spares included; own band 57 to 59% | 58.75% (1.3: 58.67%) | n/a |
-| Workload power at TT, goals: tile at most 13.09 mW, block at most 169.3 mW | 12.97 mW | block 167.64 mW (1.3: 167.45); own cells 11.98 mW |
-| Compute clock 891 ps, setup at SS with OCV | +12.1 ps (1.3: +8.6) | +21.4 ps (1.3: +40.1) |
-| Hold at FF (func / shift) | +8.9 / +6.9 ps (1.3: +6.1 / +4.1) | +15.1 / +13.1 ps |
+| Tile utilization 58%, taps and spares included; own band 57 to 59% | 58.75% | n/a |
+| Workload power at TT, goals: tile at most 13.09 mW, block at most 169.3 mW | 12.83 mW (1.4: 12.97) | block 165.98 mW (1.4: 167.64); own cells 11.99 mW |
+| Compute clock 891 ps, setup at SS with OCV | +12.1 ps | +21.4 ps |
+| Hold at FF (func / shift) | +8.9 / +6.9 ps | +15.1 / +13.1 ps |
 | Scan shift at 100 MHz | met (shift mode) | met (shift mode) |
-| Port registers within 45 ps of the mean arrival | 33.1 ps (1.3: 26.7), 37.6 ps at SS (own) | 11.3 ps (1.3: 26.3) |
-| Clock slew at TT at most 60 ps | 52.1 ps (1.3: 50.8) | 28.9 ps (1.3: 36.2) |
+| Port registers within 45 ps of the mean arrival | 33.1 ps, 36.7 ps at SS (own; 1.4: 37.6) | 11.3 ps |
+| Clock slew at TT at most 60 ps | 52.1 ps | 28.9 ps |
 | Static IR drop, 1% tile / 2% top | 0.46% | 1.64% |
 | Top channels at most 12 um | n/a | 2.538 um |
 | Routing layers: tile M1-M5, top M1-M7, M8-M9 power | M2-M5 | M2-M7, power on M8-M9 |
 | SLVT at most 28% of cells (own) | 9.3% | 8.8% of 344,703 cells, tiles included |
-| Idle power at most 15% of full load, TT (own) | 0.8% (tile alone) | block 3.4%: 5.82 of 170.06 mW (own estimate of full load) |
+| Idle power at most 15% of full load, TT (own) | 0.8% (tile alone) | block 3.5%: 5.80 of 167.43 mW (own estimate of full load) |
 | Region interval 12 cycles, latency at most 38 | 12, 32 cycles (bench) | 12, 32 cycles (bench) |
 | Slice placement within 1 um of site (own) | 0.000 um | n/a |
 | About 348,000 cells | 26,936 placed a tile | 291,259 logic cells in all levels (sign-off); 21,471 placed in the top |
-| Spare cells, count by type and cluster as planned (own) | 129 in 6 clusters | 294 in 14 clusters, and 12 x 129 in the tiles |
+| Spare cells as planned, used ones named (own) | 129 in 6 clusters, 2 used | 294 in 14 clusters, 1 used, and 12 x 129 in the tiles |
+| Metal-only change: nets routed again at most 40, base layers kept | 5 nets; frozen check, mask layers M2-M5, V1-V4 | 5 nets; frozen check, mask layers M2-M7, V1-V6 |
 | DRC, LVS, antennas | 0 violations | 0 violations |
-| Coverage, mutants | 100% lines, 93.3% mutants | 100% lines, 100% mutants (1.3: 96.7%) |
+| Coverage, mutants | 100% lines, 93.3% mutants | 100% lines, 100% mutants |
 | Scan chains (own shift simulation) | 1,560, 1,563, 1,563, 1,560 | 52 chains pass |
-| Flat timing across the hierarchy (own) | n/a | SS setup +15.0 ps (registers) / +19.1 ps (ports); FF hold +8.9 / +16.9 ps; shift hold +6.9 ps |
+| Flat timing across the hierarchy (own) | n/a | SS setup +15.0 ps (registers) / +19.1 ps (ports); FF hold +8.9 / +16.8 ps; shift hold +6.9 ps |
 | Reset, four-state (own) | pass | pass |
 
 ## Building
@@ -113,15 +126,18 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model tests, the directed bench of the store's clear and its self-test, sign-off's function checks on both levels of every release (1.4's in full: lock, design, bench, coverage, mutants), the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
-| `make signoff` | the default release (1.4): rebuilds 1.0 from RTL to GDS, ECO 1 on it, 1.2 and 1.3, checks the eight earlier final DEFs against their sums, lays out 1.4, and runs the sign-off command and the own checks on both 1.4 levels; `RELEASE=1.3`, `1.2`, `1.1` or `1.0` signs off an earlier release instead; `SIGNOFF_FLAGS=--release` for the release bars |
-| `make handoff` | the integrator's views of the default release into `build/r14/handoff` (earlier releases by `RELEASE=`), each mode's SDC read back at SS, TT and FF, and 1.4's LEF and pin table compared with 1.3's line for line; never rebuilds a level |
+| `make test` | the CI suite: model tests on `model/` and on 1.5's copy, the directed bench of the store's clear and its self-test, sign-off's function checks on both levels of every release (1.0's and 1.5's in full: lock, design, bench, coverage, mutants), the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
+| `make signoff` | the default release (1.4): rebuilds 1.0 from RTL to GDS, ECO 1 on it, 1.2 and 1.3, checks the eight earlier final DEFs against their sums, lays out 1.4, and runs the sign-off command and the own checks on both 1.4 levels; `RELEASE=1.5` also makes ECO 2 in metal on 1.4's final layouts after checking the ten earlier DEFs, and judges both 1.5 levels with the model's tests on 1.5's copy and the 1.5 bench on 1.4 with one RTL patch; `RELEASE=1.3`, `1.2`, `1.1` or `1.0` signs off an earlier release; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make handoff` | the integrator's views of the default release (1.4) into `build/r14/handoff`, `RELEASE=1.5` into `build/r15/handoff` (other releases likewise), each mode's SDC read back at SS, TT and FF, and the LEF and pin table compared with the release before line for line (1.5's with 1.4's); never rebuilds a level |
 | `make handoff-selftest` | gives each of the hand-off's checks one faulty input, which it must fail |
+| `make r15-tile`, `make r15-top` | ECO 2 on copies of 1.4's final levels, with their views, in `build/r15`; `make r15-record` writes each level's record, `make r15-pictures` the pictures |
+| `make r15-bench-one-patch`, `make r15-model-test` | the 1.5 bench on 1.4 with one RTL patch, which must fail in the other change's cases alone; the model's tests on 1.5's copy |
+| `make run-checks-r15-tile`, `make run-checks-r15-top` | the own checks on the 1.5 levels, with the spare check's 1.5 branch and the mask-layer compare |
+| `make r15-changed-paths` | the slack of the paths that ECO 2 changed, in 1.4 and 1.5 |
+| `make r15-check-earlier` | the ten earlier final DEFs against `eco/r15_earlier.md5` |
 | `make r14-tile`, `make r14-top` | 1.4's levels to GDS with their views and pictures in `build/r14` |
 | `make r14-trial`, `make run-signoff-r14-trial` | the metal-only trial on a copy of the final 1.4 tile, and its frozen, DRC and LVS checks |
 | `make spare-reach` | each spare cluster's reach from the slack of its paths, on 1.3's layouts |
-| `make r14-check-earlier` | the eight earlier final DEFs against `eco/r14_earlier.md5` |
-| `make run-checks-r14-tile`, `make run-checks-r14-top` | the own checks on the 1.4 levels, the spare check among them |
 | `make r13-tile`, `make r12-tile`, `make eco1-tile`, `make final-tile` | an earlier release's tile (and `-top`) to GDS |
 
 `.ci/run` installs what CI needs and runs `make test`.
