@@ -24,7 +24,7 @@ OPENROAD ?= openroad
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,puw_top.gds puw_top.lef puw_top_slow.lib puw_top_typical.lib \
   puw_top_fast.lib puw_top.v puw_tile.v puw_top_chains.tsv puw_top_slow.spef puw_top_fast.spef \
-  puw_top_func.sdc puw_top_shift.sdc puw_top_pins.tsv $(if $(filter 1.3 1.4 1.5,$(RELEASE)),puw_top_typical.spef))
+  puw_top_func.sdc puw_top_shift.sdc puw_top_pins.tsv $(if $(filter 1.3 1.4 1.5 1.6,$(RELEASE)),puw_top_typical.spef))
 $(HANDOFF_FILES) $(HANDOFF)/readback.txt: THREADS = $(HANDOFF_THREADS)
 
 # GDS with the tiles merged in
@@ -116,7 +116,7 @@ endef
 
 $(HANDOFF)/readback.txt: $(HANDOFF)/puw_top_func.sdc $(HANDOFF)/puw_top_shift.sdc $(HANDOFF)/puw_top.v \
   $(HANDOFF)/puw_top_slow.spef $(HANDOFF)/puw_top_fast.spef $(HANDOFF_TILE_VIEWS)/puw_tile_slow.lib \
-  $(if $(filter 1.3 1.4 1.5,$(RELEASE)),$(HANDOFF)/puw_top_typical.spef $(HANDOFF_TILE_VIEWS)/puw_tile_typical.lib) \
+  $(if $(filter 1.3 1.4 1.5 1.6,$(RELEASE)),$(HANDOFF)/puw_top_typical.spef $(HANDOFF_TILE_VIEWS)/puw_tile_typical.lib) \
   $(HANDOFF_TILE_VIEWS)/puw_tile_fast.lib flow/top/handoff_readback.tcl
 	@rm -rf $(HANDOFF)/readback $(HANDOFF)/readback.txt && mkdir -p $(HANDOFF)/readback
 	@failed=0; \
@@ -124,7 +124,7 @@ $(HANDOFF)/readback.txt: $(HANDOFF)/puw_top_func.sdc $(HANDOFF)/puw_top_shift.sd
 	$(call handoff_readback,func,fast,$(HANDOFF)/puw_top_func.sdc,$(HANDOFF)/readback); \
 	$(call handoff_readback,shift,slow,$(HANDOFF)/puw_top_shift.sdc,$(HANDOFF)/readback); \
 	$(call handoff_readback,shift,fast,$(HANDOFF)/puw_top_shift.sdc,$(HANDOFF)/readback); \
-	$(if $(filter 1.3 1.4 1.5,$(RELEASE)),$(call handoff_readback,func,typical,$(HANDOFF)/puw_top_func.sdc,$(HANDOFF)/readback); \
+	$(if $(filter 1.3 1.4 1.5 1.6,$(RELEASE)),$(call handoff_readback,func,typical,$(HANDOFF)/puw_top_func.sdc,$(HANDOFF)/readback); \
 	$(call handoff_readback,shift,typical,$(HANDOFF)/puw_top_shift.sdc,$(HANDOFF)/readback);) \
 	cat $(HANDOFF)/readback/summary.txt; \
 	test $$failed -eq 0 && cp $(HANDOFF)/readback/summary.txt $@
@@ -164,13 +164,15 @@ handoff-compare: $(addprefix $(HANDOFF)/,$(HANDOFF_COMPARED)) scripts/compare_ha
 	  > $(HANDOFF)/compare/selftest.txt 2>&1 || status=1; \
 	grep -E 'FAIL|SIZE|supply|positions|against=' $(HANDOFF)/compare/compare.log; tail -1 $(HANDOFF)/compare/selftest.txt; \
 	grep -h 'FAIL' $(HANDOFF)/compare/selftest.txt | grep -v 'as it must' ; exit $$status
-else ifneq ($(filter 1.4 1.5,$(RELEASE)),)
-# Release 1.4 adds spare cells to 1.3's layouts in 1.3's outline with 1.3's pins, and 1.5 changes
-# 1.4's metal alone, so the abstract and pin table of each must repeat its base's line for line:
-# 1.3's for 1.4, 1.4's for 1.5. The self-test moves one pin by one track of its layer, on the
-# tracks of the base's routed top, and must see the compare fail on it.
+else ifneq ($(filter 1.4 1.5 1.6,$(RELEASE)),)
+# Release 1.4 adds spare cells to 1.3's layouts in 1.3's outline with 1.3's pins, and 1.5 and 1.6
+# change their base's metal alone, so the abstract and pin table of each must repeat its base's
+# line for line: 1.3's for 1.4, 1.4's for 1.5, 1.5's for 1.6. The self-test moves one pin by
+# one track of its layer, on the tracks of the base's routed top, and must see the compare
+# fail on it.
 HANDOFF_PREVIOUS_1.4 := 1.3
 HANDOFF_PREVIOUS_1.5 := 1.4
+HANDOFF_PREVIOUS_1.6 := 1.5
 HANDOFF_PREVIOUS := $(HANDOFF_PREVIOUS_$(RELEASE))
 HANDOFF_BASE_PREVIOUS = $(RELEASE_BUILD_$(HANDOFF_PREVIOUS))/handoff
 HANDOFF_BASE_DEF_PREVIOUS = $(CURDIR)/$(RELEASE_BUILD_$(HANDOFF_PREVIOUS))/top/final/puw_top.def
