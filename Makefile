@@ -481,13 +481,14 @@ RELEASE_BUILD_1.2 := $(BUILD)/r12
 RELEASE_BUILD_1.3 := $(BUILD)/r13
 RELEASE_BUILD_1.4 := $(BUILD)/r14
 RELEASE_BUILD_1.5 := $(BUILD)/r15
+RELEASE_BUILD_1.6 := $(BUILD)/r16
 RELEASE_BUILD := $(RELEASE_BUILD_$(RELEASE))
 ifeq ($(RELEASE_BUILD),)
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(RELEASE))
 endif
 
-test: function-r15-top function-top function-r14-top model-test r15-model-test store-clear-test store-clear-selftest \
-  function-r15-tile function-tile function-r14-tile \
+test: function-r16-top function-top function-r15-top function-r14-top model-test r15-model-test store-clear-test \
+  store-clear-selftest reset-edge-test function-r16-tile function-tile function-r15-tile function-r14-tile \
   function-eco1-tile function-eco1-top function-r12-tile function-r12-top function-r13-tile function-r13-top ci-tile \
   early-tile early-top
 
@@ -573,6 +574,14 @@ SIGNOFF_TILE_FLOW_1.5 := $(SIGNOFF_TILE_FLOW_1.4) r15-src r15-synth r15-tile r12
 SIGNOFF_TILE_JUDGES_1.5 := run-signoff-r15-tile run-checks-r15-tile run-r15-model-test run-r15-bench-one-patch
 SIGNOFF_TOP_FLOW_1.5 := $(SIGNOFF_TOP_FLOW_1.4) r15-check-earlier r15-top check-bumps-r15-top
 SIGNOFF_TOP_JUDGES_1.5 := run-signoff-r15-top run-checks-r15-top
+# Release 1.6 rebuilds 1.0 to 1.5 in the same flows, checks the twelve earlier final DEFs
+# against their released sums, copies 1.5's tile and makes ECO 3 in metal on 1.5's final top.
+# The four-state bench of resets at a clock edge runs on 1.5's and 1.6's sources among the
+# tile's judges, and must fail on 1.5's.
+SIGNOFF_TILE_FLOW_1.6 := $(SIGNOFF_TILE_FLOW_1.4) r15-src r15-tile r16-src r16-synth r16-tile r12-equivalence-all
+SIGNOFF_TILE_JUDGES_1.6 := run-signoff-r16-tile run-checks-r16-tile run-reset-edge
+SIGNOFF_TOP_FLOW_1.6 := $(SIGNOFF_TOP_FLOW_1.4) r15-check-earlier r15-top r16-check-earlier r16-top check-bumps-r16-top
+SIGNOFF_TOP_JUDGES_1.6 := run-signoff-r16-top run-checks-r16-top
 
 PARTS := $(BUILD)/parts
 part = { $(MAKE) --no-print-directory $(1) > $(PARTS)/$(1).log 2>&1 && echo "passed $(1)" || echo "FAILED $(1)"; } | tee -a $(PARTS)/result.txt
@@ -608,3 +617,5 @@ include eco/r15.mk
 include eco/r15_bench.mk
 include tools/spares.mk
 include eco/r15_checks.mk
+include eco/r16.mk
+include tools/reset_edge.mk

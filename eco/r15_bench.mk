@@ -18,12 +18,14 @@ run-r15-model-test:
 	$(PYTHON) -m pytest -q $(R15_SRC)/model
 
 # Function checks
-# The bench differs from 1.4's, so both levels run them in full.
+# 1.6 runs them in full on RTL that differs from 1.5's only in the crossing's resets, so
+# 1.5's copy runs the lock, design and bench checks.
+R15_FUNCTION_CHECKS := lock,design,bench
 function-r15-tile: r15-src
-	$(SIGNOFF) run signoff/puw_tile_r15.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_r15_tile
+	$(SIGNOFF) run signoff/puw_tile_r15.toml --only $(R15_FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_r15_tile
 
 function-r15-top: r15-src
-	$(SIGNOFF) run signoff/puw_top_r15.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_r15_top
+	$(SIGNOFF) run signoff/puw_top_r15.toml --only $(R15_FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function_r15_top
 
 # Bench on one RTL patch
 # The bench must fail on 1.4's RTL with one of the two patches, in the other
