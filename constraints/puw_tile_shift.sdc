@@ -9,7 +9,8 @@ source constraints/puw_environment.sdc
 
 # Port budgets
 # In shift every port gets 4 ns of the 10 ns period, as the top's pins do. Functional
-# paths stay timed at this period too, which covers the shift paths among them.
+# paths stay timed at this period too, and scan_en is left free, so its paths into every
+# scan flop's select and every clock gate's test enable are timed here with its budget.
 set input_delay_max 4000
 set output_delay_max 4000
 set scan_input_max 4000
@@ -18,8 +19,3 @@ set scan_input_min 60
 set scan_output_max 4000
 set enable_delay_max 4000
 source constraints/puw_tile_ports.sdc
-
-# Scan enable
-# scan_en stays high while the chains shift, so the scan inputs of every flop are the paths
-# timed here.
-set_case_analysis 1 [get_ports scan_en]

@@ -72,8 +72,9 @@ foreach port [$block getBTerms] {
 utl::report "Port cells: $added inputs buffered again"
 
 # Scan enable tree
-# Both modes hold scan_en by case analysis, and repair leaves a constant net alone, so the
-# buffers that placement's repair put into the scan enable tree keep whatever drive they got.
+# The flow times the functional mode alone, which holds scan_en at 0, and repair leaves a
+# constant net alone, so the buffers that placement's repair put into the scan enable tree
+# keep whatever drive they got.
 # Sign-off still reads the tree's slews: an INVx2 with 16 loads ahead of another with 17 gave
 # 321 ps at the root clock gate's SE against the limit of 320 (tile-signoff-3). Every buffer
 # or inverter of the tree that drives eight loads or more gets a drive of at least 4.

@@ -33,8 +33,11 @@ foreach corner {WC BC} {
 # Scan shift hold
 # The functional mode holds scan_en low, which leaves the flops' scan inputs untimed. We read
 # the shift mode's constraints over it, repair hold there as well, and return to the
-# functional mode.
+# functional mode. The repair holds scan_en at 1, as the shift constraints did when the
+# layouts of 1.0 to 1.4 were made, so that they build again as released. Sign-off's shift
+# mode times scan_en from release 1.6, whose ECO mends the one path that this repair left.
 read_sdc $::env(TOP_SHIFT_SDC)
+set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 repair_timing_helper -hold
 read_sdc $::env(TOP_SDC)
