@@ -107,6 +107,24 @@ puw_tile-r15,setup_slack_ns,0.01213
 puw_tile-r15,synth_cells,23732
 puw_tile-r15,timed_endpoints,25304
 puw_tile-r15,wire_length_um,200546
+puw_tile-r16,bench_idle_end_ns,2176
+puw_tile-r16,bench_idle_start_ns,1622
+puw_tile-r16,bench_latency_cycles,32
+puw_tile-r16,bench_region_interval_cycles,12
+puw_tile-r16,bench_workload_end_ns,44787
+puw_tile-r16,bench_workload_start_ns,43888
+puw_tile-r16,cell_area_um2,4471.82
+puw_tile-r16,core_area_um2,7711.8
+puw_tile-r16,die_area_um2,7987.24
+puw_tile-r16,excepted_endpoints,0
+puw_tile-r16,exceptions,1
+puw_tile-r16,hold_slack_ns,0.006904
+puw_tile-r16,period_ns,0.891
+puw_tile-r16,power_mw,12.8322
+puw_tile-r16,setup_slack_ns,0.01213
+puw_tile-r16,synth_cells,23732
+puw_tile-r16,timed_endpoints,31629
+puw_tile-r16,wire_length_um,200546
 puw_top,bench_idle_end_ns,805
 puw_top,bench_idle_start_ns,252
 puw_top,bench_latency_cycles,32
@@ -221,3 +239,22 @@ puw_top-r15,setup_slack_ns,0.021421
 puw_top-r15,synth_cells,7478
 puw_top-r15,timed_endpoints,16914
 puw_top-r15,wire_length_um,183712
+puw_top-r16,bench_idle_end_ns,2176
+puw_top-r16,bench_idle_start_ns,1622
+puw_top-r16,bench_latency_cycles,32
+puw_top-r16,bench_region_interval_cycles,12
+puw_top-r16,bench_workload_end_ns,44787
+puw_top-r16,bench_workload_start_ns,43888
+puw_top-r16,cell_area_um2,2662.02
+puw_top-r16,core_area_um2,117050
+puw_top-r16,die_area_um2,118623
+puw_top-r16,excepted_endpoints,516
+puw_top-r16,exceptions,8
+puw_top-r16,hold_slack_ns,0.00125
+puw_top-r16,max_delays_ns,0.891
+puw_top-r16,period_ns,0.891
+puw_top-r16,power_mw,165.98
+puw_top-r16,setup_slack_ns,0.018868
+puw_top-r16,synth_cells,7475
+puw_top-r16,timed_endpoints,19664
+puw_top-r16,wire_length_um,183725

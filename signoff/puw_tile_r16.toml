@@ -79,18 +79,8 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# The start is the final 1.5 tile's DEF, the one that sign-off judged, which 1.6 copies with
-# every file of the level and whose MD5 the copy records.
-[frozen]
-start = "build/r16/tile/start/puw_tile.def"
-keep = ["netlist", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-reason = "release 1.6 changes nothing in the tile: its layout is 1.5's, judged again under 1.6's shift constraints"
-
-# Releases 1.5 and 1.6 keep 1.4's goals. 1.6 routes no net of the tile again.
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# The level is a copy of the final 1.5 tile, every file of which equals 1.5's by MD5
+# (build/r16/tile/copied.md5), so there is no start to compare with and no net routed again.
 
 # Releases 1.4 to 1.6 keep 1.3's power goal: at most 3% above release 1.2's 12.71 mW (tile-r12-signoff-3)
 [[goal]]

@@ -115,7 +115,7 @@ reason = "the compute half holds the answer from its acknowledge toggle until th
 [frozen]
 start = "build/r16/top/start/puw_top.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-reason = "ECO 3 is a metal-only change: it moves two gate inputs to other nets and routes only those nets again, so every cell, fill and tap, the clock tree and the pins keep their places and only wires and vias may differ"
+reason = "ECO 3 is a metal-only change: it wires two spare gates that 1.4 placed, moves five gate inputs to other nets and routes only the touched nets again, so every cell, fill and tap, the clock tree and the pins keep their places and only wires and vias may differ"
 
 # Release 1.6 keeps 1.4's goals. A metal ECO that routes more than 40 nets again is no longer
 # a small change.
