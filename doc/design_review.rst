@@ -151,9 +151,10 @@ each set can also be run alone (``+test=compute_reset_access``,
        write that was never carried out is confirmed.
      - high
      - The ring half takes an acknowledge only while its synchronized view
-       of the compute reset is high, and the compute half's answer
-       registers reset to an error with zero data, so any toggle that a
-       reset causes can only refuse the access.
+       of the compute reset is high, so a toggle that a reset causes is
+       never taken. Up to 1.5 the compute half's answer registers also
+       reset to an error with zero data. From 1.6 they have no reset
+       (Review of release 1.6).
      - ``compute_reset``, access probes (toggle at 1 and at 0, ``rst_n`` at eight
        phases of the ring period at four points from 10 ns before the access
        starts to 30 ns after it, a read-only write, an unmapped read (from
@@ -164,9 +165,12 @@ each set can also be run alone (``+test=compute_reset_access``,
        still, so the compute half writes the register although nothing may
        be executed.
      - low
-     - The node's launch is held off by the synchronized ring reset, which
-       falls as soon as ``ring_rst_n`` does. The Interface states that a
-       frame whose last byte is taken in the reset's cycle is not executed.
+     - From 1.6 the node's launch is held off by the ring reset's
+       registered stage, one cycle after the synchronizer, so a frame whose
+       byte 7 is in the reset's cycle is not executed, or executed whole if
+       the reset fell within the stage's sampling window (Interface,
+       Resets). Up to 1.5 the synchronizer's output held it off at once,
+       which could launch a torn access (Review of release 1.6).
      - ``ring_reset``, frame-end trials (``ring_rst_n`` at 24 phases from the cycle
        before byte 7 to the cycle after it, register read back after the
        release)
@@ -568,3 +572,57 @@ met; the runs are in runs, Release 1.5.
        and 11, after every reset and each as the first access after one.
      - bench-r15-1, and bench-one-patch-1, where each of these cases
        fails on 1.4's tile
+
+Review of release 1.6
+---------------------
+
+Release 1.6 is ECO 3, made in metal alone on 1.5's final top with one spare,
+and the tile is 1.5's. A reading of the crossing, reset and constraint logic
+of 1.5 found three faults. The last column names the runs that show each
+met; the runs are in runs, Release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - A ring reset that falls just before the ring edge that launches an
+       access reaches the launch through the synchronizer's asynchronous
+       clear. The launch is the load enable of the 49 request registers and
+       the next-state term of the request toggle, so each of them can
+       resolve on its own, and the compute half can write a register that
+       the frame did not name, or data that it did not carry.
+     - high
+     - The launch is gated by ``ring_tree_rst_n_q``, the register after the
+       synchronizer, which changes only at an edge. The Interface's Resets
+       gives which frames are executed, by the cycle of byte 7.
+     - reset-edge-1 (case 1 fails on 1.5 in 3 of 9 phases and passes on
+       1.6 in all), ``ring_reset`` frame-end trials in the sign-off's bench
+   * - A compute reset that reaches the compute half about two cycles before
+       the ring edge that takes an answer changes the held answer (to an
+       error with zero data) while the ring half samples it, so a read can
+       be acknowledged with data that neither the register nor the error
+       path held.
+     - low
+     - The held answer has no reset. It changes only on a refusal or an
+       answer, and the acknowledge gate on the synchronized compute reset
+       already stops a toggle that the reset causes. The crossing's reason
+       in the top's sign-off configuration says so.
+     - reset-edge-1 (case 2 fails on 1.5 in 2 of 8 phases and passes on
+       1.6 in all), ``compute_reset`` access probes in the sign-off's bench
+   * - ``scan_en`` was held by case analysis in both modes, so no mode timed
+       its tree into the scan flops' selects and the clock gates' test
+       enables, and the port budgets given to it constrained nothing.
+     - medium
+     - The shift mode leaves ``scan_en`` free and times it at 100 MHz with
+       its budgets, on ``clk``, and into the ring half within one shift
+       period. Timed, one top flop missed hold by 59 ps at SS, since its SE
+       sat on the port's own net. ECO 3 moves that pin to the tree net of
+       its nearest neighbour, so the port drives one buffer.
+     - top-r16-signoff-3 and tile-r16-signoff-2 (shift mode), the flat
+       timing check in shift (r16-checks-top-2); chain 51's 285 selects on
+       ``ring_clk`` stay held and untimed (runs, Release 1.6)
+

@@ -13,7 +13,9 @@ and replaces 1.2's footprint (What changed in 1.3). Release 1.4 keeps 1.3's
 footprint and pins and adds spare cells for metal-only changes (What
 changed in 1.4). Release 1.5 changes 1.4's metal and via layers alone, with
 1.4's spares: an unmapped read is answered with zero and no error, and the
-ring node is at 0x52 (What changed in 1.5). Release
+ring node is at 0x52 (What changed in 1.5). Release 1.6 changes the top's
+metal and via layers alone again, to mend the crossing's behaviour at a
+reset, and times ``scan_en`` in the shift mode (What changed in 1.6). Release
 1.2 is release 1.1 with unit clock gates that save power (Clocks, clock
 gating and scan). Release 1.1 is release 1.0 with ECO 1, which lets a weight
 reach 256 so that a full weight passes a neutral's pT unchanged (Interface,
@@ -21,15 +23,63 @@ Weighting). ``make handoff`` writes every hand-off file of the default
 release from the routed layouts of both levels: ``RELEASE=1.3`` into
 ``build/r13/handoff``, ``RELEASE=1.2`` into ``build/r12/handoff``,
 ``RELEASE=1.1`` into ``build/eco1/handoff`` and ``RELEASE=1.0`` into
-``build/handoff``, ``RELEASE=1.4`` into ``build/r14/handoff`` and
-``RELEASE=1.5`` into ``build/r15/handoff``. It never rebuilds a level: it
-reads the routed top and tile and their views as they are. The figures of
-1.5, 1.4, 1.3 and 1.2 that differ from the release before are given under
-What changed in 1.5, 1.4, 1.3 and 1.2.
+``build/handoff``, ``RELEASE=1.4`` into ``build/r14/handoff``,
+``RELEASE=1.5`` into ``build/r15/handoff`` and ``RELEASE=1.6`` into
+``build/r16/handoff``. It never rebuilds a level: it reads the routed top and
+tile and their views as they are. The figures of 1.6, 1.5, 1.4, 1.3 and 1.2
+that differ from the release before are given under What changed in 1.6,
+1.5, 1.4, 1.3 and 1.2.
 The other figures below are from the release runs of 1.1, built by one ``make
 signoff`` from a clean clone and signed off with the release bars in
 tile-eco1-signoff-1 and top-eco1-signoff-1, and from ``make handoff`` on those
 layouts (handoff-1.1), unless a row names another source.
+
+What changed in 1.6
+-------------------
+
+1.6 is ECO 3, made in the metal and via layers alone on 1.5's final top with
+two of 1.4's spares, and its tile is 1.5's. Every cell of 1.5, fill and taps
+included, keeps its cell and place, so a chip built on 1.4's base layers
+takes 1.6 by new metal masks of the top level alone. ``make handoff
+RELEASE=1.6`` (handoff-1.6-1) compares the abstract and the pin table with
+1.5's line for line and finds them equal.
+
+What software sees change (Interface, Resets):
+
+- If ``ring_rst_n`` falls in ring cycle r, a frame whose byte 7 is in cycle
+  r-1 or earlier is executed, one whose byte 7 is in cycle r is executed
+  whole or not at all, and a later one is not executed until the release. No
+  access is carried out with fields of two frames.
+- The compute half's held answer keeps its value through a compute reset,
+  so an access in flight is answered with its own result or refused, and
+  never acknowledged with a mix of its data and zero.
+
+What an integrator sees change:
+
+- The top's netlist gains ``spare_bridge_and3x1_0`` and
+  ``spare_bridge_nor2x1_0`` in the held answer's clear and the acknowledge's
+  reset, the node's launch takes ``ring_tree_rst_n_q``, and
+  ``lane_rst_n_q[0]``'s SE moves off the ``scan_en`` port's net onto its
+  buffer tree (runs, Release 1.6). The cell count, the scan chains and their
+  polarities are 1.5's.
+- The shift SDC leaves ``scan_en`` free and times it on ``clk``, with its
+  4 ns budget, into every scan flop and clock gate on ``clk``. It holds the
+  selects of chain 51's 285 ``ring_clk`` flops at 1 by name (Known limits).
+- The read-back of each mode's SDC finds 3,021 of 3,021 registers clocked,
+  with func setup / hold +21.3 / +34.2 ps at SS, +179.3 / +24.6 ps at TT and
+  +243.5 / +15.1 ps at FF, and shift +250.9 / +31.1, +467.2 / +16.1 and
+  +583.0 / +1.9 ps (handoff-1.6-1). The shift figures now hold the paths
+  from ``scan_en``, whose nearest flops to the port set the hold margin at FF.
+- Power is 1.5's: the block draws 165.98 mW at TT and the tile 12.832 mW
+  (top-r16-signoff-3, tile-r16-signoff-2).
+- Timing: sign-off reads +18.9 ps setup at SS (1.5: +21.4 ps, on a port path
+  that ECO 3 does not touch) and +15.1 ps hold at FF in func, and +1.3 ps hold
+  at FF in shift, from ``scan_en``. The held answer's clear keeps +250.6 ps
+  of setup at SS (1.5: +313.6 ps) and the node's launch +5,163.2 ps.
+- Mask layers that change against 1.5 (``make run-checks-r16-top``): the
+  tile none, the block M2 to M5 and V1 to V4. Spares used: the ``bridge``
+  cluster's ``spare_bridge_and3x1_0`` and ``spare_bridge_nor2x1_0`` at the
+  top, besides 1.5's.
 
 What changed in 1.5
 -------------------
@@ -510,8 +560,11 @@ resets are asynchronous. They carry a ``set_max_delay`` of one compute period
 to their synchronizers and no input delay. Both clocks have a setup
 uncertainty of 27 ps (``clk``, functional) or 300 ps (10 ns clocks) and a hold
 uncertainty of 8 ps or 10 ps. Cells and nets are derated by 5%, early and
-late. In functional mode ``scan_en`` is held at 0 by case analysis, and in
-shift mode at 1.
+late. In functional mode ``scan_en`` is held at 0 by case analysis. From
+1.6 the shift mode times it with its budget on ``clk`` into the select of
+every scan flop on ``clk`` and the test enable of every clock gate, and holds
+at 1 the selects of the 285 flops of chain 51, which run on ``ring_clk``
+(Known limits). Up to 1.5 the shift mode held the port at 1.
 
 Hand-off constraints
 --------------------
@@ -526,8 +579,11 @@ and reference pins that it resolved. Every object list that it writes is looked
 up again and must find exactly the objects that the project's constraints
 named.
 
-The shift file holds ``scan_en`` at 1 in a different place from the project's
-shift constraints, which hold the port. OpenSTA passes no rising clock edge
+From 1.6 the shift file leaves ``scan_en`` free as the project's shift
+constraints do, and holds the selects of chain 51's 285 ``ring_clk`` flops at
+1 by name, so every register keeps its clock in a plain timing session. Up to
+1.5 the shift file held ``scan_en`` at 1 in a different place from the
+project's shift constraints, which held the port. OpenSTA passes no rising clock edge
 through an ``ICGx1_ASAP7_75t_R`` whose test enable (``SE``) is held at 1, so
 with the port held, the 984 registers behind the strips' 24 lane gates get no
 rising ``clk`` edge in a plain timing session, and their scan inputs and the
@@ -596,9 +652,14 @@ Reset             Minimum width            First accepted input after release
                                            edge that sees ``ring_rst_n`` high
 ================  =======================  =====================================================
 
-A start before cycle E+4 is ignored and not counted. After either reset an
-access may be refused for up to about 8 ring cycles after the later release,
-while the two halves of the crossing wait for each other.
+A start or valid candidate before cycle E+4 is ignored and not counted. After
+either reset the two halves of the crossing wait for each other. An access
+that starts within 8 ring cycles after the later release may be refused, and
+a later one is not refused for the reset. If ``ring_rst_n`` falls in ring
+cycle r, a frame whose byte 7 is in cycle r-1 or earlier is executed, one in
+cycle r is executed whole or not at all, and a later one is not executed
+until the release. The compute domain keeps its calibration through a ring
+reset, so software need not read it back or reload it.
 
 Calibration and the register ring
 ---------------------------------
@@ -648,9 +709,10 @@ The scan flops' outputs are inverting, so a chain of odd length delivers the
 complement of what was shifted in. In functional mode ``scan_en`` must stay
 low. For shift, ``scan_en`` is raised and both clocks run at 100 MHz. The
 shift constraints give ``scan_en`` and every scan port 4 ns outside the block
-against its chain's clock, and time ``scan_en`` on ``clk`` alone. The bound
-of one compute period between the clocks carries ``scan_en`` into the ring
-half. The flops of the two reset synchronizers, which reset asynchronously,
+against its chain's clock. ``scan_en`` is timed on ``clk`` alone, into every
+scan flop and clock gate on ``clk``, and the selects of chain 51 on
+``ring_clk`` are held at 1, so ``scan_en`` must be settled at them by other
+means, for example by raising it a shift period before the first shift edge. The flops of the two reset synchronizers, which reset asynchronously,
 are on no chain.
 
 Power
@@ -740,8 +802,15 @@ FF hold +9.5 ps).
 Known limits
 ------------
 
-- The shift SDC holds ``scan_en`` at the scan flops and the tiles rather than
-  at the port (Hand-off constraints). The lane gates' ``SE`` pins are
+- No mode times ``scan_en`` into the selects of chain 51's 285 ``ring_clk``
+  flops. ``scan_en`` has one budget on ``clk``, the crossings between the
+  clocks are bounded at one compute period, and a second budget on
+  ``ring_clk`` leaves the ``clk`` copy without that bound, which sign-off
+  refuses. Timed with a ``ring_clk`` budget they meet every shift check
+  (runs, Release 1.6).
+
+- Up to 1.5 the shift SDC holds ``scan_en`` at the scan flops and the tiles
+  rather than at the port (Hand-off constraints). The lane gates' ``SE`` pins are
   therefore timed from ``scan_en`` in the read-back, while sign-off holds
   them constant, and an integrator who holds the port instead loses the clock
   of 984 registers in OpenSTA. The flops' pins are named one by one, on a

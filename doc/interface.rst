@@ -70,7 +70,7 @@ Regions and slots
 
 Each lane frames its own regions. A start (``cand_start[t]`` high in cycle T)
 is accepted when T is at least 12 cycles after the last accepted start of the
-lane, or when it is the first start after reset. The accepted region then
+lane, or when the lane has accepted no start since reset. The accepted region then
 owns cycles T to T+11, which are its slots 0 to 11. In slot s,
 ``cand_neu_valid[t]`` and ``cand_neu_data[t]`` give neutral s and
 ``cand_chg_valid[t]`` and ``cand_chg_data[t]`` give charged s. A slot whose
@@ -281,8 +281,10 @@ write may use either value, and may use both:
 - for ``ANNULUS_MIN`` and ``ANNULUS_MAX``, each pair is judged with the old or
   the new bound, so a row sum can mix them.
 
-A read returns the value after every earlier write. The counters count events
-up to about 20 compute cycles before the read frame's byte 1 leaves the node.
+A read returns the value after every earlier write. A counter read returns
+the count of the events at the pins up to 1 + t/2 compute cycles after the
+access starts, in tile t (t/2 rounded down), or one cycle later when the
+access's toggle takes one more compute edge to cross.
 
 Resets
 ------
@@ -295,7 +297,8 @@ tree, so its effects follow it by a few cycles. If ``rst_n`` falls in cycle R
 and stays low:
 
 - every compute register, the calibration and the counters included, is
-  cleared;
+  cleared, except the crossing's held answer (Microarchitecture, Reset
+  tree);
 - ``out_start``, ``out_valid`` and ``out_data`` are low from cycle R+4,
   until regions accepted after the release come out;
 - candidates and starts are ignored and not counted;
@@ -307,25 +310,36 @@ with its own result or refused with the error flag. It never carries the
 answer or read data of an earlier access.
 
 Let edge E be the first rising edge of ``clk`` at which ``rst_n`` is high. A
-start in cycle E+4 or later is accepted, and one in an earlier cycle is
-ignored without being counted. A region that was in flight when the reset
-came is lost, and none of its output slots appears.
+start in cycle E+4 or later is accepted. A start or valid candidate in an
+earlier cycle is ignored without being counted. A region that was in flight
+when the reset came is lost. Output slots due in cycles R to R+3 come out as
+without the reset, and none of the lost region's later slots appears.
 
-If the ring reset ``ring_rst_n`` falls in ring cycle r, ``ring_out_frame`` and
-``ring_out_data`` are low from ring cycle r+2 until the release below, and
-nothing is executed. A frame whose last byte is taken at the end of cycle r
-or later is not executed either. The compute domain carries on, with its
-calibration. Let edge F be the first rising edge of
-``ring_clk`` at which ``ring_rst_n`` is high. Bytes in cycle F+2 and later are
+The ring reset ``ring_rst_n`` acts on the node and the ring half of the
+crossing. The compute domain carries on, with its calibration. If
+``ring_rst_n`` falls in ring cycle r, frames are executed by the cycle of
+their byte 7 as follows:
+
+- byte 7 in cycle r-1 or earlier: executed as without the reset. An access
+  that has started is carried out, but its answer reaches the ring only if
+  the frame has left the node by cycle r+1;
+- byte 7 in cycle r: not executed, or executed whole if ``ring_rst_n`` fell
+  within the setup and hold window of the ``ring_clk`` edge that ends cycle
+  r;
+- byte 7 in cycle r+1 or later, until the release: not executed.
+
+An access is never carried out with fields of two frames. Let edge F be the
+first rising edge of ``ring_clk`` at which ``ring_rst_n`` is high. In cycles r
+and r+1 ``ring_out_frame`` and ``ring_out_data`` are as without the reset,
+and they are low from r+2 to F+17. Bytes in cycle F+2 and later are
 forwarded, and earlier ones are dropped. A frame whose byte 0 is in cycle F+3
-or later can be executed.
-Bytes in the forwarding path when the reset came are lost, so no complete frame
-is left behind by a reset in mid-forward.
+or later can be executed. Bytes in the forwarding path when the reset came
+are lost, so no complete frame is left behind by a reset in mid-forward.
 
-After either reset the two halves of the crossing wait for each other, so an
-access may be refused for up to about 8 ring cycles after the later release.
-No access is ever carried out twice, and no answer of an earlier access
-completes a later one.
+After either reset the two halves of the crossing wait for each other. An
+access that starts within 8 ring cycles after the later release may be
+refused, and a later one is not refused for the reset. No access is ever
+carried out twice, and no answer of an earlier access completes a later one.
 
 Where requests meet
 -------------------

@@ -24,10 +24,11 @@ Port                   Width  Dir  Meaning
 ``wake_cal``           1      in   a calibration access to this tile is outstanding
 ``in_framed``          1      in   the lane registers hold a slot of an accepted region
 ``in_slot``            4      in   slot number, 0 to 11, meaningful with ``in_framed``
-``in_region``          2      in   calibration group of the region, with ``in_framed``
-``in_neu_valid``       1      in   neutral of this slot
+``in_region``          2      in   calibration group of the region, with ``in_framed``,
+                                   held through the region's twelve slots
+``in_neu_valid``       1      in   neutral of this slot, low while ``in_framed`` is low
 ``in_neu_data``        48     in   neutral word
-``in_chg_valid``       1      in   charged of this slot
+``in_chg_valid``       1      in   charged of this slot, low while ``in_framed`` is low
 ``in_chg_data``        34     in   charged pT, eta and phi (word bits 33:0)
 ``in_error_start``     1      in   an ignored start, to count
 ``in_error_stray``     2      in   dropped neutral (bit 0) and charged (bit 1), to count
@@ -53,7 +54,12 @@ Slot s of a region is at the tile's inputs one cycle after it is at the
 block's pins, and its output word leaves the tile's ``out_*`` ports exactly 30
 cycles later. The top's output register adds one more, which gives the
 block's 32. A calibration request at the tile's ports in cycle k is answered
-at ``cal_rsp_*`` in cycle k+2.
+at ``cal_rsp_*`` in cycle k+2. A slot or calibration request may first come
+in the second cycle in which ``rst_n`` is high. ``out_valid`` and
+``out_data`` are low from the second cycle after ``rst_n`` falls. A region
+whose slot 0 reaches the tile after a write's answer is weighted with the new
+value, and one whose output slot 11 left before the write's request with the
+old.
 
 The root clock gate of the tile is enabled by the OR of the tile's own busy
 state and three wake terms, each a register of the top at the tile's clock
@@ -142,6 +148,17 @@ cycle E+4, where E is the first edge at which ``rst_n`` is high.
 register. Each domain's synchronized reset also crosses into the other half
 of the bridge through a synchronizer, and each half stays in reset until the
 other half's reset has crossed back.
+
+The synchronizers' outputs fall at any phase of their clock, so each feeds
+its own domain's register alone, which resolves the level by the next edge.
+The node's launch is gated by that register (``ring_tree_rst_n_q``), and
+never by the synchronizer, so the request registers and the request toggle
+load together or not at all. The compute half's held answer (``error_q`` and
+``rdata_q``) has no reset, because the ring half may be taking it while the
+compute reset arrives. It changes only on a refusal or an answer, which need
+an access in flight. A toggle that a compute reset causes is not taken,
+because the ring half counts the acknowledge only while its synchronized
+view of the compute reset is high.
 
 Calibration bus
 ---------------

@@ -495,3 +495,20 @@ change, so that a chip built on 1.4's base layers takes 1.5 by new metal
 masks. Outline, pins, placement and clock tree are 1.4's. The goals are
 1.4's power and die-area goals, and at most 40 nets routed again at each
 level, the touched ones included.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the crossing's behaviour at a reset and times ``scan_en``
+(Design review, Review of release 1.6), after 1.5's metal was made:
+
+- The node's launch is gated by ``ring_tree_rst_n_q``, the register after
+  the ring reset's synchronizer, so a frame is launched whole or not at all.
+- The compute half's held answer has no reset, so a compute reset cannot
+  change it while the ring half takes it.
+- The shift mode times ``scan_en`` with its budget on ``clk``.
+
+Both RTL changes are at the top, in the ``bridge`` cluster's reach and at
+the ring node's launch, so 1.6 is a metal-only ECO on 1.5's final top with
+an AND3x1 and a NOR2x1 of the ``bridge`` cluster, and the tile is 1.5's.
+The goals are 1.5's, and at most 40 nets routed again at the top.

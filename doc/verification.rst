@@ -726,6 +726,61 @@ are what show that the new cases see each change. The sign-off command's
 equiv check proves each ECO's netlist equal to a synthesis of 1.5's RTL
 (tile-r15-signoff-2, top-r15-signoff-1).
 
+Release 1.6: resets at a clock edge
+-----------------------------------
+
+Release 1.6 mends two crossing faults of 1.5 that a zero-delay, two-state
+run cannot show (Design review, Review of release 1.6). Its RTL is 1.5's
+with ``eco/r16_rtl.patch``, applied to 1.6's copy of the sources
+(``build/r16/src``). The model and the locked bench are 1.5's. The bench's
+frame-end trials of ``ring_reset`` still pass, because in zero delay a reset
+in the cycle of byte 7 is always sampled at the edge that ends it, so the
+frame is not executed.
+
+The directed bench ``tb/reset_edge/reset_edge_tb.sv`` models the sampling
+window in four states. A bit of a listed register's next-state value that
+changes less than 40 ps before the register's edge or less than 20 ps after
+it makes that bit unknown. The listed registers are the crossing's request
+registers and toggle, the node's waiting flag and the ring half's answer
+registers. The window's width is assumed, not taken from the library. The
+first stage of each two-flop synchronizer, the release of each reset
+synchronizer and the first register after each reset synchronizer
+(``ring_tree_rst_n_q``, ``tree_rst_n_q``), which sample an asynchronously
+asserted level, resolve an unknown to 0 or 1 instead (seed 1).
+
+- case 1: a write frame, then a read frame whose fields differ in all 49
+  request bits, with ``ring_rst_n`` falling from 80 ps before to 30 ps
+  after the edge that launches the read, and once just before the edge that
+  takes its byte 7. No unknown may reach the request registers, and
+  whenever the toggle changes they must hold the read's fields.
+- case 2: a read whose acknowledge is crossing, with ``rst_n`` placed so
+  that the compute half's reset stage falls from 300 ps before to 100 ps
+  after the ring edge that takes the answer. No unknown may reach the answer
+  registers, and the frame must leave with the register's data or with the
+  error flag.
+
+``make reset-edge-test`` runs both cases on 1.5's and 1.6's sources, and
+fails unless both fail on 1.5, each only at phases that hit a window, and
+both pass on 1.6.
+
+=============  ===============================================  =================================================
+Run            What was run                                     Result
+=============  ===============================================  =================================================
+reset-edge-1   both cases on 1.5's and 1.6's sources            1.5: case 1 fails at 3 of 9 phases (30, 15 and
+                                                                5 ps before the launch), case 2 at 2 of 8 (30 and
+                                                                10 ps before); 1.6: both pass at every phase
+=============  ===============================================  =================================================
+
+The bench's gaps: a change at the very instant of an edge counts as that
+edge's own output, so a reset just after the edge never hits, and a real
+hold race is not modelled. The mixed-fields and wrong-data checks are
+reached only when the crossing registers resolve at random rather than to an
+unknown (``+crossing=random``, run by hand, where 1.5 showed a request with
+fields of both frames in every seed from 1 to 10). Compute-side logic that
+reads the request fields follows the simulator's rule that an unknown
+condition is false, so an unknown that reaches it can hide. The bench needs
+the four-state simulator.
+
 Known gaps
 ----------
 

@@ -153,6 +153,21 @@ top-r15-signoff-2    top    sign-off     +21.4     0       +13.1   n/a       0  
 rel-r15-2            both   release      n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
 r12-eq-r15-1         both   equivalence  n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
 ci-1.5-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r15.rst
+reset-edge-1         both   function     n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
+r16-top-5            top    ECO 3        n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
+top-r16-signoff-1    top    sign-off     n/a       n/a     n/a     n/a       0    n/a           r16.rst
+r16-shift-1          top    analysis     n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
+r16-shift-2          top    analysis     +250.9    n/a     +1.3    n/a       n/a  n/a           r16.rst
+r16-shift-3          top    analysis     -4,822.6  n/a     n/a     n/a       n/a  n/a           r16.rst
+repro-1              both   rebuild      n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
+top-r16-signoff-2    top    sign-off     +18.9     0       +1.3    n/a       0    2,662         r16.rst
+r16-checks-tile-1    tile   own checks   n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
+changed-paths-r16-1  top    analysis     n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
+handoff-1.6-1        top    hand-off     +21.3     n/a     +1.9    n/a       n/a  n/a           r16.rst
+tile-r16-signoff-1   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r16.rst
+tile-r16-signoff-2   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r16.rst
+r16-checks-top-2     top    own checks   +15.0     n/a     +1.2    n/a       n/a  n/a           r16.rst
+top-r16-signoff-3    top    sign-off     +18.9     0       +1.3    n/a       0    2,662         r16.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -261,3 +276,16 @@ passed when run alone in the same clone (r12-eq-r15-1). 1.4 stays the
 default until a release run of 1.5 passes (runs, Release 1.5). ci-1.5-1 is
 ``.ci/run`` in a fresh clone of ``74f7e94`` with an empty HOME: it passed in
 1,523 s beside the release run.
+
+Release 1.6 is ECO 3 on 1.5's top (r16.rst). reset-edge-1 is the four-state
+bench of resets at a clock edge on 1.5's and 1.6's sources, r16-top-1 to
+r16-top-5 the change script's runs, of which the fifth is released, and
+r16-shift-1 to r16-shift-3 the three scratch timings of the shift mode's
+``scan_en`` into chain 51. top-r16-signoff-1 was stopped on an equivalence
+failure of r16-top-4, and top-r16-signoff-2 passed every check but the
+levels and record, which need the tile's own run first. tile-r16-signoff-2
+and top-r16-signoff-3 are the whole runs with ``--record`` on the released
+layouts. repro-1 is a clean build of 1.0 to 1.6 after the top's flow began
+to hold ``scan_en`` in its shift hold repair, which made the twelve earlier
+DEFs again.
+
