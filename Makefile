@@ -469,12 +469,13 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
   checks-final-tile checks-top
 
 # Release
-# RELEASE picks the levels that signoff and handoff judge: 1.4, the default since its release
-# run passed (tile-r14-signoff-3, top-r14-signoff-3), lays out 1.3's netlist again in 1.3's
-# outline and pins with spare cells; 1.3 is 1.2's netlist in a smaller outline, 1.2 has the
-# unit clock gates and is laid out again, 1.1 is ECO 1 on the released layouts, and 1.0 the
-# release as signed off. Each later release's build folder holds its levels as build/ holds 1.0's.
-RELEASE ?= 1.4
+# RELEASE picks the levels that signoff and handoff judge: 1.6, the default since its release
+# run passed (rel-r16-2), is ECO 3 in metal on 1.5's top with 1.5's tile; 1.5 is ECO 2 in metal
+# on 1.4's layouts, 1.4 lays out 1.3's netlist again in 1.3's outline and pins with spare cells,
+# 1.3 is 1.2's netlist in a smaller outline, 1.2 has the unit clock gates and is laid out
+# again, 1.1 is ECO 1 on the released layouts, and 1.0 the release as signed off. Each later
+# release's build folder holds its levels as build/ holds 1.0's.
+RELEASE ?= 1.6
 RELEASE_BUILD_1.0 := $(BUILD)
 RELEASE_BUILD_1.1 := $(BUILD)/eco1
 RELEASE_BUILD_1.2 := $(BUILD)/r12

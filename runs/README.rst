@@ -168,6 +168,8 @@ tile-r16-signoff-1   tile   sign-off     +12.1     0       +6.9    n/a       0  
 tile-r16-signoff-2   tile   sign-off     +12.1     0       +6.9    n/a       0    4,472         r16.rst
 r16-checks-top-2     top    own checks   +15.0     n/a     +1.2    n/a       n/a  n/a           r16.rst
 top-r16-signoff-3    top    sign-off     +18.9     0       +1.3    n/a       0    2,662         r16.rst
+rel-r16-1            both   release      n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
+rel-r16-2            both   release      +18.9     0       +1.3    n/a       0    n/a           r16.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -287,5 +289,7 @@ levels and record, which need the tile's own run first. tile-r16-signoff-2
 and top-r16-signoff-3 are the whole runs with ``--record`` on the released
 layouts. repro-1 is a clean build of 1.0 to 1.6 after the top's flow began
 to hold ``scan_en`` in its shift hold repair, which made the twelve earlier
-DEFs again.
+DEFs again. rel-r16-2 is the release run of 1.6, one ``make signoff RELEASE=1.6
+SIGNOFF_FLAGS=--release`` in a clean clone of ``d5eba61``: every part passed,
+with both levels ``SIGNOFF PASS`` and the twelve earlier DEFs to their sums.
 

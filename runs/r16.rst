@@ -176,6 +176,29 @@ mask layers and flat timing across the hierarchy: +15.0 ps (registers) and
 registers and +1.2 ps from ``scan_en``, which the flat session times into
 the tiles' selects too.
 
+Release run
+-----------
+
+rel-r16-2 is one ``make signoff RELEASE=1.6 SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=7 CHECK_THREADS=2`` in a clean clone of ``d5eba61`` with
+build/ linked to an empty folder, from 09:27 to 10:39 UTC, with nothing else
+on the machine. It rebuilt 1.0 from RTL, ECO 1, 1.2, 1.3, 1.4 and 1.5,
+matched the twelve earlier final DEFs to ``eco/r16_earlier.md5`` (twelve of
+twelve), made the 1.6 DEFs of the working checkout again (top ``5dc867d9``,
+tile ``edf3211c``), and judged both 1.6 levels with the release bars:
+
+- ``SIGNOFF PASS puw_tile-r16: 27 passed; not applicable: lock, frozen,
+  macros, antenna, rebuilt, levels, faults``
+- ``SIGNOFF PASS puw_top-r16: 30 passed; not applicable: lock, antenna,
+  rebuilt, faults``
+
+The 1.2 proofs and their self-test, the bench of resets at a clock edge (1.5
+fails both cases, 1.6 passes both), the own checks and the bumps of both
+levels passed: "all parts passed". rel-r16-1 was the same target on the
+commit before, stopped after a few seconds to take in the crossing
+constraints' corrected reasons. The excerpt is ``r16_release_excerpt.txt``.
+1.6 is the default release from the commit that follows.
+
 What stays open
 ---------------
 

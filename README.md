@@ -25,8 +25,8 @@ look as 1.4's ([doc/images/puw_tile_r14.png](doc/images/puw_tile_r14.png)).
 
 ## Status
 
-**Release 1.6** is the newest release. `make signoff` and `make handoff`
-default to 1.4 until a release run of 1.6 passes as a whole. It is ECO 3, made in the metal and via
+**Release 1.6** is the newest release and the default of `make signoff`
+and `make handoff`. It is ECO 3, made in the metal and via
 layers alone on 1.5's final top with two of 1.4's spares, and its tile is
 1.5's, copied with the MD5 of every file. It mends three faults of 1.5
 (Design review, Review of release 1.6):
@@ -49,7 +49,14 @@ of resets at a clock edge (`tb/reset_edge`, `make reset-edge-test`) fails on
 14 nets again with no cell added, moved or resized and 1.5's base layers,
 placement, clock tree and pins kept (sign-off's frozen check, and the own
 mask-layer compare). Both levels are signed off with `--record`
-(tile-r16-signoff-2, top-r16-signoff-3). The hand-off
+(tile-r16-signoff-2, top-r16-signoff-3). One `make signoff RELEASE=1.6
+SIGNOFF_FLAGS=--release` in a clean clone of commit `d5eba61` (rel-r16-2,
+72 minutes) rebuilt 1.0 to 1.5, matched the twelve earlier final DEFs to
+their sums (`eco/r16_earlier.md5`), made the same 1.6 DEFs again (top
+`5dc867d9`, tile `edf3211c`, 1.5's) and gave `SIGNOFF PASS puw_tile-r16`
+and `SIGNOFF PASS puw_top-r16`, with every own check and the bench of resets
+at a clock edge passing (excerpt in
+[runs/r16_release_excerpt.txt](runs/r16_release_excerpt.txt)). The hand-off
 (handoff-1.6-1) repeats 1.5's LEF and pin table line for line. The record
 is [runs/r16.rst](runs/r16.rst).
 
@@ -139,8 +146,8 @@ Make `build/` a link to a folder outside the checkout (for example under
 | Command | What it does |
 |---|---|
 | `make test` | the CI suite: model tests on `model/` and on 1.5's copy, the directed benches of the store's clear and of resets at a clock edge (which must fail on 1.5's sources) with their self-tests, sign-off's function checks on both levels of every release (1.0's and 1.6's in full: lock, design, bench, coverage, mutants), the tile's flow through placement with its floorplan checks and equivalence, and the early constraint checks of both levels |
-| `make signoff` | the default release (1.4 until 1.6's release run passes; with `RELEASE=1.6`): rebuilds 1.0 from RTL to GDS, ECO 1 on it, 1.2, 1.3, 1.4 and 1.5, checks the twelve earlier final DEFs against their sums, copies 1.5's tile, makes ECO 3 in metal on 1.5's final top, and runs the sign-off command, the own checks and the bench of resets at a clock edge on both 1.6 levels; `RELEASE=1.5` judges 1.5 with the model's tests on 1.5's copy and the 1.5 bench on 1.4 with one RTL patch; `RELEASE=1.4`, `1.3`, `1.2`, `1.1` or `1.0` an earlier release; `SIGNOFF_FLAGS=--release` for the release bars |
-| `make handoff` | the integrator's views of the default release (1.4) into `build/r14/handoff`, `RELEASE=1.6` into `build/r16/handoff`, `RELEASE=1.5` into `build/r15/handoff` (other releases likewise), each mode's SDC read back at SS, TT and FF, and the LEF and pin table compared with the release before line for line (1.6's with 1.5's); never rebuilds a level |
+| `make signoff` | the default release (1.6): rebuilds 1.0 from RTL to GDS, ECO 1 on it, 1.2, 1.3, 1.4 and 1.5, checks the twelve earlier final DEFs against their sums, copies 1.5's tile, makes ECO 3 in metal on 1.5's final top, and runs the sign-off command, the own checks and the bench of resets at a clock edge on both 1.6 levels; `RELEASE=1.5` judges 1.5 with the model's tests on 1.5's copy and the 1.5 bench on 1.4 with one RTL patch; `RELEASE=1.4`, `1.3`, `1.2`, `1.1` or `1.0` an earlier release; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make handoff` | the integrator's views of the default release (1.6) into `build/r16/handoff`, `RELEASE=1.5` into `build/r15/handoff` (other releases likewise), each mode's SDC read back at SS, TT and FF, and the LEF and pin table compared with the release before line for line (1.6's with 1.5's); never rebuilds a level |
 | `make handoff-selftest` | gives each of the hand-off's checks one faulty input, which it must fail |
 | `make r16-tile`, `make r16-top` | the copy of 1.5's tile, and ECO 3 on a copy of 1.5's final top with its views, in `build/r16`; `make r16-record` writes the top's record, `make r16-pictures` the picture |
 | `make reset-edge-test`, `make run-checks-r16-tile`, `make run-checks-r16-top` | the four-state bench of resets at a clock edge on 1.5's and 1.6's sources; the own checks on the 1.6 levels |
