@@ -170,6 +170,7 @@ r16-checks-top-2     top    own checks   +15.0     n/a     +1.2    n/a       n/a
 top-r16-signoff-3    top    sign-off     +18.9     0       +1.3    n/a       0    2,662         r16.rst
 rel-r16-1            both   release      n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
 rel-r16-2            both   release      +18.9     0       +1.3    n/a       0    n/a           r16.rst
+ci-1.6-1             both   CI           n/a       n/a     n/a     n/a       n/a  n/a           r16.rst
 ===================  =====  ===========  ========  ======  ======  ========  ===  ============  ========================
 
 The release run is tile-signoff-8 and top-signoff-4: one ``make signoff``
@@ -291,5 +292,5 @@ layouts. repro-1 is a clean build of 1.0 to 1.6 after the top's flow began
 to hold ``scan_en`` in its shift hold repair, which made the twelve earlier
 DEFs again. rel-r16-2 is the release run of 1.6, one ``make signoff RELEASE=1.6
 SIGNOFF_FLAGS=--release`` in a clean clone of ``d5eba61``: every part passed,
-with both levels ``SIGNOFF PASS`` and the twelve earlier DEFs to their sums.
-
+with both levels ``SIGNOFF PASS`` and the twelve earlier DEFs to their sums. ci-1.6-1 is ``.ci/run`` alone in a
+fresh clone of ``e3716ab`` with an empty HOME: it passed in 1,069 s.

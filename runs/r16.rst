@@ -199,6 +199,12 @@ commit before, stopped after a few seconds to take in the crossing
 constraints' corrected reasons. The excerpt is ``r16_release_excerpt.txt``.
 1.6 is the default release from the commit that follows.
 
+ci-1.6-1 is ``.ci/run`` in a fresh clone of ``e3716ab``, the commit that
+makes 1.6 the default, with an empty HOME and nothing else on the machine,
+from 10:52 to 11:10 UTC: it passed in 1,069 s, with 1.0's and 1.6's function
+checks in full, the bench of resets at a clock edge and its self-test on
+1.5, and lock, design and bench of ECO 1 and 1.2 to 1.5.
+
 What stays open
 ---------------
 

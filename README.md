@@ -57,7 +57,8 @@ their sums (`eco/r16_earlier.md5`), made the same 1.6 DEFs again (top
 and `SIGNOFF PASS puw_top-r16`, with every own check and the bench of resets
 at a clock edge passing (excerpt in
 [runs/r16_release_excerpt.txt](runs/r16_release_excerpt.txt)). The hand-off
-(handoff-1.6-1) repeats 1.5's LEF and pin table line for line. The record
+(handoff-1.6-1) repeats 1.5's LEF and pin table line for line, and CI passed
+alone in a fresh clone in 1,069 s (ci-1.6-1). The record
 is [runs/r16.rst](runs/r16.rst).
 
 One target stays missed, listed in [signoff/pending](signoff/pending): no
