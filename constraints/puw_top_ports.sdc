@@ -19,8 +19,8 @@ set_output_delay {*}$ring -max $ring_delay_max [get_ports {ring_out_*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
 
 # Scan
-# Chains 0 to 50 run on clk and chain 51 on ring_clk. scan_en's budget here is on clk, and the
-# shift mode gives it one on ring_clk as well, for chain 51 and the ring half's gates.
+# Chains 0 to 50 run on clk and chain 51 on ring_clk. scan_en's budget is on clk alone; the
+# shift mode holds chain 51's selects on ring_clk at 1.
 set compute_in [get_ports scan_en]
 set compute_out {}
 for {set chain 0} {$chain < 51} {incr chain} {

@@ -576,7 +576,7 @@ met; the runs are in runs, Release 1.5.
 Review of release 1.6
 ---------------------
 
-Release 1.6 is ECO 3, made in metal alone on 1.5's final top with one spare,
+Release 1.6 is ECO 3, made in metal alone on 1.5's final top with two spares,
 and the tile is 1.5's. A reading of the crossing, reset and constraint logic
 of 1.5 found three faults. The last column names the runs that show each
 met; the runs are in runs, Release 1.6.
@@ -618,10 +618,11 @@ met; the runs are in runs, Release 1.6.
        enables, and the port budgets given to it constrained nothing.
      - medium
      - The shift mode leaves ``scan_en`` free and times it at 100 MHz with
-       its budgets, on ``clk``, and into the ring half within one shift
-       period. Timed, one top flop missed hold by 59 ps at SS, since its SE
-       sat on the port's own net. ECO 3 moves that pin to the tree net of
-       its nearest neighbour, so the port drives one buffer.
+       its budget on ``clk`` into every select and clock gate on ``clk``;
+       chain 51's 285 ``ring_clk`` selects stay held at 1 and untimed
+       (signoff/pending). Timed, one top flop missed hold by 59 ps at SS,
+       since its SE sat on the port's own net. ECO 3 moves that pin to the
+       tree net of its nearest neighbour, so the port drives one buffer.
      - top-r16-signoff-3 and tile-r16-signoff-2 (shift mode), the flat
        timing check in shift (r16-checks-top-2); chain 51's 285 selects on
        ``ring_clk`` stay held and untimed (runs, Release 1.6)

@@ -96,9 +96,12 @@ own bench and record:
 - **1.0** ([runs/signoff_release.rst](runs/signoff_release.rst)): the first
   release from the frozen RTL; tile-signoff-8 and top-signoff-4.
 
-`rtl/` and `tb/` are unchanged since 1.0; ECO 1, the unit clock gates, 1.4's
-bench case and 1.5's RTL, model and bench changes are patches in [eco/](eco/). [signoff/pending](signoff/pending) is
-empty, and `signoff lock` passes in the working checkout. Figures name the
+`rtl/` is unchanged since 1.0, and every later RTL change is a patch in
+[eco/](eco/), 1.6's `eco/r16_rtl.patch` included; so are the model and bench
+changes of 1.1, 1.4 and 1.5. `tb/` has gained two directed benches since 1.0,
+`tb/store_clear` and `tb/reset_edge`, and its earlier files are unchanged.
+[signoff/pending](signoff/pending) lists the one miss above, and
+`signoff lock` passes in the working checkout. Figures name the
 run that made them; the runs are listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
